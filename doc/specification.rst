@@ -21,7 +21,8 @@ Normal operation
 You send a fetch-block address with ``fetch_valid``. It is accepted in a cycle
 where ``fetch_valid`` and ``fetch_ready`` are both high. Exactly seven cycles
 after the cycle of acceptance, ``pred_valid`` is high for one cycle with
-``pred_taken`` and ``pred_meta``. Requests can be sent in every cycle, and
+``pred_taken`` (bit ``s`` for slot ``s``) and ``pred_meta``. Both are zero
+while ``pred_valid`` is low. Requests can be sent in every cycle, and
 predictions return in the order of the requests.
 
 When a branch resolves, you send one 72-bit update with ``upd_valid``. It is
@@ -90,7 +91,8 @@ The top keeps a 256-bit global history ``h``, where ``h[0]`` is the newest
 bit. Every accepted update whose conditional bit is set shifts its taken bit in
 at ``h[0]``, whether or not it changes a table. A request uses the history of
 every update accepted in earlier cycles, and not of an update accepted in the
-same cycle.
+same cycle. The longest component reads 140 bits, so only ``h[139:0]`` is
+stored.
 
 Each tagged component ``t`` (1 to 4) has a history length ``L``: 8, 21, 54 and
 140. A fold of length ``L`` into ``W`` bits is the exclusive OR, over
@@ -297,8 +299,11 @@ tables as they stand:
   else 3, and useful bits 0. If every way has useful bits above 0, each way's
   useful bits are decremented instead.
 
-When no lookup takes the bank's macros, an update is applied within 8 cycles
-of reaching the head of its bank's queue. A lookup that reads a row while an
+The handover check is made once, when the update reaches the head of its
+bank's queue, and the update is then applied before any later prefetch reads a
+hot row. A write that would change nothing is skipped. When no lookup takes the
+bank's macros, an update is applied within 8 cycles of reaching the head of
+its bank's queue. A lookup that reads a row while an
 update of that row is in flight sees the row before or after the update; the
 order is free.
 
@@ -333,10 +338,14 @@ For each accepted request, in cycle 1, the tracker looks up the region.
   keeps its rows, and since its owner's generation is now stale, its entries
   are dropped when the group is next handed over.
 * **Successor.** When the request's region differs from the previous
-  request's, the previous region learns this one as its successor.
+  request's, the previous region learns this one's slot as its successor. A
+  successor is forgotten when its slot is given to a new region, and a miss
+  that takes the previous region's own slot learns nothing.
 
-Groups are kept in least-recently-used order. A request that owns a group
-marks it as used, and so does a handover.
+Groups are kept in least-recently-used order, group 0 least recent after a
+core reset. A request that owns a group marks it as used, and so does a
+handover. When both mark a group in one cycle, the handed-over group becomes
+the most recent.
 
 Handover
 ~~~~~~~~
@@ -363,15 +372,19 @@ Fill
 On a prefetch a bank records the group's new handover count, clears its
 merged flags (one per row per table) and fills the four tables through a
 buffer of ``FILL_DEPTH`` chunks. With a depth of 4 or more, one table of each
-store runs at once (1 with 3, then 2 with 4), each with half the buffer. With
-a depth of 2 or 3 the tables run one at a time, in the order 1, 2, 3, 4.
+store runs at once (1 then 2 on store A, 3 then 4 on store B), with
+``ceil(FILL_DEPTH / 2)`` chunks for store A and the rest for store B, and the
+two stores do not wait for each other. With a depth of 2 or 3 the tables run
+one at a time, in the order 1, 2, 3, 4.
 
 For each table, the bank reads the new slot's four chunks into the buffer.
 Once a row's four entries are in, it reads the hot row ``7g + r`` and merges
 it way by way. If the incoming entry and the hot entry are both not empty and
 have the same tag, the hot entry stays. Otherwise the incoming entry is
-written and the hot entry is displaced into the buffer in place of the
-incoming one. The merged row is written and its merged flag set. Once every
+written. The hot entry always goes into the buffer in place of the incoming
+one, so the chunk that is written back holds exactly the old owner's entries
+(in the same-tag case the old owner keeps a copy). The merged row is written
+and its merged flag set. Once every
 row of a chunk is merged, the chunk holds the old owner's entries. It is
 written back under the old owner's slot with header ``{1, 7'b0, old
 generation}``, or dropped when the old owner is not valid, and its buffer place
@@ -383,8 +396,9 @@ its fill with a one-cycle pulse. Each hot row is read and written once.
 Landing time
 ~~~~~~~~~~~~
 
-The landing time is counted from the broadcast to the cycle in which the last
-bank reports the end of its fill. The tracker keeps it for the AXI register
+The landing time is counted from the cycle in which the prefetch reaches the
+bank ports to the cycle in which the last bank reports the end of its fill. It
+saturates at 65535. The tracker keeps it for the AXI register
 ``LANDING_CYCLES``. A table needs 4 chunk reads and 4 chunk writes on its
 store, and 7 reads and 7 writes on its hot macro. With lookups spread over the
 banks, a bank's macros lose about one cycle in eight to lookups.
@@ -397,10 +411,15 @@ banks, a bank's macros lose about one cycle in eight to lookups.
      - Estimated landing (cycles)
    * - 2, 3
      - one
-     - 4 x 19 + 10, about 90 to 100
+     - 4 x 19 + 5, about 80
    * - 4, 5, 6
      - two
-     - 2 x 20 + 10, about 50 to 60
+     - 2 x 19 + 5, about 45
+
+A fill does not read a table's chunks before the previous table on its store
+has finished, which costs two or three cycles per table. With every lookup on
+one bank, that bank's fill advances only in the free cycles of the starvation
+bound and takes several hundred cycles.
 
 The limit is 128 cycles at every depth. The workload run measures the figure
 at the chosen depth.
@@ -408,12 +427,21 @@ at the chosen depth.
 Starvation bound
 ~~~~~~~~~~~~~~~~
 
-A bank whose oldest update or fill access has waited 16 cycles for a macro
-raises a starvation request. The top then lowers ``fetch_ready`` for one
-cycle, so a cycle without a lookup reaches every bank. The bank gives that
-free cycle to the starved access, ahead of the normal order of lookup, update
-and fill, and the claim holds until the access is granted. Each access of a
-read-modify-write is one claim.
+Each access of an update or a fill to a hot macro counts the cycles it waits.
+On its 16th waiting cycle, and every 16 cycles after while it still waits, the
+bank raises a starvation request. The top then lowers ``fetch_ready`` for one
+cycle, so a cycle without a lookup reaches every bank, and requests from
+several banks in one cycle cost one cycle in all. The bank gives that free
+cycle to the starved access, ahead of any update or fill that is not starved,
+but never ahead of a lookup, and the claim holds until the access is granted.
+When an update and a fill are both starved on one macro, the update goes
+first. Each access of a read-modify-write is one claim. Store accesses never
+wait, because lookups do not use the stores.
+
+Within a bank, a macro is given to one requester per cycle in the order
+initialization, lookup, starved claim, update, fill. A lookup claims the
+bimodal table and only those tagged tables that take part in it, so the others
+are free for updates and fills in that cycle.
 
 A loop of one fetch block sends every lookup to one bank. While its updates
 are dropped at the top, it predicts once per cycle. While every update changes
@@ -427,6 +455,10 @@ A core reset clears every register of the predictor, the tracker included.
 When it ends, every bank writes every row of its seven SRAMs once: bimodal
 rows to all counters 1, tagged rows and chunks to zero. This takes 256 cycles.
 ``fetch_ready`` and ``upd_ready`` stay low until every bank has finished.
+``upd_ready`` is high in a cycle when every bank holds at least one free place
+in its queue after this cycle's updates and returns, and the bank of an update
+accepted in the cycle before holds two. An update is counted against its bank
+before the top decides whether to drop it.
 
 Clocks and resets
 -----------------
@@ -452,9 +484,10 @@ exactly those core cycles that end on an AXI edge, so a master outside can gate
 its own copy of the core clock to the same edges. The AXI4-Lite ports are timed
 against ``axi_clk``.
 
-Both resets are synchronous and active low. Each is registered at its port
-and reaches the logic through registered stages, so it acts a few cycles after
-the port changes.
+Both resets are synchronous and active low. Each is registered on ``clk`` at
+its port and reaches the logic through registered stages, so it acts a few
+cycles after the port changes. ``axi_rst_n`` is sampled on ``clk`` because
+``axi_clk`` itself depends on it.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +517,11 @@ AXI4-Lite registers
 
 The address is 12 bits and the data 32 bits. The slave takes one write
 (address and data together) and one read at a time. An address that is not
-listed answers SLVERR, and a write to a read-only field is ignored. Write
-strobes select bytes.
+listed exactly (an unaligned one included) answers SLVERR with zero data. A
+write to a read-only register is ignored and answers OKAY. Every writable
+field lies in byte 0, so only strobe bit 0 matters. Bits outside the fields
+read as zero. ``CONTROL`` reaches the tracker two core cycles after its AXI
+edge, and clearing ``fill_enable`` does not stop a fill that has started.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +546,7 @@ strobes select bytes.
      - RO
      - 0x0
      - bit 0 ``ready`` (out of reset and initialized), bit 1 ``fill_busy``,
-       bit 2 ``alarm`` (the registered sensor alarm)
+       bit 2 ``alarm`` (the registered sensor alarm, once initialized)
    * - 0x00C
      - ``SENSOR_CONFIG``
      - RW
@@ -536,7 +572,7 @@ Sensor
 ``u_sensor`` is a 24 x 24 um macro at the center of the top. It samples its
 4-bit configuration on ``clk`` with 150 ps of setup, and its alarm is valid
 280 ps after the clock edge. The alarm is registered once on ``clk`` before
-``sensor_alarm``. The project writes its abstract, its timing views for the
+``sensor_alarm``, and that register is cleared by the core reset. The project writes its abstract, its timing views for the
 three corners and its simulation model from these figures, and every figure
 that rests on them is an estimate.
 
@@ -692,8 +728,8 @@ low.
    * - ``rs_valid``, ``rs_taken``, ``rs_meta``
      - out
      - 1, 8, 88
-     - result: directions and slot metadata, three cycles after ``lk_valid``
-       at the bank port
+     - result: directions and slot metadata, four cycles after ``lk_valid``
+       at the bank pin
    * - ``up_valid``, ``up_data``
      - in
      - 1, 60
@@ -766,3 +802,17 @@ via stacks, with a VDD and a VSS pad on either side of it.
 
 The assumed macro powers are 3.5 mW per 256x128, 2.0 mW per 256x64, 1.2 mW
 per 128x64 and 1 mW for the sensor.
+
+Size
+----
+
+The specification's estimates are 24,000 cells and seven SRAMs per bank and
+14,000 cells at the top, about 206,000 cells and 56 SRAMs in all, with
+``FILL_DEPTH`` as the parameter that moves the bank's size most. The first
+synthesis at the slow corner counted about 9,100 logic cells per bank at a
+depth of 2, 11,100 at 4 and 12,100 at 6, and 14,600 at the top (the table in
+``runs/synthesis_count.rst``). ``FILL_DEPTH`` is set to 6, the depth nearest
+the estimate. The design is still about half the estimate: the corrected size
+is about 12,100 logic cells per bank and 111,000 in all, with 56 SRAMs. The
+logic was neither padded nor cut to meet the estimate, and scan, clock tree,
+tap and repair cells come on top of these counts.
