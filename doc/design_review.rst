@@ -1,0 +1,155 @@
+Design review
+=============
+
+The specification was reviewed before any design work, by reviewers who had
+no part in writing it and were given only the requirements and the
+specification. Each finding is a concrete case that failed on the reviewed
+text, and the specification was changed for every one. R1 to R9 come from the
+first read. C1 to C6 come from a second read of the same kind. A bench run
+marked as planned belongs to the testbench that is being written now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - A loop of one fetch block sends every lookup to one bank, and each of
+       its updates needs a read and a write of a macro that the lookups hold
+       in every cycle. The queue fills and the loop predicts once in three
+       cycles.
+     - high
+     - Updates carry the counters and useful bits from prediction time, and
+       the top drops those that would change nothing. An access that has
+       waited too long makes the top lower ``fetch_ready`` for one cycle, and
+       the specification states the loop's rate.
+     - bench run one-block loop (planned), bench run workload (planned)
+   * - R2
+     - A core reset alone switched the divider to full rate and reset the AXI
+       slave, so the master ran at core rate and a read accepted just before
+       the reset got no response.
+     - high
+     - The divider runs at full rate only while both resets are asserted.
+       The AXI slave and its registers are reset by ``axi_rst_n`` only and
+       complete every accepted access, and core-driven fields read their
+       reset values until initialization ends.
+     - bench run core reset alone (planned), bench run AXI reset alone
+       (planned)
+   * - R3
+     - A bank that is hit in every cycle cannot finish its fill before the
+       next prefetch arrives, and each way of handling that prefetch loses or
+       misfiles entries.
+     - high
+     - No handover starts while one is in progress, and a starved fill access
+       also lowers ``fetch_ready`` for one cycle.
+     - bench run hot bank with region changes (planned), with an assertion
+       that no prefetch is sent while a fill runs
+   * - R4
+     - With a chunk holding one way of seven rows, a row could merge only
+       once all four ways were buffered. At the smallest buffer depths a
+       region needed more than the landing limit.
+     - high
+     - Entries are laid out in row order across the chunks, rows merge as
+       chunks arrive, and each hot row is read and written once. Tables of
+       the two stores run together when the buffer allows, and the
+       specification derives the landing time for each depth.
+     - bench run workload (planned), landing time at the chosen depth
+   * - R5
+     - An update that arrives after its group has changed owner writes the
+       old region's tag into the new owner's rows or lowers their useful
+       bits.
+     - medium
+     - Each group has a handover count, which ``pred_meta`` returns and the
+       update carries back. A bank drops the tagged parts of an update whose
+       count differs from its own.
+     - bench run held update across a handover (planned)
+   * - R6
+     - A wall column of one store and two tagged tables fixed the bank's
+       height, and a bank at 52% utilization then made the top about 1.8:1
+       instead of 2:1.
+     - medium
+     - A wall column holds one store and one tagged table, the other two
+       tables stand beside the bimodal table, and the bank is sized from its
+       first synthesis.
+     - first placement of both levels, the project's floorplan check
+   * - R7
+     - With one feed point per bump and each rail fed only every 100 um, the
+       macro powers alone used the top's whole drop budget.
+     - high
+     - Bumps are modeled as pads with feed points along the M9 straps, each
+       rail on a 50 um pitch, and the limit is shared between the top and the
+       bank.
+     - the sign-off's ir check at both levels
+   * - R8
+     - The sensor's 1% limit had no budget. It sits where the mesh drop
+       peaks, and a single via stack to its M4 pins drops several times the
+       limit.
+     - high
+     - A VDD and a VSS pad stand on either side of the sensor, and its limit
+       is shared between the mesh and its local via stacks, which are placed
+       in parallel.
+     - the project's sensor drop script on the sign-off drop maps
+   * - R9
+     - ``axi_phase`` changes on core edges, so its AXI output budget leaves
+       about 200 ps of the core cycle, which is met only with its register
+       next to the pin. The clock insertion delay does not count against it,
+       contrary to the first report.
+     - medium
+     - ``axi_phase`` and ``sensor_alarm`` are launched by registers beside
+       their pins.
+     - the sign-off's port budget and setup checks on both outputs
+   * - C1
+     - Groups went only to predicted successor regions. A program that stays
+       in one region never gets a group, and it is predicted from the bimodal
+       table for its whole stay.
+     - high
+     - A request whose region owns no group makes its region the first
+       candidate for a handover, ahead of a predicted successor.
+     - bench run single region (planned)
+   * - C2
+     - ``pred_meta`` and the update could not express that a region had no
+       group. Such an update was either dropped whole, so the bimodal counter
+       never trained, or allocated into another region's group.
+     - high
+     - Row 127 means no group. A provider or allocation on row 126 or 127 is
+       not tagged, and the bimodal part of an update is never dropped.
+     - bench run update without a group (planned)
+   * - C3
+     - At power-on the AXI clock still runs at core rate when its reset ends,
+       while the AXI logic is timed at half rate. The release can reach part
+       of the slave one edge late, and an early access is then taken by only
+       part of it.
+     - high
+     - The AXI logic leaves reset only after two AXI cycles at half rate, and
+       the AXI ready outputs stay low until then.
+     - bench run AXI access after power-on (planned), bench run AXI reset
+       alone (planned)
+   * - C4
+     - An entry that the new owner allocates into a row not yet merged is
+       later written back as the old owner's, and until the merge the new
+       owner's lookups can match the old owner's entries.
+     - medium
+     - A bank keeps a merged flag for each row of each table. Until it is
+       set, lookups skip the row and tagged update parts for it are dropped.
+     - bench run allocation during a fill (planned)
+   * - C5
+     - The tracker learned of a fill from the banks' busy reports, which
+       arrive cycles after the broadcast. Two region changes in consecutive
+       cycles could send a second prefetch in that window.
+     - high
+     - A handover is in progress from the tracker's own broadcast until every
+       bank has reported the end of its fill.
+     - bench run consecutive region changes (planned), with the assertion of
+       R3
+   * - C6
+     - In a one-block loop whose updates never stop, the cycle freed for a
+       starved fill went to an update. The fill never advanced and no later
+       handover could start.
+     - high
+     - The free cycle goes to the starved access ahead of the normal order,
+       and its claim holds until it is granted.
+     - bench run starved fill in a one-block loop (planned)
