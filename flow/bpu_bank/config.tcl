@@ -1,0 +1,99 @@
+# Bank flow settings
+
+# Paths
+set design bpu_bank
+set build build/bpu_bank
+set reports $build/reports
+set platform $::env(FLOW_HOME)/platforms/asap7
+set netlist $build/synth/bpu_bank.v
+set func_sdc constraints/bpu_bank_func.sdc
+set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram_256x128}
+file mkdir $reports
+set_thread_count 8
+
+# Cell and macro views
+set lef_files [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+foreach sram $sram_masters { lappend lef_files $platform/lef/$sram.lef }
+
+proc corner_libraries {corner} {
+    global platform sram_masters
+    set dir $platform/lib/NLDM
+    set libs {}
+    foreach group {AO_LVT_X_nldm_211120.lib.gz INVBUF_LVT_X_nldm_220122.lib.gz OA_LVT_X_nldm_211120.lib.gz
+                   SEQ_LVT_X_nldm_220123.lib SIMPLE_LVT_X_nldm_211120.lib.gz SEQ_RVT_X_nldm_220123.lib} {
+        lappend libs $dir/asap7sc7p5t_[string map [list X $corner] $group]
+    }
+    foreach sram $sram_masters { lappend libs $dir/$sram.lib }
+    return $libs
+}
+
+# Read the views of one corner and the netlist or a saved stage
+proc load_design {{stage ""} {corner SS}} {
+    global lef_files design netlist platform
+    foreach lef $lef_files { read_lef $lef }
+    foreach lib [corner_libraries $corner] { read_liberty $lib }
+    if {$stage eq ""} {
+        read_verilog $netlist
+        link_design $design
+    } else {
+        read_db $stage
+    }
+    source $platform/setRC.tcl
+}
+
+# Cells kept out of every repair, as in synthesis
+proc bar_cells {} {
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}]
+}
+
+# Read the functional constraints. Scan enable stays free in the flow, unlike in the sign-off's
+# modes, so that the shift paths are repaired and scan_en gets its buffer tree.
+proc read_constraints {{sdc ""}} {
+    global func_sdc
+    if {$sdc eq ""} { set sdc $func_sdc }
+
+    # Stop on a name in the constraints that matches nothing
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    if {[regexp {\] \w+ '[^']*' not found} $messages]} { error "constraints: $sdc names an object that does not exist" }
+
+    unset_case_analysis [get_ports scan_en]
+
+    # The enable settles over several shift cycles of 10 ns, so its tree may take two core cycles
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_multicycle_path 1 -hold -from [get_ports scan_en]
+
+    # Sharp edges at the outputs, which drive the top's long wires
+    set_max_transition $::output_slew [all_outputs]
+}
+
+# Floorplan
+set utilization 0.52
+set core_height 122.04
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set macro_halo 2.16
+set center_channel 10.8
+set hold_buffers_per_pin 5
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Power grid
+set m5_strap_width 0.216
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_period 8.64
+set m6_free_band 2.88
+
+# Placement
+set place_density 0.62
+set port_strip 14.04
+set setup_margin 40
+set output_slew 80
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+set scan_chains 2

@@ -1,0 +1,62 @@
+# Bank placement
+
+source flow/bpu_bank/config.tcl
+source flow/bpu_bank/scan.tcl
+source flow/bpu_bank/report.tcl
+load_design $build/1_floorplan.odb
+read_constraints
+bar_cells
+
+# Keep the port registers in a strip along the pin edge, below the wall columns
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} { lappend outputs $port }
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block port_registers]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [ord::microns_to_dbu $port_strip]}]
+set count 0
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    $region addInst $inst
+    incr count
+}
+puts "place: $count port registers kept within $port_strip um of the pin edge"
+
+# Place once to order the scan chains by location
+global_placement -skip_io -density $place_density
+stitch_scan_chains $scan_chains
+
+# Place again, driven by timing, from the first result
+global_placement -skip_io -skip_initial_place -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# Keep a margin for the clock tree and the routed wires, which the placement does not see yet
+repair_timing -setup -setup_margin $setup_margin
+write_db $build/2_global_place.odb
+write_def $build/2_global_place.def
+report_stage global_place
+
+# Legalize
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Stop on an untimed endpoint, an illegal cell or macro, or an open supply
+with_output_to_variable problems { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks }
+if {[string trim $problems] ne ""} { puts $problems; error "place: the constraints leave endpoints untimed" }
+check_placement
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} { error "place: $net has shapes that are not connected" }
+}
+write_db $build/3_detail_place.odb
+write_def $build/3_detail_place.def
+write_verilog $build/3_detail_place.v
+report_stage detail_place

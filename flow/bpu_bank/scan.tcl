@@ -1,0 +1,109 @@
+# Bank scan insertion
+
+# Swap every flop for its mux-D scan twin, which keeps the name, and drive its enable from scan_en.
+# The twin has a different pin set, so the instance is made anew rather than swapped in place.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour]} continue
+        set twin [$db findMaster SDFHx${size}_$flavour]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+        }
+        [$scan findITerm SE] connect $enable
+        incr swapped
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|DHL|DLL)} $master]} { error "scan: [$inst getName] is a $master, which has no scan twin" }
+    }
+    puts "scan: $swapped flops swapped to scan flops"
+}
+
+# Order the flops of one chain up the west half of its region row by row, then down the east half
+proc chain_order {flops} {
+    set row 4.32
+    set by_x [lsort -real -index 1 $flops]
+    set half [expr {[llength $by_x] / 2}]
+    set order {}
+    foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] direction {up down} {
+        set rows {}
+        foreach flop $part { dict lappend rows [expr {int([lindex $flop 2] / $row)}] $flop }
+        set keys [lsort -integer [dict keys $rows]]
+        if {$direction eq "down"} { set keys [lreverse $keys] }
+        set east 1
+        foreach key $keys {
+            set line [lsort -real -index 1 [dict get $rows $key]]
+            if {!$east} { set line [lreverse $line] }
+            set east [expr {!$east}]
+            foreach flop $line { lappend order [lindex $flop 0] }
+        }
+    }
+    return $order
+}
+
+# Stitch the chains by location after a first placement. The flops are split by x into one
+# region for each chain, which runs from scan_in[i] to scan_out[i]. The scan flops have only QN,
+# so each link inverts, which the shift test allows for.
+proc stitch_scan_chains {chains} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend flops [list $inst [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set flops [lsort -real -index 1 $flops]
+    set size [expr {int(ceil([llength $flops] / double($chains)))}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set order [chain_order [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]]
+
+        # Input port to the first flop
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        set output [$block findBTerm "scan_out\[$chain\]"]
+        if {$input eq "NULL" || $output eq "NULL"} { error "scan: the ports of chain $chain are missing" }
+        set net [$input getNet]
+        [[lindex $order 0] findITerm SI] connect $net
+
+        # Each flop to the next
+        for {set link 1} {$link < [llength $order]} {incr link} {
+            set from [[lindex $order [expr {$link - 1}]] findITerm QN]
+            set net [$from getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_chain${chain}_$link"]
+                $from connect $net
+            }
+            [[lindex $order $link] findITerm SI] connect $net
+        }
+
+        # Last flop to the output port, whose tie cell from the RTL goes
+        set last [[lindex $order end] findITerm QN]
+        set net [$last getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain${chain}_out"]
+            $last connect $net
+        }
+        set old [$output getNet]
+        $output disconnect
+        if {$old ne "NULL"} {
+            foreach iterm [$old getITerms] {
+                set inst [$iterm getInst]
+                if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+        }
+        $output connect $net
+        puts "scan: chain $chain has [llength $order] flops"
+    }
+}

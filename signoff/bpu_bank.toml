@@ -1,0 +1,59 @@
+# Jannu-BPU bank partition
+include = "signoff/bpu_bank.limits.toml"
+design = "designs/bpu_bank.json"
+
+[files]
+synth = "build/bpu_bank/synth/bpu_bank.v"
+def = "build/bpu_bank/6_final.def"
+gds = "build/bpu_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu_bank_shift.sdc"]
+
+# The kit has typical views only, which the SDC derates by 10%
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["views/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["views/sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["views/sim/fakeram_256x128.v"]
+
+# Scan flops and chains are added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into two chains after the first placement"
+
+# Budgets of the wire cycles on the top: 700 ps for the top, the rest of the period for the bank
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.700]
+output_ns = [0.0, 0.700]
+
+# Scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads in the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
