@@ -1,0 +1,122 @@
+# Project checks beyond the sign-off command
+
+VERIFY := build/verify
+VERIFY_LAYOUT ?= laypnr -exit
+CASES := tests/cases
+
+# The latest database of each level, or the one given on the command line
+BANK_DB ?= $(firstword $(wildcard build/bpu_bank/6_final.odb) build/bpu_bank/3_detail_place.odb)
+TOP_DB ?= $(firstword $(wildcard build/bpu/8_final.odb) build/bpu/4_detail_place.odb)
+SIGNOFF_BANK ?= build/signoff-bank
+SIGNOFF_TOP ?= build/signoff-top
+BANK_NETLIST := $(VERIFY)/bank/$(notdir $(BANK_DB:.odb=.v))
+TOP_NETLIST := $(VERIFY)/top/$(notdir $(TOP_DB:.odb=.v))
+
+# RTL of each level as its design file lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+VERIFY_BANK_RTL = $(call design_files,designs/bpu_bank.json)
+VERIFY_TOP_RTL = $(call design_files,design.json)
+SIM_MODELS := $(wildcard views/sim/*.v)
+
+# Cell views of the slow corner in every flavor
+VERIFY_LIBS = $(foreach flavor,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))
+
+.PHONY: verify verify-cases equiv-bank equiv-top scan-bank scan-top reset-xcheck check-vt flat-timing sensor-check \
+	equiv-bank-case scan-bank-case reset-xcheck-case check-vt-case flat-timing-case sensor-check-case
+
+verify: equiv-bank equiv-top scan-bank scan-top reset-xcheck check-vt flat-timing sensor-check
+verify-cases: equiv-bank-case scan-bank-case reset-xcheck-case check-vt-case flat-timing-case sensor-check-case
+
+# Netlists written from the databases
+$(BANK_NETLIST): $(BANK_DB)
+	@mkdir -p $(@D)
+	WHAT=netlist DB=$< NETLIST=$@ $(VERIFY_LAYOUT) tools/verify/export.tcl > $(@:.v=.log) 2>&1 || { tail $(@:.v=.log); exit 1; }
+$(TOP_NETLIST): $(TOP_DB)
+	@mkdir -p $(@D)
+	WHAT=netlist DB=$< NETLIST=$@ $(VERIFY_LAYOUT) tools/verify/export.tcl > $(@:.v=.log) 2>&1 || { tail $(@:.v=.log); exit 1; }
+
+# Equivalence of each level's netlist with its RTL
+equiv-bank: $(BANK_NETLIST)
+	@mkdir -p $(VERIFY)
+	bash tools/verify/equiv.sh --out $(VERIFY)/equiv-bank --top bpu_bank --netlist $< \
+		--stages build/bpu_bank/synth/stages --budget 240 -- $(VERIFY_BANK_RTL) 2>&1 | tee $(VERIFY)/equiv-bank.log
+
+equiv-top: $(TOP_NETLIST)
+	@mkdir -p $(VERIFY)
+	bash tools/verify/equiv.sh --out $(VERIFY)/equiv-top --top bpu --netlist $< --stages build/bpu/synth/stages \
+		--budget 240 --blackbox bpu_bank --blackbox droop_sensor --block bpu_bank 8 -- $(VERIFY_TOP_RTL) \
+		2>&1 | tee $(VERIFY)/equiv-top.log
+
+# Scan shift through every chain
+scan-bank: $(BANK_NETLIST)
+	@mkdir -p $(VERIFY)
+	bash tools/verify/scan.sh $(VERIFY)/scan-bank bpu_bank 2 "$(VERIFY_LIBS)" "$(SIM_MODELS)" $< \
+		2>&1 | tee $(VERIFY)/scan-bank.log
+
+scan-top: $(TOP_NETLIST) $(BANK_NETLIST)
+	@mkdir -p $(VERIFY)
+	bash tools/verify/scan.sh $(VERIFY)/scan-top bpu 16 "$(VERIFY_LIBS)" "$(SIM_MODELS)" $^ \
+		2>&1 | tee $(VERIFY)/scan-top.log
+
+# Four-state reset check of the top's RTL
+RESET_SEED ?= 1
+reset-xcheck:
+	@mkdir -p $(VERIFY)
+	bash tools/verify/reset.sh $(VERIFY)/reset-xcheck $(RESET_SEED) "" "$(SIM_MODELS)" $(VERIFY_TOP_RTL) \
+		2>&1 | tee $(VERIFY)/reset-xcheck.log
+
+# SLVT share at both levels and over the chip
+check-vt: $(BANK_NETLIST) $(TOP_NETLIST)
+	python3 scripts/check_vt.py --level bank bpu_bank $(BANK_NETLIST) --level top bpu $(TOP_NETLIST) \
+		--macros fakeram_256x64 fakeram7_128x64 fakeram_256x128 droop_sensor --copies bpu_bank bank
+
+# Flat timing of both levels at SS and FF in both modes
+flat-timing:
+	@mkdir -p $(VERIFY)
+	bash tools/verify/flat_timing.sh $(VERIFY)/flat-timing "func shift" $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) \
+		2>&1 | tee $(VERIFY)/flat-timing.log; \
+	python3 scripts/check_timing.py judge $(VERIFY)/flat-timing
+
+# Sensor drop from the sign-off's maps and its interface timing
+sensor-check:
+	@mkdir -p $(VERIFY)
+	bash tools/verify/flat_timing.sh $(VERIFY)/sensor-check func $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) \
+		2>&1 | tee $(VERIFY)/sensor-check.log; \
+	python3 scripts/check_sensor.py --ir $(SIGNOFF_TOP)/ir --timing $(VERIFY)/sensor-check
+
+# Each check on its bad case, where it must fail with the expected line
+equiv-bank-case: $(BANK_NETLIST)
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/equiv-bank.log 'FAIL  bpu_bank: not equivalent' \
+		'equiv: changed: ' -- bash tools/verify/equiv.sh --out $(VERIFY)/cases/equiv-bank --top bpu_bank --netlist $< \
+		--stages build/bpu_bank/synth/stages --budget 240 --mutation $(CASES)/equiv_gate/swap_gate.sed \
+		-- $(VERIFY_BANK_RTL)
+
+scan-bank-case: $(BANK_NETLIST)
+	@mkdir -p $(VERIFY)/cases
+	sed -f $(CASES)/scan_cut/cut_scan_input.sed $< > $(VERIFY)/cases/scan_cut.v
+	cmp -s $< $(VERIFY)/cases/scan_cut.v && { echo "scan_cut changed nothing"; exit 1; } || true
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/scan-bank.log 'FAIL  chain [01] .*reaches no scan input' \
+		-- bash tools/verify/scan.sh $(VERIFY)/cases/scan-bank bpu_bank 2 "$(VERIFY_LIBS)" "$(SIM_MODELS)" \
+		$(VERIFY)/cases/scan_cut.v
+
+reset-xcheck-case:
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/reset-xcheck.log 'FAIL  fetch_ready: unknown' \
+		-- bash tools/verify/reset.sh $(VERIFY)/cases/reset-xcheck $(RESET_SEED) $(CASES)/reset_xcheck/initialized_reset.patch \
+		"$(SIM_MODELS)" $(VERIFY_TOP_RTL)
+
+check-vt-case:
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/check-vt.log 'FAIL  bank: SLVT 60.0% of 5 cells' \
+		-- python3 scripts/check_vt.py --level bank bpu_bank $(CASES)/vt_share/slvt_bank.v --macros fakeram_256x64
+
+flat-timing-case:
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/flat-timing.log 'FAIL  setup/func/SS: worst slack -' \
+		'FAIL  setup/shift/FF: worst slack -' -- bash -c 'bash tools/verify/flat_timing.sh $(VERIFY)/cases/flat-timing \
+		"func shift" $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CASES)/flat_timing/tight_uncertainty.sdc; \
+		python3 scripts/check_timing.py judge $(VERIFY)/cases/flat-timing'
+
+sensor-check-case:
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/sensor-check.log 'FAIL  drop/VDD: 9.10 mV' \
+		'PASS  drop/VSS: 2.10 mV' 'FAIL  config/setup/SS' 'FAIL  alarm/setup/FF' -- bash -c 'bash tools/verify/flat_timing.sh \
+		$(VERIFY)/cases/sensor-check func $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) \
+		$(CASES)/flat_timing/tight_uncertainty.sdc; python3 scripts/check_sensor.py --ir $(CASES)/sensor_drop \
+		--timing $(VERIFY)/cases/sensor-check'
