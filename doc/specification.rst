@@ -769,6 +769,38 @@ allocation component (3), allocation row (7), allocation tag (11), handover
 count (3). The top sends allocation component 0 when no allocation is
 requested.
 
+Implementation targets
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core clock
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C, with 5% on-chip variation,
+       and hold also at FF
+   * - AXI clock and scan shift
+     - 425 MHz (divided synchronously from the core clock), 100 MHz
+   * - clock uncertainty
+     - 35 ps for setup, 8 ps for hold
+   * - modes
+     - ``func`` and ``shift``, with full scan and clock gating
+   * - input and output delays in ``func``
+     - fetch request in 530 ps, prediction out 590 ps, update 650 ps both
+       ways, AXI4-Lite 940 ps both ways, sensor alarm out 410 ps, every other
+       port 530 ps in and 590 ps out
+   * - threshold voltage
+     - at most 28% of the cells SLVT, LVT free
+   * - static IR drop
+     - 2.5% per rail in all, 0.5% in a bank and 2.0% at the top, and 1% at
+       the sensor's pins
+   * - bank utilization and channels
+     - 52%, and plain channels between banks of at most 12 um
+   * - routing layers
+     - banks on M1 to M6 with a third of the M6 tracks free, the top up to M7,
+       M8 and M9 for power
+
 Floorplan
 ---------
 
