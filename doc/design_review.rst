@@ -5,8 +5,8 @@ The specification was reviewed before any design work, by reviewers who had
 no part in writing it and were given only the requirements and the
 specification. Each finding is a concrete case that failed on the reviewed
 text, and the specification was changed for every one. R1 to R9 come from the
-first read. C1 to C6 come from a second read of the same kind. A bench run
-marked as planned belongs to the testbench that is being written now.
+first read. C1 to C6 come from a second read of the same kind. The testbench
+runs are described in ``tb/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ marked as planned belongs to the testbench that is being written now.
        the top drops those that would change nothing. An access that has
        waited too long makes the top lower ``fetch_ready`` for one cycle, and
        the specification states the loop's rate.
-     - bench run one-block loop (planned), bench run workload (planned)
+     - bench runs ``loop`` and ``workload``
    * - R2
      - A core reset alone switched the divider to full rate and reset the AXI
        slave, so the master ran at core rate and a read accepted just before
@@ -37,8 +37,7 @@ marked as planned belongs to the testbench that is being written now.
        The AXI slave and its registers are reset by ``axi_rst_n`` only and
        complete every accepted access, and core-driven fields read their
        reset values until initialization ends.
-     - bench run core reset alone (planned), bench run AXI reset alone
-       (planned)
+     - bench runs ``core_reset`` and ``axi_reset``
    * - R3
      - A bank that is hit in every cycle cannot finish its fill before the
        next prefetch arrives, and each way of handling that prefetch loses or
@@ -46,7 +45,7 @@ marked as planned belongs to the testbench that is being written now.
      - high
      - No handover starts while one is in progress, and a starved fill access
        also lowers ``fetch_ready`` for one cycle.
-     - bench run hot bank with region changes (planned), with an assertion
+     - bench run ``hot_bank``, with a check
        that no prefetch is sent while a fill runs
    * - R4
      - With a chunk holding one way of seven rows, a row could merge only
@@ -57,7 +56,7 @@ marked as planned belongs to the testbench that is being written now.
        chunks arrive, and each hot row is read and written once. Tables of
        the two stores run together when the buffer allows, and the
        specification derives the landing time for each depth.
-     - bench run workload (planned), landing time at the chosen depth
+     - bench run ``workload``, landing time at the chosen depth
    * - R5
      - An update that arrives after its group has changed owner writes the
        old region's tag into the new owner's rows or lowers their useful
@@ -66,7 +65,7 @@ marked as planned belongs to the testbench that is being written now.
      - Each group has a handover count, which ``pred_meta`` returns and the
        update carries back. A bank drops the tagged parts of an update whose
        count differs from its own.
-     - bench run held update across a handover (planned)
+     - bench run ``regions``
    * - R6
      - A wall column of one store and two tagged tables fixed the bank's
        height, and a bank at 52% utilization then made the top about 1.8:1
@@ -109,7 +108,7 @@ marked as planned belongs to the testbench that is being written now.
      - high
      - A request whose region owns no group makes its region the first
        candidate for a handover, ahead of a predicted successor.
-     - bench run single region (planned)
+     - bench run ``train``
    * - C2
      - ``pred_meta`` and the update could not express that a region had no
        group. Such an update was either dropped whole, so the bimodal counter
@@ -117,7 +116,7 @@ marked as planned belongs to the testbench that is being written now.
      - high
      - Row 127 means no group. A provider or allocation on row 126 or 127 is
        not tagged, and the bimodal part of an update is never dropped.
-     - bench run update without a group (planned)
+     - bench run ``train``
    * - C3
      - At power-on the AXI clock still runs at core rate when its reset ends,
        while the AXI logic is timed at half rate. The release can reach part
@@ -126,8 +125,7 @@ marked as planned belongs to the testbench that is being written now.
      - high
      - The AXI logic leaves reset only after two AXI cycles at half rate, and
        the AXI ready outputs stay low until then.
-     - bench run AXI access after power-on (planned), bench run AXI reset
-       alone (planned)
+     - every bench run (an access right after the power-on reset), bench run ``axi_reset``
    * - C4
      - An entry that the new owner allocates into a row not yet merged is
        later written back as the old owner's, and until the merge the new
@@ -135,7 +133,7 @@ marked as planned belongs to the testbench that is being written now.
      - medium
      - A bank keeps a merged flag for each row of each table. Until it is
        set, lookups skip the row and tagged update parts for it are dropped.
-     - bench run allocation during a fill (planned)
+     - bench run ``regions``
    * - C5
      - The tracker learned of a fill from the banks' busy reports, which
        arrive cycles after the broadcast. Two region changes in consecutive
@@ -143,7 +141,7 @@ marked as planned belongs to the testbench that is being written now.
      - high
      - A handover is in progress from the tracker's own broadcast until every
        bank has reported the end of its fill.
-     - bench run consecutive region changes (planned), with the assertion of
+     - bench run ``regions``, with the check of
        R3
    * - C6
      - In a one-block loop whose updates never stop, the cycle freed for a
@@ -152,4 +150,4 @@ marked as planned belongs to the testbench that is being written now.
      - high
      - The free cycle goes to the starved access ahead of the normal order,
        and its claim holds until it is granted.
-     - bench run starved fill in a one-block loop (planned)
+     - bench run ``hot_bank``
