@@ -6,8 +6,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 -include tools/tools.mk
+-include tools/verify.mk
 
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 
 # A comma inside make's function arguments
@@ -34,16 +36,50 @@ BANK_COMMON := $(BANK_FLOW)/config.tcl
 # Run a recipe line with its output in a log and its time at the end
 logged = { time $(1) ; } 2>&1 | tee $(2)
 
-.PHONY: help synth-bank synth-top synth-count floorplan-bank place-bank views-bank early-bank clean-bank
+.PHONY: help synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
+	global-route-bank route-bank final-bank gds-bank views-bank early-bank signoff-bank clean-bank
 
 help:
-	@echo "synth-bank      synthesis of the bank at the slow corner"
-	@echo "synth-top       synthesis of the top, with the bank and the sensor as black boxes"
-	@echo "synth-count     bank cell counts at FILL_DEPTH 2, 4 and 6"
-	@echo "floorplan-bank  bank floorplan, macros, pins, power grid and scan flops"
-	@echo "place-bank      bank placement with scan stitching, and its picture"
-	@echo "views-bank      bank LEF abstract and slow and fast Liberty"
-	@echo "early-bank      sign-off's early checks on the placed bank"
+	@echo "synth-bank             synthesis of the bank at the slow corner"
+	@echo "synth-top              synthesis of the top, with the bank and the sensor as black boxes"
+	@echo "synth-count            bank cell counts at FILL_DEPTH 2, 4 and 6"
+	@echo "floorplan-bank         bank floorplan, macros, pins, power grid and scan flops"
+	@echo "place-bank             bank placement with scan stitching, and its picture"
+	@echo "check-floorplan-bank   floorplan and scan targets of the placed bank"
+	@echo "cts-bank               bank clock tree, setup repair at the slow corner and hold repair at both"
+	@echo "global-route-bank      bank global route, repair on its wires and antenna check"
+	@echo "route-bank             bank detailed route on M2 to M6"
+	@echo "final-bank             bank fill, final DEF and netlist, extracted timing and picture"
+	@echo "gds-bank               bank GDS, the final DEF merged with the cell layouts"
+	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
+	@echo "early-bank             sign-off's early checks on the placed bank"
+	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
+	@echo "clean-bank             remove the bank's build folder and stamps"
+	@echo "sensor-views           sensor abstract, Liberty and model from the specification's figures"
+	@echo "floorplan-top          top floorplan from the bank and sensor views"
+	@echo "power-grid-top         top power grid and bump feed points"
+	@echo "place-top              top placement with scan stitching, and its picture"
+	@echo "clock-tree-top         top clock tree and the repairs after it"
+	@echo "global-route-top       top global route"
+	@echo "detail-route-top       top detailed route"
+	@echo "final-top              top fill and final files"
+	@echo "gds-top                top GDS with the banks' and the sensor's layouts"
+	@echo "check-floorplan-top    floorplan and scan targets of the placed top"
+	@echo "check-floorplan-cases  the floorplan check on its own bad cases"
+	@echo "sources-top            copy the bump feed points into the top's sign-off configuration"
+	@echo "early-top              sign-off's early checks on the placed top"
+	@echo "signoff-top            whole sign-off of the finished top"
+	@echo "clean-top              remove the top's layout stages and stamps"
+	@echo "verify                 the project's own checks: equivalence, scan, reset, Vt share, flat timing, sensor"
+	@echo "verify-cases           each of those checks on its bad case, where it must fail"
+	@echo "equiv-bank, equiv-top  equivalence of each level's netlist with its RTL"
+	@echo "scan-bank, scan-top    scan shift simulation through every chain"
+	@echo "reset-xcheck           four-state simulation of the top's reset"
+	@echo "check-vt               SLVT share of both levels and the chip"
+	@echo "flat-timing            flat timing of both levels at the slow and fast corners"
+	@echo "sensor-check           sensor drop and interface timing"
+	@echo "*-case                 one check on its bad case (equiv-bank, scan-bank, reset-xcheck, check-vt,"
+	@echo "                       flat-timing, sensor-check)"
 
 # Bank synthesis
 SYNTH_BANK_WORDS := top=bpu_bank out=$(BANK)/synth sdc=constraints/bpu_bank_func.sdc reset=rst_n \
@@ -108,27 +144,81 @@ $(PLACE_BANK): $(FLOORPLAN_BANK)
 		2>&1 | tee $(BANK)/logs/picture.log
 	touch $@
 
-# Bank views for the top, each in a session of its own
-BANK_VIEW_STAGE ?= 3_detail_place
-BANK_VIEW_STEP := $(PLACE_BANK)
-VIEWS_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(BANK_FLOW)/views.tcl,$(BANK_VIEW_STAGE) $(PLACE_BANK_KEY))
+# Floorplan and scan targets of the placed bank
+check-floorplan-bank: $(PLACE_BANK)
+	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --level bank --def $(BANK)/3_detail_place.def
+
+# Bank clock tree and the repairs after it
+CTS_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,cts.tcl report.tcl),$(PLACE_BANK_KEY))
+CTS_BANK := $(STAMPS)/cts-bank-$(CTS_BANK_KEY)
+cts-bank: $(CTS_BANK)
+$(CTS_BANK): $(PLACE_BANK)
+	@rm -f $(STAMPS)/cts-bank-*
+	$(call logged,$(LAYOUT) $(BANK_FLOW)/cts.tcl,$(BANK)/logs/4_cts.log)
+	touch $@
+
+# Bank global route
+GLOBAL_ROUTE_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,global_route.tcl report.tcl),$(CTS_BANK_KEY))
+GLOBAL_ROUTE_BANK := $(STAMPS)/global-route-bank-$(GLOBAL_ROUTE_BANK_KEY)
+global-route-bank: $(GLOBAL_ROUTE_BANK)
+$(GLOBAL_ROUTE_BANK): $(CTS_BANK)
+	@rm -f $(STAMPS)/global-route-bank-*
+	$(call logged,$(LAYOUT) $(BANK_FLOW)/global_route.tcl,$(BANK)/logs/5_1_global_route.log)
+	touch $@
+
+# Bank detailed route
+ROUTE_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(BANK_FLOW)/route.tcl,$(GLOBAL_ROUTE_BANK_KEY))
+ROUTE_BANK := $(STAMPS)/route-bank-$(ROUTE_BANK_KEY)
+route-bank: $(ROUTE_BANK)
+$(ROUTE_BANK): $(GLOBAL_ROUTE_BANK)
+	@rm -f $(STAMPS)/route-bank-*
+	$(call logged,$(LAYOUT) $(BANK_FLOW)/route.tcl,$(BANK)/logs/5_2_route.log)
+	touch $@
+
+# Bank fill, final files, extracted timing and picture
+FINAL_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,final.tcl report.tcl picture.tcl),$(ROUTE_BANK_KEY))
+FINAL_BANK := $(STAMPS)/final-bank-$(FINAL_BANK_KEY)
+final-bank: $(FINAL_BANK)
+$(FINAL_BANK): $(ROUTE_BANK)
+	@rm -f $(STAMPS)/final-bank-*
+	$(call logged,$(LAYOUT) $(BANK_FLOW)/final.tcl,$(BANK)/logs/6_final.log)
+	PICTURE_STAGE=6_final PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(BANK_FLOW)/picture.tcl \
+		2>&1 | tee $(BANK)/logs/picture_final.log
+	touch $@
+
+# Bank GDS, merged with the cell layouts by KLayout
+GDS_BANK_KEY := $(call content_key,$(BANK_FLOW)/gds.py,$(FINAL_BANK_KEY))
+GDS_BANK := $(STAMPS)/gds-bank-$(GDS_BANK_KEY)
+gds-bank: $(GDS_BANK)
+$(GDS_BANK): $(FINAL_BANK)
+	@rm -f $(STAMPS)/gds-bank-*
+	$(call logged,$(KLAYOUT) -zz -rd def_path=$(BANK)/6_final.def -rd out=$(BANK)/6_final.gds -r $(BANK_FLOW)/gds.py,$(BANK)/logs/6_gds.log)
+	touch $@
+
+# Bank views for the top from the final stage and its extracted wires, each in a session of its own
+VIEWS_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(BANK_FLOW)/views.tcl,$(FINAL_BANK_KEY))
 VIEWS_BANK := $(STAMPS)/views-bank-$(VIEWS_BANK_KEY)
 views-bank: $(VIEWS_BANK)
-$(VIEWS_BANK): $(BANK_VIEW_STEP)
+$(VIEWS_BANK): $(FINAL_BANK)
 	@rm -f $(STAMPS)/views-bank-*
 	@mkdir -p $(BANK)/views
-	for view in lef ss ff; do \
-		$(call logged,VIEW=$$view VIEW_STAGE=$(BANK_VIEW_STAGE) $(LAYOUT) $(BANK_FLOW)/views.tcl,$(BANK)/logs/views_$$view.log) \
+	for view in lef ss tt ff; do \
+		$(call logged,VIEW=$$view VIEW_STAGE=6_final $(LAYOUT) $(BANK_FLOW)/views.tcl,$(BANK)/logs/views_$$view.log) \
 		|| exit 1; \
 	done
 	touch $@
-$(BANK)/views/bpu_bank.lef $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_ff.lib: | $(VIEWS_BANK)
+$(BANK)/views/bpu_bank.lef $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(BANK)/views/bpu_bank_ff.lib: \
+	| $(VIEWS_BANK)
 $(TOP)/synth/bpu.v: | $(SYNTH_TOP)
 
 # Sign-off's early checks on the placed bank
 early-bank: $(PLACE_BANK)
 	$(SIGNOFF) run signoff/bpu_bank.toml --early $(BANK)/3_detail_place.def --out build/signoff-early-bank \
 		2>&1 | tee $(BANK)/logs/early.log
+
+# Whole sign-off of the routed bank; it runs for a while, so start it in the background
+signoff-bank: $(GDS_BANK) $(VIEWS_BANK)
+	$(SIGNOFF) run signoff/bpu_bank.toml --out build/signoff-bank 2>&1 | tee $(BANK)/logs/signoff.log
 
 clean-bank:
 	rm -rf $(BANK) $(STAMPS)/*-bank-* $(STAMPS)/count-*

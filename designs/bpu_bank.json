@@ -32,6 +32,7 @@
  "bench": {
   "top": "bpu_tb",
   "files": [
+   "views/sim/droop_sensor.v",
    "rtl/bpu.sv",
    "rtl/bpu_axi_slave.sv",
    "rtl/bpu_clock_divider.sv",
@@ -41,7 +42,6 @@
    "rtl/bpu_registers.sv",
    "rtl/bpu_response.sv",
    "rtl/bpu_update_steer.sv",
-   "rtl/droop_sensor.sv",
    "tb/bpu_tb.sv"
   ],
   "inc": [],

@@ -48,48 +48,98 @@ bank's registers, as the sign-off does, so clock insertion delay inside the
 bank is not part of either share. A difference in clock arrival between the
 top's register and the bank's registers falls in the top's share.
 
-At placement, with an ideal clock and estimated wires, the longest input path
-of the bank reaches its port register 34 ps after the pin (378 ps of slack),
-and the longest output path takes 190 ps from the clock to the pin (251 ps of
-slack). These figures will change after clock tree synthesis and routing.
+In the routed bank, timed on extracted wires at the slow corner, the longest
+input path reaches its port register 70 ps after the pin (316 ps of slack),
+and the longest output path takes 222 ps from the register's clock pin to the
+pin (201 ps of slack). Both paths run through buffers that the repairs added,
+for hold at the inputs and for the 80 ps output slew.
 
 In scan shift mode the clock is 10 ns, and every bank port has 4.0 ns, as at
 the top.
 
-Bank outline
-------------
+Outline
+-------
 
 The bank is sized from its synthesized netlist so that its cells and macros
-fill 52% of its core. The floorplan script measures the netlist each time and
-derives the width from a fixed height:
+fill 52% of its core. Its height is the lowest that holds a wall column, and
+its width follows from the area. The floorplan script measures the netlist
+each time and derives both, so the outline follows the RTL.
 
-* The core height is 122.04 um (452 rows). A wall column of a second-level
-  store and a tagged table is 84.0 + 21.6 = 105.6 um tall, and the remaining
-  16.4 um along the pin edge hold the port registers.
-* Every flop is counted at the area of its scan twin, because the flops are
-  swapped to scan flops after the floorplan.
-* Room is kept for five hold buffers (BUFx2) on each of the 642 macro inputs,
-  which the fast corner will need.
-* The die adds a margin of 1.08 um around the core.
+The wall column stands at the west and east edges of the core. A tagged table
+sits a macro halo above the pin edge, and the second-level store stands over it
+with one row between the two, because pins of abutting macros break M4
+spacing at the shared edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the wall column
+     - Height (um)
+   * - Halo at the pin edge
+     - 2.16
+   * - Tagged table (``fakeram7_128x64``)
+     - 21.60
+   * - Row between the macros
+     - 0.27
+   * - Second-level store (``fakeram_256x128``)
+     - 84.00
+   * - Column, rounded up to 401 rows of 0.27 um
+     - 108.27
+
+The rows under the column, 2.16 um tall, are too short for taps and are
+dropped, so the port registers sit between the wall columns along the pin
+edge. Note that a reader that takes the core from the rows (the sign-off's
+core figures among them) sees only the 87.5 um between the columns.
+
+Every flop is counted at the area of its scan twin, because the flops are
+swapped to scan flops after the floorplan. Room is kept for five hold buffers
+(BUFx2) on each of the 642 macro inputs, which the fast corner needs.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Cells, flops at their scan twin's area
-     - 1722
+   * - Cells at ``FILL_DEPTH`` 6, flops at their scan twin's area
+     - 1864
    * - Hold buffers on the macro inputs
      - 234
    * - Seven SRAMs
      - 4956
    * - Core at 52%
-     - 13299
+     - 13566
 
-With the present RTL this gives a core of 108.97 x 122.04 um and a die of
-111.13 x 124.20 um. The bank synthesizes to about 11,100 cells at
-``FILL_DEPTH`` 4, fewer than the 24,000 that the specification estimates, so
-the bank is narrower than the 135 um that was planned.
+The core is therefore 13566 / 108.27 = 125.33 um wide (rounded up to the
+0.054 um site), and the die adds a margin of 1.08 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Core (um)
+     - Die (um)
+   * - Width
+     - 125.334
+     - 127.494
+   * - Height
+     - 108.270
+     - 110.430
+
+The die is 17.06 um wider than tall, which is what the top needs for its
+2:1 outline. With a west strip of 25 um, four bank columns 12 um apart, a
+spine of 40 um and an edge margin ``m`` on the north, south and east sides,
+the top is ``25 + 4w + 36 + m`` wide and ``2h + 40 + 2m`` tall for a bank of
+``w`` by ``h``. At 2:1 this gives
+
+``m = (4 (w - h) - 19) / 3``.
+
+The top's least edge margin is 6.7 um (two rows, the registers beside the
+south pins and a 4 um halo), so the top reaches 2:1 with its 25 um strip only
+when the bank is at least (19 + 3 x 6.7) / 4 = 9.8 um wider than tall. A
+narrower bank would leave the top wider than 2:1 or its west strip wider than
+25 um. At 17.06 um the edge margin is (4 x 17.06 - 19) / 3 = 16.4 um, and the
+top comes to about 587 x 294 um. The top's floorplan script reads the bank's
+size from its LEF and derives the same margin.
 
 Free M6 tracks
 --------------
@@ -98,6 +148,6 @@ The bank leaves a third of its M6 tracks to the core's fetch-to-decode bus.
 M6 is divided into periods of 8.64 um (135 tracks of 64 nm) from the die's
 lower edge, and the lowest 2.88 um (45 tracks) of each period carry a routing
 blockage over the whole width. The power straps on M6 sit in the other
-5.76 um. With the die 124.2 um tall, 15 bands leave 34.8% of the height free.
+5.76 um. With the die 110.43 um tall, 13 bands leave 33.9% of the height free.
 The LEF abstract is written without the blockages, so the bands are open to
-the top.
+the top, and the routed bank has no wire in them.

@@ -3,9 +3,10 @@ Synthesis cell counts
 
 The bank was synthesized at the slow corner (LVT cells, SS, 1176 ps) with
 registers kept as written, once for each buffer depth that the architecture
-allows. ``FILL_DEPTH`` was passed to synthesis for these counts only, and the
-design keeps its default of 4. You can repeat the counts with ``make
-synth-count``. Logic cells leave out buffers and tie cells, as the sign-off's
+allows, and once more at the RTL's default. ``FILL_DEPTH`` was passed to
+synthesis for the three depth counts only. The default is now 6, and the
+netlist of ``make synth-bank`` is the one that the layout is built from. You
+can repeat the depth counts with ``make synth-count``. Logic cells leave out buffers and tie cells, as the sign-off's
 size check does. The seven SRAMs are not counted.
 
 .. list-table::
@@ -35,6 +36,12 @@ size check does. The seven SRAMs are not counted.
      - 12,057
      - 2,511
      - 1,681
+   * - ``bpu_bank``, the default
+     - 6
+     - 12,060
+     - 12,057
+     - 2,511
+     - 1,681
    * - ``bpu``, banks and sensor as black boxes
      - 4
      - 14,558
@@ -49,8 +56,9 @@ to 4 adds 2,010 cells, because the second fill lane starts at depth 4 (see the
 specification, section "Fill"), and going from 4 to 6 adds 924. No depth
 reaches 24,000.
 
-The counts are of the synthesized netlist. Scan flops, tap cells, the scan
+The default netlist equals the depth-6 count cell for cell. The counts are of
+the synthesized netlist. Scan flops, tap cells, the input buffers, the scan
 enable tree and the repair buffers of placement come on top: the placed bank
-at depth 4 holds 13,328 cells, of which 1,912 are taps and end caps. The RTL
-was still changing while these counts were taken, so they hold for the RTL of
-this run only.
+at the default depth holds 14,428 cells, of which 1,822 are taps and end caps,
+and the routed bank 17,085, of which 2,466 are hold buffers. The top was
+counted at a depth of 4, and its count does not depend on the bank's depth.

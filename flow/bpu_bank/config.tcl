@@ -30,11 +30,18 @@ proc corner_libraries {corner} {
     return $libs
 }
 
-# Read the views of one corner and the netlist or a saved stage
-proc load_design {{stage ""} {corner SS}} {
+# Read the views of one corner or several, and the netlist or a saved stage
+proc load_design {{stage ""} {corners SS}} {
     global lef_files design netlist platform
     foreach lef $lef_files { read_lef $lef }
-    foreach lib [corner_libraries $corner] { read_liberty $lib }
+    if {[llength $corners] == 1} {
+        foreach lib [corner_libraries $corners] { read_liberty $lib }
+    } else {
+        define_corners {*}[string tolower $corners]
+        foreach corner $corners {
+            foreach lib [corner_libraries $corner] { read_liberty -corner [string tolower $corner] $lib }
+        }
+    }
     if {$stage eq ""} {
         read_verilog $netlist
         link_design $design
@@ -72,19 +79,20 @@ proc read_constraints {{sdc ""}} {
 
 # Floorplan
 set utilization 0.52
-set core_height 122.04
 set core_margin 1.08
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set macro_halo 2.16
+set stack_gap 0.27
 set center_channel 10.8
 set hold_buffers_per_pin 5
 set hold_buffer BUFx2_ASAP7_75t_L
 
-# Power grid
+# Power grid. The M5 straps stand 2.88 um apart, because at 4.32 um the estimated static drop on
+# VSS reached 0.45% against the bank's share of 0.5%.
 set m5_strap_width 0.216
-set m5_strap_pitch 4.32
+set m5_strap_pitch 2.88
 set m6_strap_width 0.288
 set m6_period 8.64
 set m6_free_band 2.88
@@ -97,3 +105,20 @@ set output_slew 80
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
 set scan_chains 2
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set cts_setup_margin 20
+
+# Hold repair keeps 10 ps at both corners: 6 ps for the top's flat timing, which reads hold inside
+# the bank 4 to 6 ps worse, and 4 ps for the step from estimated to extracted wires.
+set hold_margin 10
+
+# Routing
+set lower_layer_adjustment 0.3
+set upper_layer_adjustment 0.15
+set route_setup_margin 10
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

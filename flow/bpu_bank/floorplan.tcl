@@ -33,7 +33,14 @@ foreach inst [$block getInsts] {
 # Leave room for the hold buffers that the macro inputs will need at the fast corner
 set hold_area [expr {$macro_inputs * $hold_buffers_per_pin * [master_area [$db findMaster $hold_buffer]]}]
 
-# Size the core for the specification's utilization at the fixed height of the wall column
+# Fit the core height to the wall column: a tagged table a halo above the pin edge, and a store
+# over it at the far edge. The rows under the column are too short for taps and are dropped.
+proc master_height {name} { ord::dbu_to_microns [[[ord::get_db] findMaster $name] getHeight] }
+set column_height [expr {$macro_halo + [master_height fakeram7_128x64] + $stack_gap \
+    + [master_height fakeram_256x128]}]
+set core_height [expr {ceil($column_height / $row_height - 1e-6) * $row_height}]
+
+# Size the core width for the specification's utilization
 set core_area [expr {($cell_area + $hold_area + $macro_area) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -53,10 +60,13 @@ source flow/bpu_bank/macros.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins on the spine-facing edge, which is the south edge of a bank placed R0
+# Pins on the spine-facing edge, which is the south edge of a bank placed R0, between the wall columns
+set die_ux [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set pins_west [expr {[ord::dbu_to_microns [[$store_a getBBox] xMax]] + $macro_halo}]
+set pins_east [expr {[ord::dbu_to_microns [[$store_b getBBox] xMin]] - $macro_halo}]
 set_routing_layers -signal M2-M6 -clock M2-M6
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude top:*
+    -exclude left:* -exclude right:* -exclude top:* -exclude bottom:0-$pins_west -exclude bottom:$pins_east-$die_ux
 
 # Scan flops
 swap_scan_flops

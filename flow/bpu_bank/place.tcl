@@ -7,7 +7,7 @@ load_design $build/1_floorplan.odb
 read_constraints
 bar_cells
 
-# Keep the port registers in a strip along the pin edge, below the wall columns
+# Keep the port registers in a strip along the pin edge, between the wall columns
 set inputs {}
 foreach port [all_inputs -no_clocks] {
     if {![string match scan_* [get_name $port]]} { lappend inputs $port }
@@ -18,8 +18,22 @@ foreach port [all_outputs] {
 }
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set strip_top [expr {[$core yMin] + [ord::microns_to_dbu $port_strip]}]
+set center [expr {([$core xMin] + [$core xMax]) / 2}]
+set halo [ord::microns_to_dbu $macro_halo]
+set strip_west [$core xMin]
+set strip_east [$core xMax]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box yMin] >= $strip_top} continue
+    if {[$box xMax] < $center} {
+        set strip_west [expr {max($strip_west, [$box xMax] + $halo)}]
+    } else {
+        set strip_east [expr {min($strip_east, [$box xMin] - $halo)}]
+    }
+}
 set region [odb::dbRegion_create $block port_registers]
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [ord::microns_to_dbu $port_strip]}]
+odb::dbBox_create $region $strip_west [$core yMin] $strip_east $strip_top
 set count 0
 foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] [get_fanin -to $outputs -startpoints_only -only_cells]] {
     set inst [$block findInst [get_full_name $cell]]
@@ -32,6 +46,9 @@ puts "place: $count port registers kept within $port_strip um of the pin edge"
 # Place once to order the scan chains by location
 global_placement -skip_io -density $place_density
 stitch_scan_chains $scan_chains
+
+# Buffer the inputs, since some ports feed clock gate enables as well as their registers
+buffer_ports -inputs
 
 # Place again, driven by timing, from the first result
 global_placement -skip_io -skip_initial_place -timing_driven -routability_driven -density $place_density

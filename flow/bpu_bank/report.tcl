@@ -10,17 +10,33 @@ proc path_levels {path_end} {
     return $levels
 }
 
+# Rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "report: no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
 # Write the stage's timing, worst paths and utilization to reports/STAGE.rpt and the log
 proc report_stage {stage} {
     global reports
     set file [open $reports/$stage.rpt w]
     set block [ord::get_db_block]
 
-    # Slack
-    set setup [sta::worst_slack -max]
-    set tns [sta::total_negative_slack -max]
-    puts $file [format "worst setup slack  %.1f ps" $setup]
-    puts $file [format "total negative     %.1f ps" $tns]
+    # Slack over all corners, then at each corner
+    puts $file [format "worst setup slack  %.1f ps" [sta::worst_slack -max]]
+    puts $file [format "total negative     %.1f ps" [sta::total_negative_slack -max]]
+    puts $file [format "worst hold slack   %.1f ps" [sta::worst_slack -min]]
+    puts $file [format "hold negative      %.1f ps" [sta::total_negative_slack -min]]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        foreach side {max min} name {setup hold} {
+            set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] 0]
+            puts $file [format "%-6s at %-10s %.1f ps" $name $corner [get_property $path slack]]
+        }
+    }
 
     # Ten worst endpoints
     puts $file "\n[format {%-9s %-6s %-50s %s} slack levels start end]"
@@ -29,7 +45,7 @@ proc report_stage {stage} {
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     }
 
-    # Utilization of the core by cells, taps and macros
+    # Utilization of the core by cells, taps and macros, without fillers
     set core [$block getCoreArea]
     set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
     set cells 0
@@ -41,7 +57,7 @@ proc report_stage {stage} {
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } else {
+        } elseif {[$master getType] ne "CORE_SPACER"} {
             incr cells
             set cell_area [expr {$cell_area + $area}]
             if {[string match SDF* [$master getName]]} { incr flops }

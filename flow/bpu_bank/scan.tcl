@@ -50,6 +50,32 @@ proc chain_order {flops} {
     return $order
 }
 
+# Remove the buffers, inverters and tie cells that drive a net nothing reads any more, back to
+# the first cell that still has a load. Synthesis leaves a tie cell and a buffer on each scan output.
+proc remove_unread {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {[dict exists $seen [$current getId]] || [llength [$current getBTerms]]} continue
+        dict set seen [$current getId] 1
+        set drivers {}
+        set loads 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isInputSignal]} { incr loads } else { lappend drivers [$iterm getInst] }
+        }
+        if {$loads} continue
+        foreach inst $drivers {
+            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+            foreach term [$inst getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+            }
+            odb::dbInst_destroy $inst
+        }
+        if {[llength [$current getITerms]] == 0} { odb::dbNet_destroy $current }
+    }
+}
+
 # Stitch the chains by location after a first placement. The flops are split by x into one
 # region for each chain, which runs from scan_in[i] to scan_out[i]. The scan flops have only QN,
 # so each link inverts, which the shift test allows for.
@@ -85,7 +111,7 @@ proc stitch_scan_chains {chains} {
             [[lindex $order $link] findITerm SI] connect $net
         }
 
-        # Last flop to the output port, whose tie cell from the RTL goes
+        # Last flop to the output port, whose tie cell and buffer from the RTL go
         set last [[lindex $order end] findITerm QN]
         set net [$last getNet]
         if {$net eq "NULL"} {
@@ -94,15 +120,7 @@ proc stitch_scan_chains {chains} {
         }
         set old [$output getNet]
         $output disconnect
-        if {$old ne "NULL"} {
-            foreach iterm [$old getITerms] {
-                set inst [$iterm getInst]
-                if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
-        }
+        if {$old ne "NULL"} { remove_unread $old }
         $output connect $net
         puts "scan: chain $chain has [llength $order] flops"
     }

@@ -41,11 +41,12 @@ if {$view eq "lef"} {
     exit
 }
 
-# Timing model of one corner. The constraints are copied without set_driving_cell, which
-# would put the clock port's driver into every arc, and without the derates, which the top
-# applies to the bank's arcs itself.
-set corner [dict get {ss SS ff FF} $view]
+# Timing model of one corner, on the wires extracted at the final stage. The constraints are copied
+# without set_driving_cell, which would put the clock port's driver into every arc, and without the
+# derates, which the top applies to the bank's arcs itself.
+set corner [dict get {ss SS tt TT ff FF} $view]
 load_design $build/$stage.odb $corner
+read_spef $build/$stage.spef
 set source [open $func_sdc]
 set copy [open $views/${design}_views.sdc w]
 foreach line [split [read $source] \n] {
@@ -54,6 +55,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_constraints $views/${design}_views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

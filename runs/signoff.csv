@@ -1,0 +1,12 @@
+name,figure,value
+bpu_bank,cell_area_um2,2173.15
+bpu_bank,core_area_um2,9477.31
+bpu_bank,die_area_um2,14079.2
+bpu_bank,excepted_endpoints,0
+bpu_bank,exceptions,2
+bpu_bank,hold_slack_ns,0.007524
+bpu_bank,period_ns,1.176
+bpu_bank,setup_slack_ns,0.186186
+bpu_bank,synth_cells,12060
+bpu_bank,timed_endpoints,11552
+bpu_bank,wire_length_um,138875
