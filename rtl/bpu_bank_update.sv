@@ -319,8 +319,15 @@ module bpu_bank_update (
     end else if (!taken && bimodal_counter != 2'd0) begin
       bimodal_next = bimodal_counter - 2'd1;
     end
+
+    // Write the counter with a constant select per position. A variable select on the
+    // left is netlisted as a negative-offset select, which some simulators read wrongly.
     bimodal_new_row = bimodal_data;
-    bimodal_new_row[{counter_index, 1'b0} +: 2] = bimodal_next;
+    for (int c = 0; c < 32; c++) begin
+      if (counter_index == 5'(c)) begin
+        bimodal_new_row[2*c +: 2] = bimodal_next;
+      end
+    end
   end
 
   assign provider_changed = provider_tagged ? tagged_changed : bimodal_next != bimodal_counter;
