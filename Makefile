@@ -54,6 +54,7 @@ help:
 	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
+	@echo "ci                     the checks of every landing, as continuous integration runs them"
 	@echo "clean-bank             remove the bank's build folder and stamps"
 	@echo "sensor-views           sensor abstract, Liberty and model from the specification's figures"
 	@echo "floorplan-top          top floorplan from the bank and sensor views"
@@ -225,3 +226,36 @@ clean-bank:
 
 # Top layout
 -include flow/bpu/bpu.mk
+
+# Continuous integration
+#
+# Every landing runs the testbench, coverage and mutants at both levels, the bank's flow through
+# placement with its equivalence, scan and floorplan checks, the early sign-off of both levels and
+# the checks' own bad cases. Each step is run even after a failure, and the last line counts them.
+CI_STEPS := \
+	"$(SIGNOFF) run signoff/bpu_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/bank" \
+	"$(SIGNOFF) run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top" \
+	"$(MAKE) place-bank" \
+	"$(MAKE) check-floorplan-bank" \
+	"$(MAKE) equiv-bank BANK_DB=$(BANK)/2_global_place.odb" \
+	"$(MAKE) scan-bank BANK_DB=$(BANK)/2_global_place.odb" \
+	"$(MAKE) early-bank" \
+	"$(MAKE) place-top" \
+	"$(MAKE) check-floorplan-top" \
+	"$(MAKE) early-top" \
+	"$(MAKE) reset-xcheck" \
+	"$(MAKE) check-floorplan-cases" \
+	"$(MAKE) equiv-bank-case BANK_DB=$(BANK)/2_global_place.odb" \
+	"$(MAKE) scan-bank-case BANK_DB=$(BANK)/2_global_place.odb" \
+	"$(MAKE) reset-xcheck-case" \
+	"$(MAKE) check-vt-case"
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
