@@ -64,7 +64,11 @@
    "+test=hot_bank",
    "+test=core_reset",
    "+test=axi_reset",
-   "+test=registers"
+   "+test=registers",
+   "+test=fills",
+   "+test=tracker",
+   "+test=groups",
+   "+test=starve"
   ]
  },
  "spec": "doc/specification.rst",

@@ -341,7 +341,7 @@ class Bank:
             elif allocation_part:
                 self.apply_allocation(u)
 
-    def fill(self, prefetch, same_tag_keeps="incoming"):
+    def fill(self, prefetch):
         """Apply a whole fill. Return the number of same-tag merges seen."""
         group = prefetch["group"]
         self.handover_count[group] = prefetch["handover_count"]
@@ -357,14 +357,10 @@ class Bank:
                 hot = self.tagged[t][GROUP_ROWS * group + r]
                 for w in range(WAYS):
                     e = 4 * r + w
+                    buffer[e] = hot[w]
                     if incoming[e] and hot[w] and entry_tag(incoming[e]) == entry_tag(hot[w]):
                         same_tag += 1
-                        if same_tag_keeps == "hot":
-                            buffer[e] = hot[w]
-                        elif same_tag_keeps == "empty":
-                            buffer[e] = 0
                     else:
-                        buffer[e] = hot[w]
                         hot[w] = incoming[e]
             if prefetch["old_valid"]:
                 old_base = 8 * prefetch["old_slot"] + 4 * (t % 2)
@@ -512,10 +508,10 @@ class Predictor:
         taken_vector, slot_meta = self.banks[bank].lookup(bimodal_index, rows, tags, excluded)
         return pack_meta(bank, bimodal_index, rows, tags, handover_count, slot_meta), taken_vector
 
-    def fill(self, prefetch, same_tag_keeps="incoming"):
+    def fill(self, prefetch):
         same_tag = 0
         for bank in self.banks:
-            same_tag += bank.fill(prefetch, same_tag_keeps)
+            same_tag += bank.fill(prefetch)
         return same_tag
 
 

@@ -2,6 +2,7 @@
 """Jannu-BPU testbench cases."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -9,15 +10,17 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bpu_model import (  # noqa: E402
-    pack_update, unpack_meta, slot_mask, REGISTER_ID, REGISTER_CONTROL, REGISTER_STATUS,
-    REGISTER_SENSOR_CONFIG, REGISTER_LANDING_CYCLES, REGISTER_HANDOVER_COUNT,
+    GROUP_ROWS, pack_update, unpack_meta, slot_mask, REGISTER_ID, REGISTER_CONTROL,
+    REGISTER_STATUS, REGISTER_SENSOR_CONFIG, REGISTER_LANDING_CYCLES, REGISTER_HANDOVER_COUNT,
 )
 from session import (  # noqa: E402
     Session, FULL_META, OP_DROOP, OP_CHECK_ALARM, OP_IDLE, OP_WAIT_READY, OP_MARK,
-    MARK_RATE_START, AXI_WAIT_MAIN, AXI_WAIT_OUTSTANDING,
+    MARK_RATE_START, AXI_WAIT_MAIN, AXI_WAIT_OUTSTANDING, SECOND_TABLE_CYCLES,
 )
 
 GENERATOR = "model/make_cases.py"
+DROP_GAP_MIN = 16
+DROP_COUNT_MIN = 3
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
@@ -80,6 +83,197 @@ class Program:
             s.update(indices[block], slot, taken, conditional=conditional, mispredict=mispredict)
         s.drain()
         return indices
+
+
+# Table contents at known places
+
+PROBE_HISTORY = [0] * 140
+SPARE_INDEX = 0x2A9
+RECIPE_PAIRS = (((1, 1), (6, 2)), ((1, 2), (6, 1)), ((2, 1), (5, 2)), ((2, 2), (5, 1)),
+                ((0, 1), (7, 2)), ((0, 2), (7, 1)), ((0, 3), (7, 0)), ((0, 0), (7, 3)))
+
+
+def step_entry(counter, useful, taken, alternate):
+    direction = counter >> 2
+    counter = min(7, counter + 1) if taken else max(0, counter - 1)
+    if direction != alternate:
+        useful = min(3, useful + 1) if direction == taken else max(0, useful - 1)
+    return counter, useful
+
+
+def recipes(held):
+    """Shortest update sequences to each counter and useful value.
+
+    A held entry must show useful bits above 0 after its first step, so that the
+    next allocation in its row takes the next way.
+    """
+    if held:
+        starts = [((5, 1), [1, (1, 0)]), ((2, 1), [0, (0, 1)])]
+    else:
+        starts = [((4, 0), [1]), ((3, 0), [0])]
+    paths = dict(starts)
+    queue = [state for state, _ in starts]
+    for state in queue:
+        for taken in (0, 1):
+            for alternate in (0, 1):
+                following = step_entry(*state, taken, alternate)
+                if following not in paths:
+                    paths[following] = paths[state] + [(taken, alternate)]
+                    queue.append(following)
+    return paths
+
+
+RECIPES = {True: recipes(True), False: recipes(False)}
+
+
+def probe_points(rng):
+    """Two blocks for each bank and row offset, whose tags differ in as many bits as possible."""
+    points = {}
+    for bank in range(8):
+        for row in range(7):
+            choices = [x for x in range(256) if x % 7 == row]
+            best = max(bin(a ^ b).count("1") for a in choices for b in choices)
+            pairs = [(a, b) for a in choices for b in choices
+                     if a != b and bin(a ^ b).count("1") == best]
+            points[bank, row] = rng.choice(pairs)
+    return points
+
+
+def way_place(table, way, bank, row):
+    """Probe block (0 or 1) and slot of a way.
+
+    The two tables read from one block take opposite halves of the slots, and the two
+    tables of a store take complementary slots. The slot order turns from row to row,
+    so every way of a bank meets most slots.
+    """
+    half, turn = divmod((row + bank) % 8, 4)
+    if table in (3, 4):
+        turn = (turn + 1 + bank) % 4
+    slot = (way + turn) % 4 + 4 * half
+    return probe_block(table), slot if table in (1, 4) else 7 - slot
+
+
+def probe_block(table):
+    return 0 if table in (2, 4) else 1
+
+
+def probe_address(region, bank, point):
+    return address(region, (point << 3) | bank)
+
+
+def table_tag(region, point):
+    return ((region & 7) << 8) | point
+
+
+class Contents:
+    """Entries that one region writes into its group, and the lookups that read them."""
+
+    def __init__(self, region, points):
+        self.region = region
+        self.points = points
+        self.entries = []
+
+    def add(self, bank, row, table, way, state, tag_way=None):
+        """Place an entry at a way, with the tag that the layout gives to tag_way."""
+        self.entries.append((bank, row, table, way, state, way if tag_way is None else tag_way))
+
+    def fill_all(self, rng):
+        """An entry at every place, the two tables of a store with complementary values."""
+        for bank in range(8):
+            for row in range(7):
+                for way in range(4):
+                    for pair in ((1, 2), (3, 4)):
+                        states = list(rng.choice(RECIPE_PAIRS))
+                        rng.shuffle(states)
+                        for table, state in zip(pair, states):
+                            self.add(bank, row, table, way, state)
+
+    def write(self, s, group):
+        """Allocate and train every entry with updates forged for the group's rows.
+
+        Consecutive updates go to different banks where the order allows it, so the
+        banks apply them side by side.
+        """
+        steps = {}
+        rounds = {}
+        for entry in self.entries:
+            bank, row, table, way, state, _ = entry
+            held = any(e[:3] == (bank, row, table) and e[3] > way for e in self.entries)
+            path = RECIPES[held][state]
+            trained = self.provider_fields(s, entry, group)
+            first = [dict(trained, taken=path[0], mispredict=1, provider=0, provider_row=127,
+                          allocation=table, allocation_row=trained["provider_row"],
+                          allocation_tag=trained["provider_tag"])]
+            later = list(path[1:])
+            if held:
+                taken, alternate = later.pop(0)
+                first.append(dict(trained, taken=taken, alternate=alternate))
+            if state[0] in (0, 7):
+                later.append((state[0] >> 2, state[0] >> 2))
+            rounds.setdefault((row, way, table), []).append((bank, first))
+            if later:
+                steps[row, table, way, bank] = (trained, later)
+
+        # Allocate way by way, each bank in turn
+        for key in sorted(rounds):
+            for position in range(2):
+                for bank, first in sorted(rounds[key], key=lambda item: item[0]):
+                    if position < len(first):
+                        s.update_raw(pack_update(first[position]))
+
+        # Take the remaining steps once every way of the row is allocated
+        while steps:
+            for key in sorted(steps):
+                trained, later = steps[key]
+                taken, alternate = later.pop(0)
+                s.update_raw(pack_update(dict(trained, taken=taken, alternate=alternate)))
+                if not later:
+                    del steps[key]
+        s.drain()
+
+    def provider_fields(self, s, entry, group):
+        """Update fields that find the entry as a tagged provider, kept at the top."""
+        bank, row, table, _, _, tag_way = entry
+        block, slot = way_place(table, tag_way, bank, row)
+        return dict(bank=bank, slot=slot, conditional=1, bimodal_index=SPARE_INDEX,
+                    bimodal_counter=1, provider=table, provider_row=GROUP_ROWS * group + row,
+                    provider_tag=table_tag(self.region, self.points[bank, row][block]),
+                    provider_counter=3, allocation_row=127,
+                    handover_count=s.model.tracker.handover_count[group])
+
+    def probe(self, s):
+        """Look up every row that holds an entry, from its blocks, on the probe history."""
+        if s.model.history & ((1 << len(PROBE_HISTORY)) - 1):
+            s.history_preload(PROBE_HISTORY)
+        wanted = sorted({(row, bank, probe_block(table))
+                         for bank, row, table, way, _, _ in self.entries})
+        for row, bank, block in wanted:
+            s.request(probe_address(self.region, bank, self.points[bank, row][block]))
+        s.drain(16)
+
+
+def fresh_region(s, region, check=True):
+    """Give a new region its group on demand, then look it up once more."""
+    s.request(address(region, 0x6A8 | (region & 7)))
+    s.barrier()
+    if check:
+        s.request(address(region, 0x5D0 | ((region >> 3) & 7)))
+        s.drain(12)
+
+
+def slot_of(s, region):
+    return s.model.tracker.slot_of(region)
+
+
+def group_of(s, region):
+    slot = slot_of(s, region)
+    return None if slot is None else s.model.tracker.group_of[slot]
+
+
+def starts_handover(tracker, region):
+    probe = copy.deepcopy(tracker)
+    candidate = probe.lookup(region, 0)[3]
+    return probe.handover(candidate, 1) is not None
 
 
 # Runs
@@ -297,6 +491,7 @@ def loop_case():
 
     # Loop with updates that change the bimodal counter of slot 1
     s.history_preload([1, 0] * 128)
+    s.gap_start(DROP_GAP_MIN, DROP_COUNT_MIN)
     s.begin_decoupled([1, 0], meta_mask=FULL_META & ~slot_mask(1), taken_mask=0xFD, rate=True)
     first = s.request(loop)
     for number in range(1199):
@@ -304,6 +499,7 @@ def loop_case():
     for number in range(31):
         s.decoupled_update(first, 1)
     s.end_decoupled(rate_minimum=16 / 17, updates_first=True)
+    s.gap_stop()
     s.drain(200)
 
     # Check that every update has landed
@@ -652,6 +848,292 @@ def workload_case():
     return s
 
 
+def fills_case():
+    """Complete groups handed over and back, merges with equal tags, lookups during a fill."""
+    s = Session("fills")
+    rng = random.Random(71)
+    power_on(s)
+    points = probe_points(rng)
+    region_r = 0x4C5
+    region_f = 0x4D5
+    fillers = [0x5100 + 0x11 * i for i in range(16)]
+    region_s = 0x5F03
+
+    # Fill every place of region R's group and read it back
+    s.request(address(region_r, 0x700))
+    s.barrier()
+    group = group_of(s, region_r)
+    contents_r = Contents(region_r, points)
+    contents_r.fill_all(rng)
+    contents_r.write(s, group)
+    contents_r.probe(s)
+
+    # Allocate once more into every row, which takes a way or ages the row
+    count = s.model.tracker.handover_count[group]
+    for row in range(7):
+        for table in range(1, 5):
+            for bank in range(8):
+                block, slot = way_place(table, row % 4, bank, row)
+                s.update_raw(pack_update(dict(
+                    bank=bank, slot=slot ^ 4, conditional=1, taken=row & 1, mispredict=1,
+                    bimodal_index=SPARE_INDEX, bimodal_counter=1, provider_row=127,
+                    allocation=table, allocation_row=GROUP_ROWS * group + row,
+                    allocation_tag=table_tag(region_r, points[bank, row][block]),
+                    handover_count=count)))
+    s.drain()
+    contents_r.probe(s)
+
+    # Read R's group while F's group is filled
+    s.request(address(region_f, 0x700))
+    contents_r.probe(s)
+    s.barrier()
+
+    # Give F entries with R's tag at way 0 and another of R's tags at way 1
+    contents_f = Contents(region_f, points)
+    for bank in range(8):
+        for row in (0, 3, 6):
+            for table in range(1, 5):
+                contents_f.add(bank, row, table, 0, rng.choice(RECIPE_PAIRS)[0])
+                contents_f.add(bank, row, table, 1, rng.choice(RECIPE_PAIRS)[1], tag_way=3)
+    contents_f.write(s, group_of(s, region_f))
+    contents_f.probe(s)
+
+    # Use the other groups, so R's group is the least recent
+    for region in fillers:
+        fresh_region(s, region, check=False)
+
+    # Hand R's group to S, which writes R's entries back while updates of F's rows
+    # take the same macros
+    s.request(address(region_s, 0x6A8))
+    for number in range(8):
+        for bank in range(8):
+            table = (1, 3, 2, 4)[number % 4]
+            entry = rng.choice([e for e in contents_f.entries if e[0] == bank and e[2] == table])
+            fields = contents_f.provider_fields(s, entry, group_of(s, region_f))
+            s.update_raw(pack_update(dict(fields, taken=rng.randint(0, 1),
+                                          alternate=rng.randint(0, 1))))
+    s.barrier()
+    s.request(address(region_s, 0x5D0))
+    s.drain()
+
+    # Bring R back into F's group, which merges and writes F's entries back. The
+    # first lookups find the second table of each store not merged yet.
+    s.history_preload(PROBE_HISTORY)
+    s.request(address(region_r, 0x701))
+    for number in range(SECOND_TABLE_CYCLES):
+        bank = number % 8
+        row = (0, 3, 6)[number % 3]
+        s.request(probe_address(region_r, bank, points[bank, row][probe_block(2)]))
+    s.barrier()
+    contents_r.probe(s)
+
+    # Bring F back and read its entries
+    s.request(address(region_f, 0x701))
+    s.barrier()
+    contents_f.probe(s)
+    s.finish()
+    return s
+
+
+def tracker_case():
+    """Every tracker slot, generations that differ in every bit, successors of renewed slots."""
+    s = Session("tracker")
+    rng = random.Random(79)
+    power_on(s)
+    points = probe_points(rng)
+    tracker = s.model.tracker
+
+    # Renew every slot 127 times without fills, reading each bimodal row of each bank twice
+    s.set_fill_enable(False)
+    for number in range(32 * 127 - 1):
+        combo = number % 2048
+        bank, row = combo & 7, combo >> 3
+        quarter = (combo + (number >> 11)) & 3
+        region = ((0x400 + number) << 2) | (row >> 6)
+        s.request(address(region, ((row & 63) << 5) | (quarter << 3) | bank))
+    s.drain(12)
+    s.set_fill_enable(True)
+
+    # Give generations 0x7F and 0x80 to two regions with entries in every bank and table
+    returning = []
+    for region in (0x61D, 0x62E):
+        fresh_region(s, region)
+        contents = Contents(region, points)
+        for bank in range(8):
+            for table in range(1, 5):
+                state = rng.choice(RECIPE_PAIRS)[table % 2]
+                contents.add(bank, (bank + table) % 7, table, 0, state)
+        contents.write(s, group_of(s, region))
+        contents.probe(s)
+        returning.append(contents)
+    assert [tracker.generation[slot_of(s, c.region)] for c in returning] == [0x7F, 0x80]
+
+    # Fill the other slots, which takes both groups and writes their entries back
+    newcomers = [0x7000 + 0x23 * i for i in range(62)]
+    for region in newcomers[:18]:
+        fresh_region(s, region)
+    assert all(group_of(s, c.region) is None for c in returning)
+    for contents in returning:
+        s.request(address(contents.region, 0x702))
+        s.barrier()
+        contents.probe(s)
+    for region in newcomers[18:30]:
+        fresh_region(s, region)
+
+    # Around every slot: the oldest region keeps its slot after a hit of another
+    # region, and a successor whose slot is renewed in the next cycle is forgotten
+    for region in newcomers[30:]:
+        owner = tracker.region[(tracker.pointer - 1) % 32]
+        oldest = tracker.region[tracker.pointer]
+        if group_of(s, oldest) is None:
+            s.request(address(oldest, 0x703))
+            s.barrier()
+        s.set_fill_enable(False)
+        s.request(address(owner, 0x704))
+        s.request(address(oldest, 0x705))
+        s.request(address(region, 0x706))
+        s.idle(4)
+        s.set_fill_enable(True)
+
+        # Enter the owner again, which must start no handover
+        entry = next(other for other in newcomers
+                     if group_of(s, other) is not None and other not in (owner, oldest)
+                     and not starts_handover(tracker, other))
+        s.request(address(entry, 0x707))
+        s.idle(4)
+        s.request(address(owner, 0x708))
+        s.idle(4)
+        assert not tracker.in_progress and group_of(s, region) is None
+        s.request(address(region, 0x709))
+        s.barrier()
+        s.request(address(region, 0x70A))
+        s.drain(12)
+    s.finish()
+    return s
+
+
+def groups_case():
+    """Updates of every group in every bank, with the current and a stale handover count.
+
+    Each group and bank also gets an update that names an allocation without a
+    mispredict, which must allocate nothing.
+    """
+    s = Session("groups")
+    rng = random.Random(83)
+    power_on(s)
+    points = probe_points(rng)
+    tracker = s.model.tracker
+
+    # Hand over every group once and half of them twice
+    for number in range(27):
+        fresh_region(s, 0x3100 + 0x19 * number, check=False)
+    counts = tracker.handover_count
+    assert sorted(set(counts)) == [1, 2]
+    owners = {tracker.group_of[slot]: tracker.region[slot] for slot in range(32)
+              if tracker.group_of[slot] is not None}
+
+    # Allocate and train one entry per group and bank, then repeat both with a stale count
+    places = {}
+    for group in range(18):
+        for bank in range(8):
+            row = (group + bank) % 7
+            table = (group + 3 * bank) % 4 + 1
+            slot = (group + bank) % 8
+            point = points[bank, row][0]
+            places[group, bank] = point
+            taken = rng.randint(0, 1)
+            fields = dict(bank=bank, slot=slot, conditional=1, taken=taken, mispredict=1,
+                          bimodal_index=SPARE_INDEX, bimodal_counter=1, provider_row=127,
+                          allocation=table, allocation_row=GROUP_ROWS * group + row,
+                          allocation_tag=table_tag(owners[group], point),
+                          handover_count=counts[group])
+            step = dict(fields, mispredict=0, allocation=0, allocation_row=127, taken=1 - taken,
+                        alternate=taken, provider=table, provider_row=GROUP_ROWS * group + row,
+                        provider_tag=table_tag(owners[group], point), provider_counter=3)
+            stale = 3 - counts[group]
+            for word in (fields, step, dict(fields, slot=slot ^ 4, handover_count=stale),
+                         dict(step, taken=taken, handover_count=stale),
+                         dict(fields, slot=slot ^ 2, mispredict=0)):
+                s.update_raw(pack_update(word))
+    s.drain()
+
+    # Read every entry back, without a handover on the way
+    handovers = tracker.handovers
+    s.history_preload(PROBE_HISTORY)
+    for group in range(18):
+        for bank in range(8):
+            s.request(probe_address(owners[group], bank, places[group, bank]))
+    s.drain()
+    assert tracker.handovers == handovers
+    s.finish()
+    return s
+
+
+def starve_case():
+    """A fill starved by a one-block loop on each bank, timed against the starvation bound."""
+    s = Session("starve")
+    power_on(s)
+    region = 0x2B7
+    s.request(address(region, 0x700))
+    s.barrier()
+    for bank in range(8):
+        loop = address(region, 0x150 | bank)
+        s.gap_start(DROP_GAP_MIN, DROP_COUNT_MIN)
+        s.begin_decoupled([0])
+        for number in range(24):
+            s.request(loop)
+        s.request(address(0x2C00 + bank, 0x150 | ((bank + 1) % 8)))
+        for number in range(200):
+            s.request(loop)
+        s.end_decoupled()
+        s.gap_stop()
+        s.barrier()
+        s.drain()
+
+    # Starve the bimodal updates of a region without a group on each bank
+    s.set_fill_enable(False)
+    region_b = 0x2E6
+    s.history_preload([1, 0] * 128)
+    for bank in range(8):
+        loop = address(region_b, 0x0A0 | bank)
+        s.gap_start(DROP_GAP_MIN, DROP_COUNT_MIN)
+        s.begin_decoupled([1, 0], meta_mask=FULL_META & ~slot_mask(1), taken_mask=0xFD)
+        first = s.request(loop)
+        for number in range(299):
+            s.request(loop)
+        for number in range(8):
+            s.decoupled_update(first, 1)
+        s.end_decoupled(updates_first=True)
+        s.gap_stop()
+        s.drain()
+    s.set_fill_enable(True)
+
+    # Starve updates that also allocate in the looping region's group, once the fill
+    # for its successor has ended
+    s.request(address(region, 0x0C0))
+    s.barrier()
+    s.exact = False
+    group = group_of(s, region)
+    count = s.model.tracker.handover_count[group]
+    for bank in range(8):
+        loop = address(region, 0x0C0 | bank)
+        s.gap_start(DROP_GAP_MIN, DROP_COUNT_MIN)
+        s.begin_decoupled([1, 0])
+        for number in range(300):
+            s.request(loop)
+        for number in range(8):
+            s.decoupled_raw(lambda taken, n=number, b=bank: pack_update(dict(
+                bank=b, slot=n, conditional=1, taken=taken, mispredict=1,
+                bimodal_index=SPARE_INDEX, bimodal_counter=1, provider_row=127,
+                allocation=(b + n) % 4 + 1, allocation_row=GROUP_ROWS * group + n % 7,
+                allocation_tag=0x155 ^ (n << 4) ^ b, handover_count=count)))
+        s.end_decoupled(updates_first=True)
+        s.gap_stop()
+        s.drain()
+    s.finish()
+    return s
+
+
 RUNS = {
     "workload": workload_case,
     "train": train_case,
@@ -661,6 +1143,10 @@ RUNS = {
     "core_reset": core_reset_case,
     "axi_reset": axi_reset_case,
     "registers": registers_case,
+    "fills": fills_case,
+    "tracker": tracker_case,
+    "groups": groups_case,
+    "starve": starve_case,
 }
 
 

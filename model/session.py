@@ -41,6 +41,8 @@ MARK_COUNT_UPDATES = 1
 MARK_RATE_START = 2
 MARK_RATE_STOP = 4
 MARK_RATE_FIGURE = 8
+MARK_GAP_START = 1 << 36
+MARK_GAP_STOP = 1 << 37
 
 META_BITS = 176
 FULL_META = (1 << META_BITS) - 1
@@ -51,6 +53,11 @@ MISPREDICT_CODES = {None: 0, 1: 1, 0: 2}
 POLL_DELAY = 12
 # Idle cycles that let every queued update land
 DRAIN_CYCLES = 64
+# Cycles after the trigger request in which no row of a store's second table can be
+# merged yet: the first table's 7 reads and 7 writes come first, on one macro, after
+# the prefetch has reached the bank
+SECOND_TABLE_CYCLES = 10
+SECOND_TABLES = (1, 3)
 MAX_WORLDS = 64
 
 
@@ -87,6 +94,7 @@ class Session:
         self.decoupled = None
         self.alarm = 0
         self.events = {}
+        self.last_pause = -1
 
     @property
     def model(self):
@@ -96,6 +104,8 @@ class Session:
         self.events[name] = self.events.get(name, 0) + amount
 
     def main_op(self, code, payload=0):
+        if code not in (OP_REQUEST, OP_UPDATE_RAW):
+            self.last_pause = len(self.main)
         self.main.append((code << 124) | payload)
         return len(self.main) - 1
 
@@ -149,18 +159,10 @@ class Session:
         self.fill_trigger = self.pending_trigger
         if self.exact:
             self.check_no_pending_updates(prefetch["group"])
-            worlds = []
             for world in self.worlds:
-                probe = world.clone()
-                if probe.fill(prefetch) == 0:
-                    worlds.append(probe)
-                    continue
-                self.count("same_tag_merge")
-                for keeps in ("incoming", "hot", "empty"):
-                    variant = world.clone()
-                    variant.fill(prefetch, keeps)
-                    worlds.append(variant)
-            self.worlds = worlds
+                same_tag = world.fill(prefetch)
+                if same_tag:
+                    self.count("same_tag_merge", same_tag)
             self.check_worlds()
         return prefetch
 
@@ -254,20 +256,23 @@ class Session:
     def exact_record(self, fields, group, meta_mask, taken_mask):
         """Record of a request; also tell whether its lookup timing can change its result."""
         index = len(self.requests)
-        subsets = range(1 << TABLES) if group is not None and group == self.fill_group else (0,)
-        base_meta, base_taken = self.model.predict(fields)
+        subsets = [0]
+        if group is not None and group == self.fill_group:
+            subsets = list(range(1 << TABLES))
+            if self.second_tables_unmerged():
+                subsets = [subset for subset in subsets
+                           if all((subset >> t) & 1 for t in SECOND_TABLES)]
+                self.count("second_tables_unmerged")
+        choices = [[t for t in range(TABLES) if (subset >> t) & 1] for subset in subsets]
+        base_meta, base_taken = self.model.predict(fields, choices[0])
         differ_meta = 0
         differ_taken = 0
         uncertain = False
         for world in self.worlds:
-            meta, taken = world.predict(fields)
-            world.predictions[index] = (meta, taken)
-            differ_meta |= meta ^ base_meta
-            differ_taken |= taken ^ base_taken
-            for subset in subsets[1:]:
-                excluded = [t for t in range(TABLES) if (subset >> t) & 1]
-                other_meta, other_taken = world.predict(fields, excluded)
-                if (other_meta, other_taken) != (meta, taken):
+            outcomes = [world.predict(fields, excluded) for excluded in choices]
+            world.predictions[index] = outcomes[0]
+            for other_meta, other_taken in outcomes:
+                if (other_meta, other_taken) != outcomes[0]:
                     uncertain = True
                 differ_meta |= other_meta ^ base_meta
                 differ_taken |= other_taken ^ base_taken
@@ -287,6 +292,14 @@ class Session:
         if any((base_meta >> (88 + 11 * s)) & 7 for s in range(8)):
             self.count("tagged_prediction")
         return self.pack_record(base_meta, mask, base_taken, tmask), uncertain
+
+    def second_tables_unmerged(self):
+        """The next request falls in the first cycles of a fill that a request started.
+
+        Requests and raw updates each take one cycle here, and nothing else lies between.
+        """
+        trigger = self.requests[self.fill_trigger].op
+        return self.last_pause < trigger and len(self.main) - trigger <= SECOND_TABLE_CYCLES
 
     def variant_before_handover(self, tracker, address, index, prefetch, adjacent):
         """Record of a request looked up in the cycle in which the handover starts.
@@ -427,6 +440,13 @@ class Session:
         if rate_minimum is not None or figure:
             self.rate_stop(rate_minimum, figure)
         return phase["start"]
+
+    def gap_start(self, least, drops):
+        """Time the falls of fetch_ready: at least `least` cycles apart, `drops` of them in all."""
+        self.main_op(OP_MARK, MARK_GAP_START | (least << 40) | (drops << 48))
+
+    def gap_stop(self):
+        self.main_op(OP_MARK, MARK_GAP_STOP)
 
     def rate_stop(self, minimum=None, figure=False):
         ppm = 0 if minimum is None else int(round(minimum * 1e6))
