@@ -54,6 +54,7 @@ help:
 	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
+	@echo "signoff                both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "ci                     the checks of every landing, as continuous integration runs them"
 	@echo "clean-bank             remove the bank's build folder and stamps"
 	@echo "sensor-views           sensor abstract, Liberty and model from the specification's figures"
@@ -256,6 +257,22 @@ ci:
 	for step in $(CI_STEPS); do \
 		echo "ci: $$step"; \
 		if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off of both levels from committed files, then the project's own checks
+#
+# The bank goes first, since the top's check of its levels reads the bank's run. Every step runs
+# even after a failure, and the last line counts them.
+SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) -k verify" "$(MAKE) -k verify-cases"
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		if eval "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

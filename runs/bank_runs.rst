@@ -163,6 +163,15 @@ an estimate.
      - 0
      - 2173
      -
+   * - S5, R6 with the mutation fix in the update unit, ``--record``
+     - sign-off, PASS
+     - 186.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 2173
+     - 52.9%
 
 Hold in R4 and R5 is the worst over both corners, an input path at the slow
 corner in both. Blank cells were not recorded.
@@ -376,3 +385,16 @@ that the project keeps:
 The static drop of R6 rests on the estimate above. The SRAM timing views are
 typical only, and the sign-off derates them by 10%. The drc check ran on 36
 of the die's 156 windows of 10 um.
+
+Sign-off with the testbench (S5)
+--------------------------------
+
+The bimodal write was rewritten with a constant select per position so that
+the mutant check's reading of the RTL simulates alike, and four testbench runs
+were added for the survivors. The netlist of synthesis did not change, so the
+layout of R6 stands. S5 ran every check and ended with ``SIGNOFF PASS``: the
+bench, coverage (99.1% of lines, 98.9% of branches), mutants (28 of 30 and 19
+of 20), gate simulation, power (32.6 mW with the specification's macro
+powers) and the static drop (0.24% against the 0.5% share) now pass as well.
+The drop is taken with ideal supplies at the bank's M6 pins, so the top's
+share is judged in the top's run.

@@ -1,4 +1,7 @@
 name,figure,value
+bpu_bank,bench_prediction_latency_cycles,7
+bpu_bank,bench_predictions_per_cycle,1
+bpu_bank,bench_prefetch_landing_cycles,47
 bpu_bank,cell_area_um2,2173.15
 bpu_bank,core_area_um2,9477.31
 bpu_bank,die_area_um2,14079.2
@@ -6,6 +9,7 @@ bpu_bank,excepted_endpoints,0
 bpu_bank,exceptions,2
 bpu_bank,hold_slack_ns,0.007524
 bpu_bank,period_ns,1.176
+bpu_bank,power_mw,32.6005
 bpu_bank,setup_slack_ns,0.186186
 bpu_bank,synth_cells,12060
 bpu_bank,timed_endpoints,11552
