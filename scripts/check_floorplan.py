@@ -19,6 +19,12 @@ SENSOR_HALO_UM = 4.0
 SENSOR_BLOCKED_LAYERS = ["M1", "M2", "M3", "M4"]
 TOP_ASPECT = 2.0
 TOP_ASPECT_TOLERANCE = 0.05
+WEST_STRIP_UM = 25.0
+WEST_STRIP_TOLERANCE = 0.1
+BANK_BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+BANK_PIN_STRIP_MAX_UM = 1.5
+BANK_M6_PIN_STRIP_MAX_UM = 0.192
+BANK_CORNERS = ["ss", "tt", "ff"]
 BANK_COLUMNS = 4
 M6_FREE_SHARE = 1.0 / 3
 WEST_PORTS = ["rst_n", "fetch_*", "pred_*", "upd_*"]
@@ -113,6 +119,31 @@ def signal_wire_layers(def_path):
     return layers
 
 
+def signal_wire_segments(def_path, layer_name, dbu_per_um):
+    """Boxes of the routed signal wires on one layer, in DEF units, without their width."""
+    pattern = re.compile(r"(?:ROUTED|NEW)\s+" + layer_name + r"\s+(?:\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)"
+                         r"\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)")
+    segments = []
+    in_nets = False
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                if int(line.split()[3]) != dbu_per_um:
+                    raise Unreadable(f"{def_path} has {line.split()[3]} units a micron, the LEF {dbu_per_um}")
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                for match in pattern.finditer(line):
+                    x0, y0, x1, y1 = match.groups()
+                    x0, y0 = int(x0), int(y0)
+                    x1 = x0 if x1 == "*" else int(x1)
+                    y1 = y0 if y1 == "*" else int(y1)
+                    segments.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return segments
+
+
 def load(level, def_path, bank_lef):
     import odb
     from openroad import Design, Tech
@@ -154,10 +185,23 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def utilization(block):
-    core = block.getCoreArea()
+def utilization(block, core=None):
+    core = core or block.getCoreArea()
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     return area / (core.dx() * core.dy())
+
+
+def bank_core(block):
+    import odb
+
+    # Rows under the wall columns are too short for taps and are dropped, so the database's core
+    # (the rows' extent) is narrower than the floorplan's. Take the die less the rows' margin instead.
+    die = block.getDieArea()
+    rows = [row.getBBox() for row in block.getRows()]
+    if not rows:
+        raise Unreadable("the bank has no rows")
+    margin = min(box.yMin() for box in rows) - die.yMin()
+    return odb.Rect(die.xMin() + margin, die.yMin() + margin, die.xMax() - margin, die.yMax() - margin)
 
 
 def check_pins(report, block, dbu, level, top_layer):
@@ -300,7 +344,66 @@ def check_routing(report, def_path, level, settings, limits, block):
                      f"{100 * share:.1f}% of the M6 tracks are kept free, at least {100 * M6_FREE_SHARE:.1f}% needed")
 
 
-def check_top(report, block, dbu, settings):
+def check_bank_views(report, bank_lef):
+    """The slow, typical and fast Liberty views beside the bank's abstract."""
+    folder = os.path.dirname(bank_lef)
+    missing = [f"bpu_bank_{corner}.lib" for corner in BANK_CORNERS
+               if not os.path.isfile(os.path.join(folder, f"bpu_bank_{corner}.lib"))]
+    report.check("bank views", not missing,
+                 f"slow, typical and fast Liberty beside {bank_lef}" if not missing
+                 else f"{folder} lacks {', '.join(missing)}")
+
+
+def check_top_banks(report, block, dbu, def_path, banks):
+    die = block.getDieArea()
+
+    # West strip between the die's edge and the west column of banks
+    west = [box_of(banks[0])[0], box_of(banks[BANK_COLUMNS])[0]]
+    strip = (min(west) - die.xMin()) / dbu
+    report.check("west strip", abs(strip / WEST_STRIP_UM - 1) <= WEST_STRIP_TOLERANCE and west[0] == west[1],
+                 f"the banks stand {strip:.3f} um from the west edge, target {WEST_STRIP_UM} um "
+                 f"within {100 * WEST_STRIP_TOLERANCE:.0f}%")
+
+    # Routing blockages over each bank but for a strip along its pin edge, three tracks deep on M6
+    open_layers = []
+    for number, inst in sorted(banks.items()):
+        outline = box_of(inst)
+        pin_at_top = inst.getOrient() == "MX"
+        for layer in BANK_BLOCKED_LAYERS:
+            needed = pin_strip_cut(outline, pin_at_top, BANK_M6_PIN_STRIP_MAX_UM if layer == "M6"
+                                   else BANK_PIN_STRIP_MAX_UM, dbu)
+            covered = any(obstruction.getBBox().getTechLayer().getName() == layer
+                          and covers(box_of_rect(obstruction.getBBox()), needed)
+                          for obstruction in block.getObstructions())
+            if not covered:
+                open_layers.append(f"{inst.getName()} {layer}")
+    report.check("bank routing blockage", not open_layers,
+                 f"M1 to M6 blocked over every bank, M6 to within {BANK_M6_PIN_STRIP_MAX_UM} um of the pin edge"
+                 if not open_layers else f"{len(open_layers)} layers open, such as {', '.join(open_layers[:4])}")
+
+    # No signal wire of the top on M6 over a bank, beyond the pin strip
+    kept = [pin_strip_cut(box_of(inst), inst.getOrient() == "MX", BANK_M6_PIN_STRIP_MAX_UM, dbu)
+            for inst in banks.values()]
+    over = [segment for segment in signal_wire_segments(def_path, "M6", dbu)
+            if any(overlaps(segment, box) for box in kept)]
+    report.check("free M6 tracks", not over,
+                 f"no signal wire on M6 over a bank beyond {BANK_M6_PIN_STRIP_MAX_UM} um of its pin edge" if not over
+                 else f"{len(over)} M6 wires over banks, the first at {over[0][0] / dbu:.3f} {over[0][1] / dbu:.3f} um")
+
+
+def pin_strip_cut(outline, pin_at_top, strip_um, dbu):
+    """A bank's outline less the strip along its pin edge."""
+    strip = int(round(strip_um * dbu))
+    if pin_at_top:
+        return outline[0], outline[1], outline[2], outline[3] - strip
+    return outline[0], outline[1] + strip, outline[2], outline[3]
+
+
+def box_of_rect(rect):
+    return rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()
+
+
+def check_top(report, block, dbu, settings, def_path):
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
     report.check("aspect ratio", abs(aspect / TOP_ASPECT - 1) <= TOP_ASPECT_TOLERANCE,
@@ -381,10 +484,11 @@ def check_top(report, block, dbu, settings):
     centered = bool(boxes) and boxes[0].yMin() == die.yMin() and west_edge <= boxes[0].xMin() <= east_edge
     report.check("clock pin", centered,
                  "clk on the south edge under the centre channel" if centered else "clk is not under the centre channel")
+    check_top_banks(report, block, dbu, def_path, banks)
 
 
 def check_bank(report, block, dbu):
-    core = block.getCoreArea()
+    core = bank_core(block)
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() in SRAM_MASTERS]
     if len(srams) != 7:
         raise Unreadable(f"expected seven SRAMs in the bank, found {len(srams)}")
@@ -411,7 +515,7 @@ def check_bank(report, block, dbu):
                  "SRAM pins face the centre, stores stand at the walls over a tagged table" if not wrong
                  else ", ".join(wrong[:4]))
 
-    value = utilization(block)
+    value = utilization(block, core)
     low = BANK_UTILIZATION - BANK_UTILIZATION_BELOW
     high = BANK_UTILIZATION + BANK_UTILIZATION_ABOVE
     report.check("utilization", low <= value <= high,
@@ -425,8 +529,9 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--settings", help="the flow's settings (default: the level's own)")
-    parser.add_argument("--bank-lef", default=os.environ.get("BANK_LEF", "build/bpu_bank/views/bpu_bank.lef"),
-                        help="the bank's abstract, for the top")
+    bank_lef = os.environ.get("BANK_LEF") or os.path.join(os.environ.get("BANK_VIEWS", "build/bpu_bank/views"),
+                                                          "bpu_bank.lef")
+    parser.add_argument("--bank-lef", default=bank_lef, help="the bank's abstract, for the top")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -438,7 +543,8 @@ def main():
             limits = tomllib.load(stream)
         block, dbu = load(level, arguments.def_path, arguments.bank_lef)
         if level == "top":
-            check_top(report, block, dbu, settings)
+            check_bank_views(report, arguments.bank_lef)
+            check_top(report, block, dbu, settings, arguments.def_path)
         else:
             check_bank(report, block, dbu)
         top_layer = limits.get("routing", {}).get("top_layer", "M0")

@@ -39,7 +39,9 @@ CLK_CAP_FF = 0.9
 CONFIG_CAP_FF = 0.6
 MAX_CAP_FF = 46.08
 MAX_TRANSITION_PS = 320.0
-POWER_MW = 1.0
+
+# No leakage here, because the sign-off adds the specification's 1 mW to the sensor
+LEAKAGE_PW = 0.0
 
 # Corners of the kit's Liberty. Times scale with the kit's own
 # DFFHQNx1_ASAP7_75t_R clock-to-output at 20 ps clock slew and 2.88 fF
@@ -194,7 +196,7 @@ def write_lib(path, corner, figures):
         "    is_macro_cell : true;",
         "    dont_touch : true;",
         "    dont_use : true;",
-        f"    cell_leakage_power : {POWER_MW * 1e9:.1f};",
+        f"    cell_leakage_power : {LEAKAGE_PW:.1f};",
         "    pg_pin (VDD) {",
         "      voltage_name : VDD;",
         "      pg_type : primary_power;",

@@ -118,6 +118,52 @@ foreach layer $sensor_blocked_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Keep the top's signals and straps off the banks below M7, which also keeps the
+# banks' free M6 tracks clear for the core's bus. A strip along each bank's pin
+# edge stays open so that the router reaches the pins. It is three tracks deep on
+# M6, because the bank's abstract blocks M5 around its pins and the vias into
+# them land on M6.
+foreach inst $banks {
+    set box [$inst getBBox]
+    foreach layer $bank_blocked_layers {
+        set strip [ord::microns_to_dbu [expr {$layer eq "M6" ? $bank_m6_pin_strip : $bank_pin_strip}]]
+        if {[$inst getOrient] eq "MX"} {
+            set low [$box yMin]
+            set high [expr {[$box yMax] - $strip}]
+        } else {
+            set low [expr {[$box yMin] + $strip}]
+            set high [$box yMax]
+        }
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $low [$box xMax] $high
+    }
+}
+
+# Keep M5 wires off both ends of the bank pins that the abstract also draws as
+# obstructions, so the router enters them by a via and no line end of its own
+# lies beyond them
+foreach inst $banks {
+    set outline [$inst getBBox]
+    set at_top [expr {[$inst getOrient] eq "MX"}]
+    foreach pin_name $bank_via_only_pins {
+        set box [[$inst findITerm $pin_name] getBBox]
+        set side [ord::microns_to_dbu $via_only_side]
+        set x0 [expr {[$box xMin] - $side}]
+        set x1 [expr {[$box xMax] + $side}]
+        set outside [ord::microns_to_dbu $via_only_keepout]
+        set inside [ord::microns_to_dbu $bank_pin_strip]
+        if {$at_top} {
+            set spans [list [$outline yMax] [expr {[$outline yMax] + $outside}] \
+                [expr {[$outline yMax] - $inside}] [$box yMin]]
+        } else {
+            set spans [list [expr {[$outline yMin] - $outside}] [$outline yMin] \
+                [$box yMax] [expr {[$outline yMin] + $inside}]]
+        }
+        foreach {low high} $spans {
+            odb::dbObstruction_create $block [$tech findLayer M5] $x0 $low $x1 $high
+        }
+    }
+}
+
 # Cut the rows around the macros and add taps. Rows narrower than the tap
 # reach are dropped, which leaves the bank channels free of cells.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

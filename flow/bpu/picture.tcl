@@ -22,3 +22,12 @@ save_image -resolution 0.02 \
     -area [list [ord::dbu_to_microns [expr {[$box xMin] - $margin}]] [ord::dbu_to_microns [expr {[$box yMin] - $margin}]] \
         [ord::dbu_to_microns [expr {[$box xMax] + $margin}]] [ord::dbu_to_microns [expr {[$box yMax] + $margin}]]] \
     $build/${stage}_sensor.png
+
+# Keep a smaller copy of the finished layout for the guide
+if {$stage eq "8_final"} {
+    save_image -resolution 0.6 \
+        -display_option {{Nets/Power} false} \
+        -display_option {{Nets/Ground} false} \
+        -display_option {{Instances/Physical/*} false} \
+        $build/${stage}_small.png
+}

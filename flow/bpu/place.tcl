@@ -2,7 +2,7 @@
 
 source flow/bpu/settings.tcl
 source flow/bpu_bank/scan.tcl
-source flow/bpu_bank/report.tcl
+source flow/bpu/report.tcl
 source flow/bpu/scan.tcl
 load_design $build/2_power_grid.odb
 bar_cells
@@ -65,6 +65,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Place again, driven by timing, from the first result
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+
+# Put a buffer on every input, since the sign-off wants one between a port and its logic
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 

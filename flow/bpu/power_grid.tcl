@@ -56,8 +56,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Join the banks' M6 pins from the M7 straps
-define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE
+# Join the banks' M6 pins from the M7 straps. The halo ends the lower straps
+# short of the banks, so the M5 tracks in front of the bank pins stay free.
+define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE -halo $bank_grid_halo
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # Build the sensor's local stack from its M4 pins up to the mesh
@@ -74,7 +75,20 @@ add_pdn_connect -grid sensor -layers {M5 M6}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid sensor -layers {M7 M8}
 
+# Stop the M7 straps short of each bank's pin edge while the grid is built, so
+# the pins that no other layer reaches keep the M7 tracks above them
+set edge_gaps {}
+foreach inst [instances_of $bank_master] {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+    set gap [ord::microns_to_dbu $bank_edge_m7_gap]
+    lappend edge_gaps [odb::dbObstruction_create $block [$tech findLayer M7] [$box xMin] [expr {$edge - $gap}] \
+        [$box xMax] [expr {$edge + $gap}]]
+}
+
 pdngen
+
+foreach obstruction $edge_gaps { odb::dbObstruction_destroy $obstruction }
 
 # Check that every supply pin reaches the grid. The bumps feed it, not pins.
 file mkdir $build/reports

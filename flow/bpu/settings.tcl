@@ -1,17 +1,15 @@
 # Top layout settings
 
-# Paths, where the bank's views may be given in the environment
+# Paths, where a folder of stand-in bank views may be given in the environment
 set design bpu
-set build build/bpu
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/bpu"}]
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
-set netlist $build/synth/bpu.v
+set netlist build/bpu/synth/bpu.v
 set func_sdc constraints/bpu_func.sdc
-set bank_views build/bpu_bank/views
-set bank_lef [expr {[info exists ::env(BANK_LEF)] ? $::env(BANK_LEF) : "$bank_views/bpu_bank.lef"}]
-set bank_lib [expr {[info exists ::env(BANK_LIB)] ? $::env(BANK_LIB) : "$bank_views/bpu_bank_ss.lib"}]
+set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/bpu_bank/views"}]
+set bank_lef $bank_views/bpu_bank.lef
 set sensor_lef views/droop_sensor.lef
-set sensor_lib views/droop_sensor_ss.lib
 set bank_master bpu_bank
 set sensor_master droop_sensor
 file mkdir $reports
@@ -24,21 +22,32 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $bank_lef $sensor_lef]
 
-proc slow_libraries {} {
-    global platform bank_lib sensor_lib
+# Liberty of one corner (SS, TT or FF), the bank's and the sensor's views last
+proc corner_libraries {corner} {
+    global platform bank_views
     set libs {}
     foreach flavor {LVT RVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
-            lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib*]
+            lappend libs [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]] 0]
         }
     }
-    return [concat $libs [list $bank_lib $sensor_lib]]
+    set suffix [string tolower $corner]
+    return [concat $libs [list $bank_views/bpu_bank_$suffix.lib views/droop_sensor_$suffix.lib]]
 }
 
-# Read the slow corner's views and the netlist or a saved stage
-proc load_design {{stage ""}} {
-    global lef_files design netlist platform func_sdc
-    foreach lib [slow_libraries] { read_liberty $lib }
+# Read the views of the given corners and the netlist or a saved stage. Behind
+# the clock tree the port budgets count from the propagated clocks, so the
+# parasitics are estimated before the constraints are read.
+proc load_design {{stage ""} {corners SS}} {
+    global lef_files design netlist platform
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
+        }
+    } else {
+        foreach lib [corner_libraries $corners] { read_liberty $lib }
+    }
     if {$stage eq ""} {
         foreach lef $lef_files { read_lef $lef }
         read_verilog $netlist
@@ -47,13 +56,33 @@ proc load_design {{stage ""}} {
         read_db $stage
         set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
     }
-    read_sdc $func_sdc
     source $platform/setRC.tcl
 
     # Give M8 and M9 the extraction rules' resistance, which the platform lacks,
     # or the drop analysis stops on the power mesh
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance
+
+    # Estimate clock wires as M5, where the tree runs, not at the platform's 51 ohm/um
+    set_wire_rc -clock -layer $::clock_wire_layer
+
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        estimate_parasitics -placement
+    }
+    read_constraints
+}
+
+# Read the functional constraints. Scan enable stays free in the flow, unlike in
+# the sign-off's modes, so that its paths get hold repair and it keeps its buffer tree.
+proc read_constraints {} {
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports scan_en]
+
+    # The enable settles over several shift cycles of 10 ns, and the banks' views
+    # ask for it 340 ps ahead, so its tree may take two core cycles. The AXI
+    # registers already have two core cycles.
+    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 # Cells that no repair may use, as in synthesis
@@ -89,7 +118,7 @@ set spine_height 40.0
 set west_strip 25.0
 set sensor_halo 4.0
 set macro_row_halo 4.0
-set tap_cell TAPCELL_ASAP7_75t_R
+set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set min_row_width 14.0
 
@@ -110,6 +139,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set max_supply_layer M9
 set sensor_blocked_layers {M1 M2 M3 M4}
+set bank_blocked_layers {M1 M2 M3 M4 M5 M6}
+set bank_pin_strip 1.08
+set bank_m6_pin_strip 0.192
+set bank_via_only_pins {clk scan_en}
+set via_only_keepout 0.48
+set via_only_side 0.048
 
 # Power grid
 set bump_pitch 50.0
@@ -124,11 +159,13 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
-set mesh_width 1.6
-set mesh_straps_per_bump 4
+set m7_pitch 2.7
+set mesh_width 2.0
+set mesh_straps_per_bump 8
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
+set bank_grid_halo 2.16
+set bank_edge_m7_gap 1.08
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set sensor_m5_width 0.312
@@ -143,3 +180,23 @@ set place_density 0.60
 set setup_margin 40
 set scan_chains 16
 set bank_scan_chains 2
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set trunk_foot_clearance 12.0
+set trunk_head_clearance 4.5
+set hold_margin 10
+
+# Timing corners of the flow after placement
+set timing_corners {SS FF}
+
+# Routing and fill
+set routing_adjustment 0.25
+set min_clock_layer M4
+set route_setup_margin 20
+set route_calls 2
+set route_time_limit 900
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
