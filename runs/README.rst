@@ -1,0 +1,151 @@
+Runs
+====
+
+This table lists every layout and sign-off run that decided something, at
+both levels. Setup slack (WNS) and TNS are at the slow corner (SS) and hold at
+the fast corner (FF) unless the record says otherwise, in ps. Overflow is that
+of global route, DRC counts the router's violations or the sign-off's markers
+beyond those of stock blocks, and area is the standard-cell area in um2. The
+records give the failing paths or report lines, the diagnosis, the fix and the
+figures before and after:
+
+* ``synthesis_count.rst``: cell counts at each ``FILL_DEPTH`` and the choice of 6
+* ``bank_runs.rst`` and ``bpu_bank_signoff.rst``: the bank's runs and sign-off
+* ``top_runs.rst`` and ``top_signoff.rst``: the top's runs and sign-off
+* ``signoff.csv``: the figures that the sign-off's record check holds the
+  design to, written by ``signoff run --record``
+
+Every slack on a path through an SRAM rests on the kit's typical-only views,
+so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - bank P1, outline at the wall column
+     - placement
+     - 235.7
+     - 0
+     - ideal clock
+     -
+     -
+     - 1965
+   * - bank C1, SRAM clocks hung on leaf nets
+     - clock tree, stopped
+     - 21.5
+     - 0
+     - -211.3
+     -
+     -
+     - 2278
+   * - bank C4, SRAMs on the clock during the tree
+     - clock tree
+     - 180.5
+     - 0
+     - 6.1
+     -
+     -
+     - 2135
+   * - bank R1, stacked macros abutting
+     - detailed route
+     - 168.1
+     - 0
+     -
+     - 0
+     - 3
+     - 2180
+   * - bank R2, a row between stacked macros
+     - final
+     - 153.0
+     - 0
+     - 7.9
+     - 0
+     - 0
+     -
+   * - bank R3, input buffers, scan outputs cleaned
+     - final
+     - 178.8
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 2208
+   * - bank R6, M5 straps every 2.88 um, hold margin 10 ps
+     - final
+     - 175.5
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 2226
+   * - bank S5, sign-off of R6
+     - sign-off, PASS
+     - 186.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 2173
+   * - top 1, the placed bank's views
+     - clock tree
+     - 9.4
+     - -55
+     - -23.3
+     -
+     -
+     -
+   * - top 3, routed bank, 588.4 x 294.0 um
+     - final
+     - 9.6
+     - 0
+     - 9.6
+     - 0
+     - 0
+     -
+   * - top 4, M6 blocked over the whole bank
+     - detailed route
+     - 3.6
+     - 0
+     - 10.1
+     - 0
+     - 217
+     -
+   * - top 8, M7 straps short of the pin edges
+     - final
+     - 9.9
+     - 0
+     - 8.2
+     - 0
+     - 0
+     -
+   * - top 11, clock trunk in the centre channel
+     - sign-off
+     - 28.5
+     - 0
+     - 9.1
+     - 0
+     - 10,418
+     - 3522
+   * - top 13, the banks' power counted
+     - sign-off
+     - 
+     - 0
+     -
+     - 0
+     - 10,418
+     -
+   * - top 14, eight 2 um mesh straps a bump, M7 at 2.7 um
+     - sign-off
+     - 52.8
+     - 0
+     - 9.1
+     - 0
+     - 10,298
+     - 3522
