@@ -38,7 +38,7 @@ on the project's own views of the sensor, so those figures are estimates.
 | Outline | about 2:1, two rows of four | 588.4 x 294.0 um (2.001:1) | yes | top run 14 |
 | Bank utilization, channels | 52%, at most 12 um | 51.1% (floorplan check), 11.6 um | yes | `make check-floorplan-bank check-floorplan-top` |
 | Pin edges | west for fetch, prediction, update; south for AXI and alarm | as specified | yes | `make check-floorplan-top` |
-| Layers | bank M1 to M6 with a third of M6 free; top to M7; M8, M9 power | 33.9% of M6 free; top signals to M7 | yes | bank S5, top run 14 |
+| Layers | bank M1 to M6 with a third of M6 free; top to M7; M8, M9 power | 33.9% of M6 free in the bank, 33.7% kept clear over the banks at the top; top signals to M7 | yes | bank S5, top run 14 |
 | SLVT share | at most 28% | bank 0.0%, top 11.2%, chip 1.9% | yes | `make check-vt` |
 | Static IR drop | 0.5% in a bank, 2.0% at the top | bank 0.24%, top 1.35% (VDD) | yes | bank S5, top run 14 |
 | Sensor drop at its pins | 1% | 0.10% (estimate) | yes | `make sensor-check` |
