@@ -172,6 +172,24 @@ an estimate.
      - 0
      - 2173
      - 52.9%
+   * - R7, one cut on each SRAM supply crossing, M4 pad of 72 nm
+     - final
+     - 172.8
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 2226
+     - 52.9%
+   * - S7, sign-off of R7, ``--record``
+     - sign-off, PASS
+     - 183.5
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 2173
+     - 52.9%
 
 Hold in R4 and R5 is the worst over both corners, an input path at the slow
 corner in both. Blank cells were not recorded.
@@ -398,3 +416,58 @@ of 20), gate simulation, power (32.6 mW with the specification's macro
 powers) and the static drop (0.24% against the 0.5% share) now pass as well.
 The drop is taken with ideal supplies at the bank's M6 pins, so the top's
 share is judged in the top's run.
+
+Pads on the SRAM supply pins (R7, S6, S7)
+-----------------------------------------
+
+The top's run 14 found 10,298 markers of rule M4.W.3 inside the banks, for
+example at (166.21, 17.99) um. Each marker is a side of an M4 pad of the via
+that joins an SRAM's M4 supply pin to an M5 strap. The pins are 96 nm tall,
+and the power grid sized its two-cut via to fill them, so each pad was 216 by
+96 nm. That height is four minimum widths, an even multiple that the rule
+forbids:
+
+.. code-block:: text
+
+   M4.W.3 166.212 17.94 166.212 18.036
+   M4.W.3 166.428 17.94 166.428 18.036
+
+The bank's own run takes the SRAMs as their LEF pins, so each pad merges into
+a pin and the bank passed. The bank's GDS holds the SRAMs as empty cells,
+however, and the top reads that GDS as it is, so there the 4,440 pads of each
+bank stand alone. The bank's grid now joins each crossing with one cut, and
+the power grid step trims that via's M4 pad to 72 nm, with 24 nm of M4 above
+and below the cut, inside the pin. The step stops if any via's M4 pad is still
+an even multiple of the minimum width, and it did stop once when the pad was
+set to 96 nm on purpose. A scan of R7's GDS finds no M4 shape of a forbidden
+height in any cell.
+
+Every cell stands where it stood in R6 and the netlist is the same, but the
+detailed route differs in places, and setup moved by 2.7 ps. The bank's GDS is
+now written without timestamps, so the same layout gives the same file. S6 was the first whole
+run of R7. S7 repeated it with ``--record`` on the GDS written without
+timestamps, which the top's run reads. The DRC of each run draws 36 of the
+bank's 156 windows, so two more draws (``--only drc --seed 1`` and
+``--seed 2``) were run on the same GDS, and both passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (R6)
+     - S7 (R7)
+   * - Setup, SS (ps)
+     - 186.2
+     - 183.5
+   * - Hold, FF (ps)
+     - 7.5
+     - 7.6
+   * - Wire length (um)
+     - 138,875
+     - 138,923
+   * - Power (mW)
+     - 32.6
+     - 32.6
+   * - Verdict
+     - PASS
+     - PASS

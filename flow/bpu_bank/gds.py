@@ -50,5 +50,8 @@ orphans = [cell.name for cell in result.each_cell() if cell.name != design and c
 if orphans:
     raise RuntimeError(f"gds: cells outside the design: {', '.join(orphans)}")
 
-result.write(out)
+# Write no timestamps, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"gds: wrote {out} with {result.cells()} cells", flush=True)

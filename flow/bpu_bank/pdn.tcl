@@ -27,9 +27,41 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the SRAMs' M4 supply pins to the M5 straps that cross them
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M4 M5} -max_rows 1
 
 pdngen
+
+# Trim the M4 pads on the SRAM pins to 72 nm, inside the pin. pdngen sizes them to the pin's
+# 96 nm, an even multiple of the minimum width that rule M4.W.3 forbids in a shape of its own, and
+# the top's GDS holds the SRAMs as empty cells.
+set block [ord::get_db_block]
+set pin_pad [ord::microns_to_dbu 0.096]
+set cut_height [ord::microns_to_dbu 0.024]
+set pad_enclosure [ord::microns_to_dbu 0.024]
+set trimmed 0
+foreach via [$block getVias] {
+    if {![$via hasParams]} continue
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne "M4" || [$params getYCutSize] != $cut_height} continue
+    if {$cut_height + 2 * [$params getYBottomEnclosure] != $pin_pad} continue
+    $params setYBottomEnclosure $pad_enclosure
+    $via setViaParams $params
+    incr trimmed
+}
+if {$trimmed == 0} { error "pdn: found no via onto the SRAMs' M4 pins to trim" }
+
+# Check every via's M4 pad against rule M4.W.3
+foreach via [$block getVias] {
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$height % (2 * $cut_height) == 0 && $height <= 20 * $cut_height} {
+            error [format "pdn: via %s has an M4 pad %.3f um tall, an even multiple of the minimum width" \
+                [$via getName] [ord::dbu_to_microns $height]]
+        }
+    }
+}
+puts "pdn: trimmed the M4 pads of $trimmed vias onto the SRAMs' pins to 72 nm"
 
 # Block the free third of the M6 tracks over the whole width, so that no signal routes there
 set block [ord::get_db_block]
