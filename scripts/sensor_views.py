@@ -19,8 +19,10 @@ SIGNAL_PINS = [("clk", "INPUT"), ("config[0]", "INPUT"), ("config[1]", "INPUT"),
 SIGNAL_PIN_SPACING = 20 * M5_PITCH
 
 # Supply bars on M4, each rail every 2.4 um, so that eight bars per rail
-# cross the local M5 straps of the top's grid
-BAR_WIDTH = 6 * M4_PITCH
+# cross the local M5 straps of the top's grid. A bar is eleven minimum widths
+# tall, since rule M4.W.3 forbids an even multiple.
+M4_MIN_WIDTH = 0.024
+BAR_WIDTH = 11 * M4_MIN_WIDTH
 BAR_PITCH = 2.4
 BAR_COUNT = 8
 BAR_FIRST_VDD = 3.0
