@@ -54,6 +54,7 @@ help:
 	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
+	@echo "                       (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)"
 	@echo "signoff                both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "ci                     the checks of every landing, as continuous integration runs them"
 	@echo "clean-bank             remove the bank's build folder and stamps"
@@ -64,13 +65,13 @@ help:
 	@echo "clock-tree-top         top clock tree and the repairs after it"
 	@echo "global-route-top       top global route"
 	@echo "detail-route-top       top detailed route"
-	@echo "final-top              top fill and final files"
-	@echo "gds-top                top GDS with the banks' and the sensor's layouts"
+	@echo "final-top              top fill, final DEF and netlist, extracted timing and pictures"
+	@echo "gds-top                top GDS, the final DEF merged with the cells', banks' and sensor's layouts"
 	@echo "check-floorplan-top    floorplan and scan targets of the placed top"
 	@echo "check-floorplan-cases  the floorplan check on its own bad cases"
 	@echo "sources-top            copy the bump feed points into the top's sign-off configuration"
 	@echo "early-top              sign-off's early checks on the placed top"
-	@echo "signoff-top            whole sign-off of the finished top"
+	@echo "signoff-top            whole sign-off of the finished top (SIGNOFF_ARGS as for the bank)"
 	@echo "clean-top              remove the top's layout stages and stamps"
 	@echo "verify                 the project's own checks: equivalence, scan, reset, Vt share, flat timing, sensor"
 	@echo "verify-cases           each of those checks on its bad case, where it must fail"
@@ -218,9 +219,11 @@ early-bank: $(PLACE_BANK)
 	$(SIGNOFF) run signoff/bpu_bank.toml --early $(BANK)/3_detail_place.def --out build/signoff-early-bank \
 		2>&1 | tee $(BANK)/logs/early.log
 
-# Whole sign-off of the routed bank; it runs for a while, so start it in the background
+# Whole sign-off of the routed bank; it runs for a while, so start it in the background.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run's figures.
+SIGNOFF_ARGS ?=
 signoff-bank: $(GDS_BANK) $(VIEWS_BANK)
-	$(SIGNOFF) run signoff/bpu_bank.toml --out build/signoff-bank 2>&1 | tee $(BANK)/logs/signoff.log
+	$(SIGNOFF) run signoff/bpu_bank.toml $(SIGNOFF_ARGS) --out build/signoff-bank 2>&1 | tee $(BANK)/logs/signoff.log
 
 clean-bank:
 	rm -rf $(BANK) $(STAMPS)/*-bank-* $(STAMPS)/count-*

@@ -152,8 +152,18 @@ routed bank of 127.494 x 110.430 um.
      - 3729
      - 68.0%
 
-The figures in parentheses are the sign-off's. Run 14 is the layout in
-``build/bpu``: 588.384 x 294.030 um, 30,070 cells and 1.13 million fillers.
+   * - 16, bank R7, sensor supply bars of 264 nm
+     - GDS, whole sign-off
+     - -0.8 (52.6)
+     - -0.8
+     - 9.6 (8.7)
+     - 0
+     - 0 (0)
+     - 3652
+     - 67.9%
+
+The figures in parentheses are the sign-off's. Run 16 is the layout in
+``build/bpu``: 588.384 x 294.030 um, 29,752 cells and 1.13 million fillers.
 
 Run 1: the bank's placed views
 ------------------------------
@@ -367,10 +377,84 @@ A flat timing session of run 11 (both netlists, each level's extracted wires)
 gave a worst setup of 25.4 ps at SS and a worst hold of 8.7 ps at FF, and at
 least 188 ps of setup and 30 ps of hold on every path through a bank pin.
 
+Run 16: the bank's new pads and the sensor's bars
+--------------------------------------------------
+
+The bank's R7 (``runs/bank_runs.rst``) removed the M4.W.3 markers that run 14
+found inside the banks. A scan of the merged GDS of the next run then found
+one more M4 pad of a forbidden height, in the top's own grid: the via that
+joins the sensor's M4 supply bars to the local M5 straps was 288 nm tall,
+since the sensor's abstract drew its bars at six M4 pitches (288 nm, twelve
+minimum widths). Run 14's DRC had reported none of them. The sensor's views now draw each bar eleven minimum widths tall
+(264 nm), and the grid's via follows the bar. A scan of run 16's GDS finds no
+M4 shape of a forbidden height in any cell.
+
+The new bars changed the sensor's stack and so the placement, and the tree
+came out differently. The flow's final report reads -0.8 ps on the output
+``axi_phase`` at SS:
+
+.. code-block:: text
+
+   max   slack     levels start                                              end
+   max   -0.8      3      u_clock_divider.axi_phase$_DFF_P_/QN               axi_phase
+   max   2.5       6      axi_rst_n                                          axi_reset_port_n$_DFF_P_/D
+
+That report loads SS and FF in one session and derates the clock paths too.
+A session with SS alone read +0.9 ps on the same path. The sign-off, one
+corner at a time, reads +52.6 ps on it, with the reference register at
+513 ps against the flow's 478 ps and the same delay on the clock buffers that
+launch and capture share. The sign-off decides, so the layout stands, but
+the flow's port paths now have little margin in its own model. The divider's
+register sits 45 ps after the mean arrival of the port registers at SS. It
+drives ``axi_phase`` through an inverter, so the port skew check does not
+count it.
+
+Sign-off of run 16
+------------------
+
+The whole run with ``--record`` (the bank's S7 read by ``levels``) passed
+every check of the design. Its verdict was FAIL only because both rows of
+``signoff/pending`` had nothing left under them: ``drc`` found no marker beyond
+those of stock blocks, and the run wrote the top's figures to
+``runs/signoff.csv``. Both rows were then removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+     - Output setup (ps)
+     - Output hold (ps)
+   * - func, SS
+     - 55.2
+     - 14.8
+     - 52.6
+     - 79.0
+   * - func, FF
+     - 122.6
+     - 8.7
+     - 129.6
+     - 38.5
+   * - shift, SS
+     - 5491
+     - 14.8
+     - 5671
+     - 79.0
+   * - shift, FF
+     - 5696
+     - 8.7
+     - 5801
+     - 34.5
+
+TNS is 0 in every mode and corner. The port registers lie within 15.6 ps of
+the mean arrival of ``clk`` at SS and 10.4 ps at FF (at most 58.8), the worst
+clock slew at TT is 30.8 ps (at most 60), and the static drop is 1.35% on VDD
+and 1.28% on VSS (at most 2.0%) with 269 mW.
+
 Open items
 ----------
 
-The DRC markers are the bank's to remove, and its GDS then needs a whole run
-of its own before the top's run can pass ``levels`` again. The top's figures
-are recorded in ``runs/signoff.csv`` from that run. Not checked: the DRC
-windows that the sampling did not draw, and flat timing of run 14.
+Not checked: the DRC windows that the sampling did not draw (the deck ran on
+354 of the die's 1,770 windows). Flat timing of run 16 is in
+``doc/verification.rst`` once ``make verify`` has run on it.

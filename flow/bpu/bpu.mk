@@ -134,7 +134,7 @@ early-top: $(PLACE_TOP)
 SIGNOFF_TOP_OUT ?= build/signoff-top
 signoff-top: $(GDS_TOP)
 	python3 scripts/power_sources.py --check $(TOP)/power_sources.toml signoff/bpu.toml
-	$(SIGNOFF) run signoff/bpu.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_TOP_OUT) 2>&1 | tee $(TOP)/logs/signoff.log
+	$(SIGNOFF) run signoff/bpu.toml $(TOP_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_OUT) 2>&1 | tee $(TOP)/logs/signoff.log
 
 clean-top:
 	rm -rf $(addprefix $(TOP)/,[1-9]_* reports logs/[1-9]_* power_sources.toml) \
