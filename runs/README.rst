@@ -12,6 +12,7 @@ figures before and after:
 * ``synthesis_count.rst``: cell counts at each ``FILL_DEPTH`` and the choice of 6
 * ``bank_runs.rst`` and ``bpu_bank_signoff.rst``: the bank's runs and sign-off
 * ``top_runs.rst`` and ``top_signoff.rst``: the top's runs and sign-off
+* ``clean_run.rst``: ``make signoff`` from a clean checkout, both levels
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 
@@ -93,6 +94,14 @@ so it is an estimate.
      - 0
      - 0
      - 2173
+   * - bank S7, one cut and a 72 nm M4 pad on each SRAM supply crossing
+     - sign-off, PASS
+     - 183.5
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 2173
    * - top 1, the placed bank's views
      - clock tree
      - 9.4
@@ -149,3 +158,19 @@ so it is an estimate.
      - 0
      - 10,298
      - 3522
+   * - top 16, bank S7, sensor supply bars of 264 nm
+     - sign-off
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512
+   * - both levels from a clean checkout (``make signoff``)
+     - sign-off, PASS at both
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512

@@ -456,5 +456,7 @@ Open items
 ----------
 
 Not checked: the DRC windows that the sampling did not draw (the deck ran on
-354 of the die's 1,770 windows). Flat timing of run 16 is in
-``doc/verification.rst`` once ``make verify`` has run on it.
+354 of the die's 1,770 windows). Flat timing of run 16, from the clean run in
+``runs/clean_run.rst``, gave a worst setup of 100.9 ps at SS and a worst hold
+of 8.7 ps at FF. Its notes on the port paths, which it does not judge, read
+-6.8 ps on ``axi_phase`` and +3.6 ps on ``axi_rst_n`` at SS.
