@@ -144,7 +144,9 @@ The bank's timing views give its clock insertion delay as its clock tree path,
 and the tree builder counts it, so a bank's pin is reached earlier than the
 top's registers by about that delay. The tree is built with a skew limit of
 30 ps, clock wires are estimated as M5, and the tree uses BUFx4, BUFx8 and
-BUFx12f with a BUFx24 at the root.
+BUFx12f with a BUFx24 at the root. The final report of top run 16, on
+extracted wires, and the timing views of bank run R7 give these arrivals at
+the smallest input slew of the views:
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +157,15 @@ BUFx12f with a BUFx24 at the root.
      - Top registers, mean (ps)
      - Port registers (ps)
    * - SS
-     - 245 to 263
-     - 157 to 200
-     - 451
-     - 431 to 458
+     - 293 to 304
+     - 164 to 192
+     - 481
+     - 471 to 500
    * - FF
-     - 149 to 166
-     - 91 to 113
-     - 277
-     - 269 to 281
+     - 198 to 203
+     - 95 to 115
+     - 308
+     - 297 to 316
 
 The tree builder puts its root buffer where the rows have room, which was
 18 um west of the pin, and ran the trunk over a bank. The clock tree stage
@@ -247,7 +249,8 @@ figure is taken.
 The sign-off counts each bank with the power of the bank's own run, 32.6 mW,
 which is 261 mW of the top's 269 mW, and draws it at the bank's M6 pins. The
 drop therefore peaks at the banks, and the mesh and the M7 pitch were set by
-it:
+it. These trials ran the power grid stage alone and the sign-off's drop
+script on it, with the power of top run 13:
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +281,8 @@ it:
      - 1.46%
 
 The mesh carries most of the drop, so doubling its straps helped most. The
-last row is the grid of the layout. Its M7 straps take two fifths of the M7
+last row is the grid of the layout, and the whole sign-off of top run 16
+reads 1.35% on VDD and 1.28% on VSS on it. Its M7 straps take two fifths of the M7
 tracks, which leaves the top enough to cross the banks, since only its AXI
 and scan nets do so.
 

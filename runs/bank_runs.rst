@@ -447,8 +447,8 @@ detailed route differs in places, and setup moved by 2.7 ps. The bank's GDS is
 now written without timestamps, so the same layout gives the same file. S6 was the first whole
 run of R7. S7 repeated it with ``--record`` on the GDS written without
 timestamps, which the top's run reads. The DRC of each run draws 36 of the
-bank's 156 windows, so two more draws (``--only drc --seed 1`` and
-``--seed 2``) were run on the same GDS, and both passed.
+bank's 156 windows, so eight more draws (``--only drc --seed 1`` to
+``--seed 8``) were run on the same GDS, and all passed.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,9 @@ Not checked in this run
 
 * The sign-off's lock check printed N/A in the clone, since the locked limits
   lie outside the project's folder. The work tree's runs S7 and 16 passed it.
-* The DRC windows that the sampling did not draw (see the sign-off's notes).
+* The DRC windows that the sampling did not draw. Further draws on the same
+  GDS files passed (bank ``--seed 1`` to ``8``, top ``--seed 1`` to ``3``,
+  in ``runs/bank_runs.rst`` and ``runs/top_runs.rst``).
 * The flat timing's port paths are noted, not judged. At SS it reads
   -6.8 ps on the output ``axi_phase``, where the sign-off reads +52.6 ps.
   The flat session derates the clock paths too, and the sign-off's report

@@ -57,9 +57,10 @@ estimate, and the specification gives the corrected size.
 ### Known weaknesses
 
 * The DRC of each run draws a sample of 10 um windows: 36 of the bank's 156
-  in each whole run, and 354 of the top's 1,770. Four more draws of the bank
-  (`--only drc --seed 1` to `4`) also passed, and the rest of the top's
-  windows were not checked.
+  in each whole run, and 354 of the top's 1,770. Eight more draws of the bank
+  (`--only drc --seed 1` to `8`) and three more of the top (`--seed 1` to
+  `3`) passed on the same GDS. Windows that no draw reached were not
+  checked.
 * The project's flat timing, which derates the clock paths as well, notes
   -6.8 ps on the output `axi_phase` and +3.6 ps on the input `axi_rst_n` at
   SS. It does not judge port paths, and the sign-off reads +52.6 and
