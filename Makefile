@@ -59,6 +59,7 @@ help:
 	@echo "ci                     the checks of every landing, as continuous integration runs them"
 	@echo "clean-bank             remove the bank's build folder and stamps"
 	@echo "sensor-views           sensor abstract, Liberty and model from the specification's figures"
+	@echo "fresh-sensor-views     sensor abstract, Liberty and model written anew into build/sensor-views"
 	@echo "floorplan-top          top floorplan from the bank and sensor views"
 	@echo "power-grid-top         top power grid and bump feed points"
 	@echo "place-top              top placement with scan stitching, and its picture"
@@ -73,6 +74,9 @@ help:
 	@echo "early-top              sign-off's early checks on the placed top"
 	@echo "signoff-top            whole sign-off of the finished top (SIGNOFF_ARGS as for the bank)"
 	@echo "clean-top              remove the top's layout stages and stamps"
+	@echo "handoff                hand-off views of both levels and the sensor into build/handoff, then their check"
+	@echo "check-handoff          read the hand-off views back: ports, directions, pin edges and layers"
+	@echo "handoff-case           the hand-off check on its bad case, where it must fail"
 	@echo "verify                 the project's own checks: equivalence, scan, reset, Vt share, flat timing, sensor"
 	@echo "verify-cases           each of those checks on its bad case, where it must fail"
 	@echo "equiv-bank, equiv-top  equivalence of each level's netlist with its RTL"
@@ -230,6 +234,9 @@ clean-bank:
 
 # Top layout
 -include flow/bpu/bpu.mk
+
+# Hand-off views for chip integration
+-include tools/handoff.mk
 
 # Continuous integration
 #

@@ -258,8 +258,35 @@ def write_lib(path, corner, figures):
     path.write_text("\n".join(lines))
 
 
+def write_model(path):
+    delay = f"{ALARM_DELAY_PS:.0f}ps"
+    lines = header("//") + [
+        "",
+        "// The droop level is set by the testbench through this package",
+        "package droop_sensor_model;",
+        "  int unsigned droop_level = 0;",
+        "endpackage",
+        "",
+        f"module {NAME} (",
+        "  input  wire       clk,",
+        "  input  wire [3:0] \\config ,",
+        "  output reg        alarm",
+        ");",
+        "",
+        "  // Sample the threshold and report a droop above it",
+        "  always @(posedge clk) begin",
+        f"    alarm <= #{delay} droop_sensor_model::droop_level > 32'(\\config );",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the droop sensor's LEF and Liberty views.")
+    parser = argparse.ArgumentParser(description="Write the droop sensor's LEF, Liberty and simulation views.")
     parser.add_argument("--out", default="views", help="output folder (default: views)")
     arguments = parser.parse_args()
     out = pathlib.Path(arguments.out)
@@ -272,6 +299,9 @@ def main():
         lib = out / f"{NAME}_{corner}.lib"
         write_lib(lib, corner, figures)
         print(f"wrote {lib}")
+    model = out / "sim" / f"{NAME}.v"
+    write_model(model)
+    print(f"wrote {model}")
 
 
 if __name__ == "__main__":

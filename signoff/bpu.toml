@@ -34,6 +34,19 @@ lef = "views/droop_sensor.lef"
 lib = { slow = "views/droop_sensor_ss.lib", typical = "views/droop_sensor_tt.lib", fast = "views/droop_sensor_ff.lib" }
 model = ["views/sim/droop_sensor.v"]
 
+# The sensor's views, written anew by make fresh-sensor-views
+[[rebuilt]]
+committed = "views/droop_sensor.lef"
+built = "build/sensor-views/droop_sensor.lef"
+
+[[rebuilt]]
+committed = "views/droop_sensor_*.lib"
+built = "build/sensor-views/droop_sensor_*.lib"
+
+[[rebuilt]]
+committed = "views/sim/droop_sensor.v"
+built = "build/sensor-views/sim/droop_sensor.v"
+
 # The SRAMs inside the bank. The kit has typical views only.
 [[macro]]
 name = "fakeram_256x64"

@@ -5,12 +5,16 @@ TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/report.tcl
 SENSOR_VIEWS := views/droop_sensor.lef views/droop_sensor_ss.lib views/droop_sensor_tt.lib views/droop_sensor_ff.lib
 BANK_GDS ?= $(BANK)/6_final.gds
 
-.PHONY: sensor-views floorplan-top power-grid-top place-top clock-tree-top global-route-top detail-route-top \
-	final-top gds-top check-floorplan-top check-floorplan-cases sources-top early-top signoff-top clean-top
+.PHONY: sensor-views fresh-sensor-views floorplan-top power-grid-top place-top clock-tree-top global-route-top \
+	detail-route-top final-top gds-top check-floorplan-top check-floorplan-cases sources-top early-top signoff-top clean-top
 
 # Sensor views, written from the specification's figures
 sensor-views:
 	python3 scripts/sensor_views.py --out views
+
+# Fresh copies by the same generator, which the sign-off compares with the committed views
+fresh-sensor-views:
+	python3 scripts/sensor_views.py --out build/sensor-views
 
 # The bank's views, or stand-ins in the folder BANK_VIEWS before they exist
 ifdef BANK_VIEWS
@@ -132,7 +136,7 @@ early-top: $(PLACE_TOP)
 
 # The whole sign-off of the finished top; one such run at a time on a machine
 SIGNOFF_TOP_OUT ?= build/signoff-top
-signoff-top: $(GDS_TOP)
+signoff-top: $(GDS_TOP) fresh-sensor-views
 	python3 scripts/power_sources.py --check $(TOP)/power_sources.toml signoff/bpu.toml
 	$(SIGNOFF) run signoff/bpu.toml $(TOP_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_OUT) 2>&1 | tee $(TOP)/logs/signoff.log
 

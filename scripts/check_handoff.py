@@ -1,0 +1,724 @@
+#!/usr/bin/env python3
+# Hand-off view check
+
+import argparse
+import hashlib
+import pathlib
+import re
+import sys
+import tomllib
+
+# Top ports by edge, from the specification's port table
+TOP_PORTS = {
+    "clk": ("input", 1, "south"),
+    "rst_n": ("input", 1, "west"),
+    "fetch_valid": ("input", 1, "west"),
+    "fetch_addr": ("input", 50, "west"),
+    "fetch_ready": ("output", 1, "west"),
+    "pred_valid": ("output", 1, "west"),
+    "pred_taken": ("output", 8, "west"),
+    "pred_meta": ("output", 176, "west"),
+    "upd_valid": ("input", 1, "west"),
+    "upd_data": ("input", 72, "west"),
+    "upd_ready": ("output", 1, "west"),
+    "axi_rst_n": ("input", 1, "south"),
+    "axi_awvalid": ("input", 1, "south"),
+    "axi_awaddr": ("input", 12, "south"),
+    "axi_awready": ("output", 1, "south"),
+    "axi_wvalid": ("input", 1, "south"),
+    "axi_wdata": ("input", 32, "south"),
+    "axi_wstrb": ("input", 4, "south"),
+    "axi_wready": ("output", 1, "south"),
+    "axi_bvalid": ("output", 1, "south"),
+    "axi_bresp": ("output", 2, "south"),
+    "axi_bready": ("input", 1, "south"),
+    "axi_arvalid": ("input", 1, "south"),
+    "axi_araddr": ("input", 12, "south"),
+    "axi_arready": ("output", 1, "south"),
+    "axi_rvalid": ("output", 1, "south"),
+    "axi_rdata": ("output", 32, "south"),
+    "axi_rresp": ("output", 2, "south"),
+    "axi_rready": ("input", 1, "south"),
+    "axi_phase": ("output", 1, "south"),
+    "sensor_alarm": ("output", 1, "south"),
+    "scan_en": ("input", 1, "south"),
+    "scan_in": ("input", 16, "south"),
+    "scan_out": ("output", 16, "south"),
+}
+
+# Bank ports, from the specification's bank port table
+BANK_PORTS = {
+    "clk": ("input", 1), "rst_n": ("input", 1), "scan_en": ("input", 1), "scan_in": ("input", 2),
+    "scan_out": ("output", 2), "lk_valid": ("input", 1), "lk_bim_index": ("input", 10),
+    "lk_row": ("input", 28), "lk_tag": ("input", 44), "rs_valid": ("output", 1), "rs_taken": ("output", 8),
+    "rs_meta": ("output", 88), "up_valid": ("input", 1), "up_data": ("input", 60), "up_credit": ("output", 1),
+    "pf_valid": ("input", 1), "pf_group": ("input", 5), "pf_hcount": ("input", 3), "pf_new_slot": ("input", 5),
+    "pf_new_gen": ("input", 8), "pf_old_valid": ("input", 1), "pf_old_slot": ("input", 5),
+    "pf_old_gen": ("input", 8), "fill_done": ("output", 1), "stall_req": ("output", 1),
+    "init_done": ("output", 1),
+}
+
+# Pin edges and layers of each level. The top's layers are those of "Top
+# floorplan, clock and power grid", section Pins. A bank's pins face the spine
+# from its south edge in its own frame, since the north row is placed R0.
+LEVELS = {
+    "top": {"design": "bpu", "edges": {"west": "M4", "south": "M5"}, "supply_layer": "M9",
+            "obstruction_layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7"], "pins_clear": True},
+    "bank": {"design": "bpu_bank", "edges": {"south": "M5"}, "supply_layer": "M6",
+             "obstruction_layers": ["M1", "M2", "M3", "M4", "M5", "M6"], "pins_clear": False},
+    "sensor": {"design": "droop_sensor", "edges": None, "supply_layer": "M4", "obstruction_layers": [],
+               "pins_clear": True},
+}
+
+# Nominal conditions of each Liberty corner
+CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
+
+# Share of a bank's height where M6 must stay open for the core's bus
+M6_FREE_SHARE = 1 / 3
+
+class ParseError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, text):
+        print(f"{'PASS' if ok else 'FAIL'}  {text}", flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        return ok
+
+
+def progress(text):
+    print(f"handoff: {text}", flush=True)
+
+
+def read_text(path):
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise ParseError(f"{path} is missing")
+    return path.read_text(errors="strict")
+
+
+# Verilog ports
+
+def expand(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = 1 if lsb >= msb else -1
+    return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+def parse_declaration(words, path):
+    match = re.fullmatch(r"(input|output|inout)\s+(?:(?:wire|reg|logic)\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.+)",
+                         words, re.S)
+    if not match:
+        raise ParseError(f"{path}: cannot read the port declaration '{words.strip()}'")
+    direction, msb, lsb, names = match.groups()
+    msb = None if msb is None else int(msb)
+    lsb = None if lsb is None else int(lsb)
+    result = []
+    for name in names.split(","):
+        name = name.strip().lstrip("\\").strip()
+        if not re.fullmatch(r"[A-Za-z_][\w$]*", name):
+            raise ParseError(f"{path}: cannot read the port name '{name}'")
+        result.append((name, direction, msb, lsb))
+    return result
+
+
+def netlist_ports(path, module):
+    text = read_text(path)
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    match = re.search(rf"\bmodule\s+{re.escape(module)}\s*(#\s*\(.*?\)\s*)?\(", text, re.S)
+    if not match:
+        raise ParseError(f"{path}: no module {module}")
+    end = text.find(");", match.end())
+    if end < 0:
+        raise ParseError(f"{path}: the port list of {module} does not end")
+    header = [item.strip() for item in text[match.end():end].split(",") if item.strip()]
+    declarations = []
+    if header and re.match(r"(input|output|inout)\b", header[0]):
+        current = None
+        for item in header:
+            if re.match(r"(input|output|inout)\b", item):
+                current = parse_declaration(item, path)[0]
+                declarations.append(current)
+            elif current is None:
+                raise ParseError(f"{path}: cannot read the port '{item}'")
+            else:
+                name = item.lstrip("\\").strip()
+                declarations.append((name, current[1], current[2], current[3]))
+    else:
+        names = {item.lstrip("\\").strip() for item in header}
+        body_end = text.find("endmodule", end)
+        for statement in text[end + 2:body_end].split(";"):
+            statement = statement.strip()
+            if re.match(r"(input|output|inout)\b", statement):
+                declarations.extend(parse_declaration(statement, path))
+        declared = {name for name, *_ in declarations}
+        if names != declared:
+            raise ParseError(f"{path}: ports without a direction: {', '.join(sorted(names - declared))}")
+    ports = {}
+    widths = {}
+    for name, direction, msb, lsb in declarations:
+        widths[name] = (direction, 1 if msb is None else abs(msb - lsb) + 1)
+        for bit in expand(name, msb, lsb):
+            ports[bit] = direction
+    return ports, widths
+
+
+# LEF abstract
+
+def parse_lef(path):
+    lines = read_text(path).splitlines()
+    macro = None
+    state = "top"
+    pin = None
+    layer = None
+    for number, raw in enumerate(lines, 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        where = f"{path}:{number}"
+        words = line.rstrip(";").split()
+        if state == "top":
+            if words[0] in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+                continue
+            if words[0] == "UNITS":
+                state = "units"
+            elif words[0] == "MACRO":
+                if macro is not None:
+                    raise ParseError(f"{where}: a second MACRO")
+                macro = {"name": words[1], "size": None, "pins": {}, "obs": {}}
+                state = "macro"
+            elif words == ["END", "LIBRARY"]:
+                state = "done"
+            else:
+                raise ParseError(f"{where}: cannot read '{line}'")
+        elif state == "units":
+            if words == ["END", "UNITS"]:
+                state = "top"
+        elif state == "macro":
+            if words[0] in ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE", "PROPERTY"):
+                continue
+            if words[0] == "SIZE" and len(words) == 4 and words[2] == "BY":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                macro["pins"][words[1]] = pin
+                pin_name = words[1]
+                state = "pin"
+            elif words == ["OBS"]:
+                state = "obs"
+                layer = None
+            elif words == ["END", macro["name"]]:
+                state = "top"
+            else:
+                raise ParseError(f"{where}: cannot read '{line}'")
+        elif state == "pin":
+            if words[0] == "DIRECTION":
+                pin["direction"] = words[1].lower()
+            elif words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0] == "SHAPE" or words[0].startswith("ANTENNA"):
+                continue
+            elif words == ["PORT"]:
+                state = "port"
+                layer = None
+            elif words == ["END", pin_name]:
+                state = "macro"
+            else:
+                raise ParseError(f"{where}: cannot read '{line}'")
+        elif state in ("port", "obs"):
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and len(words) == 5 and layer is not None:
+                try:
+                    rect = tuple(float(value) for value in words[1:])
+                except ValueError:
+                    raise ParseError(f"{where}: cannot read '{line}'") from None
+                if state == "port":
+                    pin["shapes"].append((layer, rect))
+                else:
+                    macro["obs"].setdefault(layer, []).append(rect)
+            elif words == ["END"]:
+                state = "pin" if state == "port" else "macro"
+            else:
+                raise ParseError(f"{where}: cannot read '{line}'")
+        else:
+            raise ParseError(f"{where}: text after END LIBRARY")
+    if macro is None or macro["size"] is None:
+        raise ParseError(f"{path}: no MACRO with a SIZE")
+    if state != "done":
+        raise ParseError(f"{path}: ends inside a section or without END LIBRARY")
+    return macro
+
+
+# Liberty
+
+# Read the library as nested groups of attributes
+def liberty_groups(text, path):
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;|(\w+)\s*\(([^)]*)\)\s*;|(\}))',
+                       re.S)
+    stack = []
+    position = 0
+    while True:
+        while position < len(text) and text[position].isspace():
+            position += 1
+        if position >= len(text):
+            break
+        match = token.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise ParseError(f"{path}: cannot read the Liberty text near line {line}")
+        position = match.end()
+        if match.group(1):
+            group = {"kind": match.group(1), "argument": match.group(2).strip().strip('"'), "attributes": {},
+                     "children": []}
+            if stack:
+                stack[-1]["children"].append(group)
+            stack.append(group)
+        elif match.group(3):
+            if not stack:
+                raise ParseError(f"{path}: an attribute outside every group")
+            stack[-1]["attributes"][match.group(3)] = match.group(4).strip().strip('"')
+        elif match.group(5):
+            if not stack:
+                raise ParseError(f"{path}: a statement outside every group")
+            stack[-1]["attributes"].setdefault(match.group(5), match.group(6))
+        else:
+            if not stack:
+                raise ParseError(f"{path}: an unmatched closing brace")
+            group = stack.pop()
+            if not stack:
+                return group
+    raise ParseError(f"{path}: the library group does not end")
+
+
+def parse_liberty(path, cell_name):
+    library = liberty_groups(read_text(path), path)
+    types = {}
+    for group in library["children"]:
+        if group["kind"] == "type":
+            attributes = group["attributes"]
+            try:
+                types[group["argument"]] = (int(attributes["bit_from"]), int(attributes["bit_to"]))
+            except (KeyError, ValueError):
+                raise ParseError(f"{path}: bus type {group['argument']} has no bit range") from None
+    cells = [group for group in library["children"] if group["kind"] == "cell" and group["argument"] == cell_name]
+    if len(cells) != 1:
+        raise ParseError(f"{path}: {len(cells)} cells named {cell_name}")
+    pins = {}
+    for group in cells[0]["children"]:
+        if group["kind"] == "pin":
+            pins[group["argument"]] = group["attributes"].get("direction")
+        elif group["kind"] == "bus":
+            bus_type = group["attributes"].get("bus_type")
+            if bus_type not in types:
+                raise ParseError(f"{path}: bus {group['argument']} has no known bus type")
+            direction = group["attributes"].get("direction")
+            for bit in expand(group["argument"], *types[bus_type]):
+                pins[bit] = direction
+            for child in group["children"]:
+                if child["kind"] == "pin":
+                    name = child["argument"]
+                    if not name.startswith(group["argument"] + "["):
+                        name = f"{group['argument']}[{name}]"
+                    pins[name] = child["attributes"].get("direction", direction)
+    delays = []
+    for group in walk(cells[0]):
+        if group["kind"] in ("cell_rise", "cell_fall"):
+            values = group["attributes"].get("values")
+            if values is None:
+                raise ParseError(f"{path}: a delay table without values")
+            delays.extend(float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", values))
+    attributes = library["attributes"]
+    try:
+        nominal = (float(attributes["nom_voltage"]), float(attributes["nom_temperature"]))
+    except (KeyError, ValueError):
+        raise ParseError(f"{path}: no nominal voltage and temperature") from None
+    return {"pins": pins, "nominal": nominal, "delays": delays, "name": library["argument"]}
+
+
+def walk(group):
+    for child in group["children"]:
+        yield child
+        yield from walk(child)
+
+
+# Geometry
+
+def edge_of(rect, size):
+    x0, y0, x1, y1 = rect
+    width, height = size
+    edges = []
+    if abs(x0) < 1e-6:
+        edges.append("west")
+    if abs(y0) < 1e-6:
+        edges.append("south")
+    if abs(x1 - width) < 1e-6:
+        edges.append("east")
+    if abs(y1 - height) < 1e-6:
+        edges.append("north")
+    return edges
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def open_spans(low, high, rects):
+    spans = sorted((max(rect[1], low), min(rect[3], high)) for rect in rects if rect[3] > low and rect[1] < high)
+    result = []
+    last = low
+    for start, end in spans:
+        if start > last + 1e-6:
+            result.append((last, start))
+        last = max(last, end)
+    if high > last + 1e-6:
+        result.append((last, high))
+    return result
+
+
+# Checks of one level
+
+def check_level(report, level, netlist, lef_path, lib_paths):
+    rules = LEVELS[level]
+    design = rules["design"]
+    progress(f"{level}: reading {netlist}")
+    ports, widths = netlist_ports(netlist, design)
+    progress(f"{level}: {len(ports)} port bits in the netlist")
+
+    # Port list against the specification
+    table = {"top": TOP_PORTS, "bank": BANK_PORTS}.get(level)
+    if table is not None:
+        wrong = [name for name, (direction, width, *_) in table.items() if widths.get(name) != (direction, width)]
+        extra = sorted(set(widths) - set(table))
+        report.check(not wrong and not extra,
+                     f"{level}: netlist ports equal the specification's table"
+                     + (f" (differs: {', '.join(wrong + extra)})" if wrong or extra else f" ({len(widths)} ports)"))
+
+    progress(f"{level}: reading {lef_path}")
+    macro = parse_lef(lef_path)
+    report.check(macro["name"] == design, f"{level}: LEF macro is {macro['name']}")
+    signal_pins = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = sorted(set(ports) - set(signal_pins))
+    extra = sorted(set(signal_pins) - set(ports))
+    flipped = sorted(name for name in ports if name in signal_pins and signal_pins[name]["direction"] != ports[name])
+    report.check(not missing and not extra and not flipped,
+                 f"{level}: every port is a LEF pin with its direction"
+                 + summary(missing=missing, extra=extra, flipped=flipped, total=len(ports)))
+
+    # Pin edges and layers
+    if rules["edges"] is None:
+        progress(f"{level}: the specification gives no pin edge for this level, so none is checked")
+    else:
+        misplaced = []
+        for name, pin in signal_pins.items():
+            base = name.split("[")[0]
+            edge = TOP_PORTS[base][2] if level == "top" and base in TOP_PORTS else next(iter(rules["edges"]))
+            layer = rules["edges"][edge]
+            if not pin["shapes"]:
+                misplaced.append(f"{name} has no shape")
+            for shape_layer, rect in pin["shapes"]:
+                if shape_layer != layer or edge not in edge_of(rect, macro["size"]):
+                    where = "/".join(edge_of(rect, macro["size"])) or "inside"
+                    misplaced.append(f"{name} on {shape_layer} at the {where} edge, not {layer} {edge}")
+        report.check(not misplaced, f"{level}: every signal pin on its edge and layer"
+                     + (f" ({len(misplaced)} not: {'; '.join(misplaced[:4])})" if misplaced
+                        else f" ({len(signal_pins)} pins)"))
+
+    # Supply pins
+    supply = {name: pin for name, pin in macro["pins"].items() if name in ("VDD", "VSS")}
+    uses = {name: pin["use"] for name, pin in supply.items()}
+    report.check(uses == {"VDD": "POWER", "VSS": "GROUND"}, f"{level}: supply pins VDD and VSS ({uses})")
+    layers = sorted({layer for pin in supply.values() for layer, _ in pin["shapes"]})
+    report.check(layers == [rules["supply_layer"]], f"{level}: supply pins on {', '.join(layers) or 'no layer'}, "
+                 f"expected {rules['supply_layer']}")
+
+    # Obstructions
+    absent = [layer for layer in rules["obstruction_layers"] if not macro["obs"].get(layer)]
+    if rules["obstruction_layers"]:
+        report.check(not absent, f"{level}: obstructions on {rules['obstruction_layers'][0]} to "
+                     f"{rules['obstruction_layers'][-1]}" + (f" (none on {', '.join(absent)})" if absent else ""))
+    covered = []
+    for name, pin in macro["pins"].items():
+        for layer, rect in pin["shapes"]:
+            if any(overlap(rect, obstruction) for obstruction in macro["obs"].get(layer, [])):
+                covered.append(f"{name} on {layer}")
+    # The bank's abstract is handed over as the top was routed with it, and its
+    # writer repeats the pins in the obstructions, so that level is only noted
+    if rules["pins_clear"]:
+        report.check(not covered, f"{level}: no obstruction covers a pin on its own layer"
+                     + (f" ({len(covered)} covered, such as {', '.join(covered[:4])})" if covered else ""))
+    elif covered:
+        print(f"note: {level}: {len(covered)} pin shapes lie under obstructions of their own layer, "
+              f"such as {', '.join(covered[:4])}", flush=True)
+
+    # Liberty views, one corner each
+    means = {}
+    for corner, path in lib_paths.items():
+        progress(f"{level}: reading {path}")
+        library = parse_liberty(path, design)
+        pins = library["pins"]
+        missing = sorted(set(ports) - set(pins))
+        extra = sorted(set(pins) - set(ports))
+        flipped = sorted(name for name in ports if name in pins and pins[name] != ports[name])
+        report.check(not missing and not extra and not flipped,
+                     f"{level}/{corner}: every port is a Liberty pin with its direction"
+                     + summary(missing=missing, extra=extra, flipped=flipped, total=len(ports)))
+        voltage, temperature = CORNERS[corner]
+        report.check(abs(library["nominal"][0] - voltage) < 1e-3 and abs(library["nominal"][1] - temperature) < 1e-3,
+                     f"{level}/{corner}: nominal {library['nominal'][0]} V, {library['nominal'][1]} C")
+        if not library["delays"]:
+            report.check(False, f"{level}/{corner}: no delay table")
+        else:
+            means[corner] = sum(library["delays"]) / len(library["delays"])
+    if len(means) == 3:
+        report.check(means["ss"] > means["tt"] > means["ff"],
+                     f"{level}: mean arc delay falls from SS to FF "
+                     f"({means['ss']:.1f}, {means['tt']:.1f}, {means['ff']:.1f} ps)")
+    return ports, macro
+
+
+def summary(missing, extra, flipped, total):
+    parts = []
+    for label, names in (("missing", missing), ("extra", extra), ("direction differs", flipped)):
+        if names:
+            parts.append(f"{label}: {', '.join(names[:4])}{' ...' if len(names) > 4 else ''} ({len(names)})")
+    return f" ({'; '.join(parts)})" if parts else f" ({total} bits)"
+
+
+# Checks of the top beyond the pins
+
+def check_bumps(report, macro, config_path):
+    progress(f"top: reading the bump feed points in {config_path}")
+    try:
+        config = tomllib.loads(read_text(config_path))
+        sources = config["power"]["sources"]
+    except (tomllib.TOMLDecodeError, KeyError) as error:
+        raise ParseError(f"{config_path}: no [power] sources ({error})") from None
+    for net in ("VDD", "VSS"):
+        shapes = [rect for layer, rect in macro["pins"][net]["shapes"] if layer == "M9"]
+        points = sources.get(net, [])
+        if not points:
+            raise ParseError(f"{config_path}: no feed points of {net}")
+        outside = [point for point in points if point[0] != "M9" or not any(
+            rect[0] <= point[1] <= rect[2] and rect[1] <= point[2] <= rect[3] for rect in shapes)]
+        report.check(not outside, f"top: every {net} feed point on an M9 shape of the {net} pin ({len(points)} points)"
+                     + (f", {len(outside)} not, such as {outside[0]}" if outside else ""))
+        empty = [rect for rect in shapes if not any(
+            rect[0] <= point[1] <= rect[2] and rect[1] <= point[2] <= rect[3] for point in points)]
+        report.check(not empty, f"top: every {net} pin shape under a bump ({len(shapes)} shapes)"
+                     + (f", {len(empty)} not, such as {empty[0]}" if empty else ""))
+
+
+def bank_placements(def_path):
+    progress(f"top: reading the bank placements in {def_path}")
+    placements = {}
+    units = None
+    in_components = False
+    pattern = re.compile(r"-\s+(\S+)\s+bpu_bank\b.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    path = pathlib.Path(def_path)
+    if not path.is_file():
+        raise ParseError(f"{def_path} is missing")
+    with path.open() as file:
+        pending = ""
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                pending += line
+                if line.rstrip().endswith(";"):
+                    match = pattern.search(pending)
+                    if match:
+                        name, x, y, orientation = match.groups()
+                        placements[name] = (int(x), int(y), orientation)
+                    pending = ""
+    if units is None or len(placements) != 8:
+        raise ParseError(f"{def_path}: found {len(placements)} banks and units {units}, expected 8 banks")
+    return {name: (x / units, y / units, orientation) for name, (x, y, orientation) in placements.items()}
+
+
+def check_free_m6(report, top, bank, placements):
+    width, height = bank["size"]
+    bank_open = sum(end - start for start, end in open_spans(0.0, height, bank["obs"].get("M6", [])))
+    report.check(bank_open >= M6_FREE_SHARE * height,
+                 f"bank: M6 open over {100 * bank_open / height:.1f}% of the height in its abstract")
+    obstructions = top["obs"].get("M6", [])
+    for name in sorted(placements):
+        x, y, orientation = placements[name]
+        if orientation not in ("N", "FS"):
+            report.check(False, f"top: {name} placed {orientation}, not R0 or MX")
+            continue
+        inside = [rect for rect in obstructions if rect[2] > x + 1e-6 and rect[0] < x + width - 1e-6]
+        spans = open_spans(y, y + height, inside)
+        share = sum(end - start for start, end in spans) / height
+        report.check(share >= M6_FREE_SHARE and share >= bank_open / height - 0.01,
+                     f"top: M6 open over {100 * share:.1f}% of {name}'s height in the top abstract "
+                     f"({len(spans)} bands)")
+
+
+def check_gds(report, path, design, size, children):
+    try:
+        import klayout.db as db
+    except ImportError:
+        report.check(False, f"{path}: the KLayout Python module is missing")
+        return
+    progress(f"reading {path}")
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise ParseError(f"{path}: {error}") from None
+    tops = [cell.name for cell in layout.top_cells()]
+    report.check(tops == [design], f"{path.name}: top cell {', '.join(tops)}")
+    if tops != [design]:
+        return
+    box = layout.top_cell().dbbox()
+    report.check(abs(box.left) < 0.01 and abs(box.bottom) < 0.01 and abs(box.right - size[0]) < 0.01
+                 and abs(box.top - size[1]) < 0.01,
+                 f"{path.name}: outline {box.width():.3f} x {box.height():.3f} um, LEF {size[0]} x {size[1]} um")
+    for child in children:
+        index = layout.cell_by_name(child) if layout.has_cell(child) else None
+        ok = index is not None and not layout.cell(index).is_empty()
+        report.check(ok, f"{path.name}: holds the layout of {child}")
+
+
+def check_spef(report, path, design, ports):
+    progress(f"reading {path}")
+    directions = {}
+    found_design = None
+    section = None
+    names = {}
+    with open(path) as file:
+        for line in file:
+            line = line.strip()
+            if line.startswith("*DESIGN "):
+                found_design = line.split('"')[1]
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET") or line.startswith("*R_NET"):
+                break
+            elif line.startswith("*") and section == "names" and " " in line:
+                key, name = line.split(None, 1)
+                names[key] = name
+            elif section == "ports" and line:
+                words = line.split()
+                if len(words) < 2 or words[1] not in ("I", "O", "B"):
+                    raise ParseError(f"{path}: cannot read the port line '{line}'")
+                directions[names.get(words[0], words[0]).replace("\\", "")] = words[1]
+    if found_design is None:
+        raise ParseError(f"{path}: no *DESIGN line")
+    report.check(found_design == design, f"{path.name}: design {found_design}")
+    letter = {"input": "I", "output": "O", "inout": "B"}
+    wrong = sorted(name for name in ports if directions.get(name) != letter[ports[name]])
+    report.check(not wrong, f"{path.name}: every port in the port section with its direction"
+                 + (f" ({len(wrong)} not, such as {', '.join(wrong[:4])})" if wrong else f" ({len(ports)} bits)"))
+
+
+def check_manifest(report, root):
+    path = root / "MANIFEST"
+    progress(f"reading {path}")
+    listed = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        words = line.split("\t")
+        if len(words) != 5 or not re.fullmatch(r"[0-9a-f]{64}", words[0]):
+            raise ParseError(f"{path}:{number}: cannot read '{line}'")
+        listed[words[4]] = words[0]
+    present = {str(file.relative_to(root)) for file in root.rglob("*") if file.is_file() and file.name != "MANIFEST"}
+    unlisted = sorted(present - set(listed))
+    absent = sorted(set(listed) - present)
+    report.check(not unlisted and not absent, f"manifest: lists every file of {root} ({len(listed)} files)"
+                 + (f", unlisted: {', '.join(unlisted[:4])}" if unlisted else "")
+                 + (f", absent: {', '.join(absent[:4])}" if absent else ""))
+    wrong = []
+    for name, digest in sorted(listed.items()):
+        file = root / name
+        if file.is_file() and hashlib.sha256(file.read_bytes()).hexdigest() != digest:
+            wrong.append(name)
+    report.check(not wrong, "manifest: every sha256 matches" + (f" (not: {', '.join(wrong)})" if wrong else ""))
+
+
+def check_handoff(report, root, def_path, config_path):
+    root = pathlib.Path(root)
+    views = {}
+    for level, folder in (("bank", "bpu_bank"), ("top", "bpu"), ("sensor", "droop_sensor")):
+        design = LEVELS[level]["design"]
+        base = root / folder
+        netlist = base / (f"{design}.v")
+        libs = {corner: base / f"{design}_{corner}.lib" for corner in CORNERS}
+        views[level] = check_level(report, level, netlist, base / f"{design}.lef", libs)
+
+    top_ports, top = views["top"]
+    bank_ports, bank = views["bank"]
+    check_bumps(report, top, config_path)
+    check_free_m6(report, top, bank, bank_placements(def_path))
+
+    # Netlist hierarchy of the top
+    text = read_text(root / "bpu" / "bpu.v")
+    banks = len(re.findall(r"^\s*bpu_bank\s+\S+\s*\(", text, re.M))
+    sensors = len(re.findall(r"^\s*droop_sensor\s+\S+\s*\(", text, re.M))
+    report.check(banks == 8 and sensors == 1, f"top: netlist holds {banks} bpu_bank and {sensors} droop_sensor instances")
+
+    # Parasitics, layouts, constraints and the rest
+    check_spef(report, root / "bpu" / "bpu.spef", "bpu", top_ports)
+    check_spef(report, root / "bpu_bank" / "bpu_bank.spef", "bpu_bank", bank_ports)
+    check_gds(report, root / "bpu" / "bpu.gds", "bpu", top["size"], ["bpu_bank"])
+    check_gds(report, root / "bpu_bank" / "bpu_bank.gds", "bpu_bank", bank["size"], [])
+    for folder, design in (("bpu", "bpu"), ("bpu_bank", "bpu_bank")):
+        for mode in ("func", "shift"):
+            path = root / folder / f"{design}_{mode}.sdc"
+            text = read_text(path)
+            report.check("create_clock" in text, f"{folder}/{path.name}: constraints with a clock")
+    read_text(root / "partition_budgets.rst")
+    report.check(True, "partition_budgets.rst is present")
+    check_manifest(report, root)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the hand-off views back and check their pins.")
+    parser.add_argument("handoff", nargs="?", help="hand-off folder, checked whole")
+    parser.add_argument("--def", dest="def_path", default="build/bpu/8_final.def", help="final DEF of the top")
+    parser.add_argument("--config", default="signoff/bpu.toml", help="sign-off configuration with the feed points")
+    parser.add_argument("--level", choices=sorted(LEVELS), help="check one level's views only")
+    parser.add_argument("--netlist", help="netlist of the level")
+    parser.add_argument("--lef", help="LEF abstract of the level")
+    parser.add_argument("--lib", nargs=3, metavar=("SS", "TT", "FF"), help="Liberty of the three corners")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        if arguments.level:
+            if not (arguments.netlist and arguments.lef and arguments.lib):
+                parser.error("--level needs --netlist, --lef and --lib")
+            check_level(report, arguments.level, arguments.netlist, arguments.lef,
+                        dict(zip(("ss", "tt", "ff"), arguments.lib)))
+        elif arguments.handoff:
+            check_handoff(report, arguments.handoff, arguments.def_path, arguments.config)
+        else:
+            parser.error("give a hand-off folder or --level")
+    except ParseError as error:
+        report.check(False, str(error))
+    print(f"{report.passed} passed, {report.failed} failed", flush=True)
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
