@@ -4,8 +4,9 @@ Runs
 This table lists every layout and sign-off run that decided something, at
 both levels. Setup slack (WNS) and TNS are at the slow corner (SS) and hold at
 the fast corner (FF) unless the record says otherwise, in ps. Overflow is that
-of global route, DRC counts the router's violations or the sign-off's markers
-beyond those of stock blocks, and area is the standard-cell area in um2. The
+of global route, DRC counts the router's violations or the sign-off deck's
+markers beyond those of stock blocks (``top_runs.rst`` gives the router's and
+the sign-off routing check's counts instead), and area is the standard-cell area in um2. The
 records give the failing paths or report lines, the diagnosis, the fix and the
 figures before and after:
 

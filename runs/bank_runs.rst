@@ -214,7 +214,9 @@ step drops them. A reader that takes the core from the rows sees the 87.5 um
 between the columns, so the sign-off reports a core of 9477 um2 and the
 floorplan check (``make check-floorplan-bank``) reads 73% utilization and
 finds no store at the core's wall. Both checks still take the core from the
-rows, so ``check-floorplan-bank`` fails those two items on this outline. Rows
+rows, so ``check-floorplan-bank`` failed those two items on this outline. The
+check now takes the core as the die less the rows' margin, and reads 51.1%
+on the same placement. Rows
 under the columns survived only with 14 um of clearance, which is the old
 height.
 

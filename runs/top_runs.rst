@@ -162,8 +162,12 @@ routed bank of 127.494 x 110.430 um.
      - 3652
      - 67.9%
 
-The figures in parentheses are the sign-off's. Run 16 is the layout in
-``build/bpu``: 588.384 x 294.030 um, 29,752 cells and 1.13 million fillers.
+The figures in parentheses are the sign-off's. Under DRC they count the
+markers of the sign-off's routing check. The deck's M4.W.3 markers of runs 11
+to 14 (10,418 and 10,298) are given in the sections of those runs. Run 16 is
+the layout in ``build/bpu``: 588.384 x 294.030 um, 29,752 cells and 1.13
+million fillers. The sign-off counts 24,954 placed cells, since it leaves out
+the 4,798 tap cells.
 
 Run 1: the bank's placed views
 ------------------------------
