@@ -455,11 +455,11 @@ The initialization takes the time given in the specification's section
 "Table initialization", counted from the cycle in which the reset ends at the
 banks. Between the port's release and that cycle lie the reset stages.
 
-A core reset discards every request and update accepted before it acts.
-``pred_valid`` is low from the cycle in which it acts until the first request
-accepted after the initialization returns. An AXI reset discards every
-outstanding access, which then gets no response, and holds ``axi_bvalid`` and
-``axi_rvalid`` low.
+A core reset discards the updates and the requests that are in flight when it
+acts. The cycle in which it acts, and the single prediction of no request that
+a one-cycle reset can let through, are given in the specification's section
+"Clocks and resets". An AXI reset discards every outstanding access, which
+then gets no response, and holds ``axi_bvalid`` and ``axi_rvalid`` low.
 
 Ordering
 --------

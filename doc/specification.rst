@@ -512,6 +512,18 @@ cycles after the port changes. ``axi_rst_n`` is sampled on ``clk`` because
 No port accepts a transfer while the logic behind it is in reset or
 initializing.
 
+A core reset acts at the top in the third cycle after the first cycle in which
+``rst_n`` is low, and in the banks one cycle later. ``fetch_ready`` is low from
+the cycle in which it acts at the top. Every update accepted before that cycle
+is discarded, and so is every request whose prediction has not left by then.
+``pred_valid`` then stays low until the first request accepted after the
+initialization returns, with one exception. When ``rst_n`` is low for a single
+cycle, a lookup that is in a bank's compare stage when the reset acts at the
+top still completes, so ``pred_valid`` can be high once, in the cycle after
+``fetch_ready`` falls. That prediction answers no request, and the
+request-side fields of ``pred_meta`` (bits 87:0) are zero. The core must
+ignore it, or hold ``rst_n`` low for two cycles or more to avoid it.
+
 AXI4-Lite registers
 -------------------
 
@@ -788,8 +800,8 @@ Implementation targets
      - ``func`` and ``shift``, with full scan and clock gating
    * - input and output delays in ``func``
      - fetch request in 530 ps, prediction out 590 ps, update 650 ps both
-       ways, AXI4-Lite 940 ps both ways, sensor alarm out 410 ps, every other
-       port 530 ps in and 590 ps out
+       ways, AXI4-Lite and ``axi_phase`` 940 ps both ways, sensor alarm out
+       410 ps, every other port 530 ps in and 590 ps out
    * - threshold voltage
      - at most 28% of the cells SLVT, LVT free
    * - static IR drop
@@ -804,8 +816,9 @@ Implementation targets
 Floorplan
 ---------
 
-The top is about 610 x 305 um. The banks stand in two rows of four, banks 0
-to 3 in the north row and 4 to 7 in the south row, west to east. The north row
+The top is at most 588.4 x 294.0 um (173,900 um2), and a bank is
+127.5 x 110.4 um. The banks stand in two rows of four, banks 0 to 3 in the
+north row and 4 to 7 in the south row, west to east. The north row
 is placed R0 and the south row MX, so every bank's pins face the spine between
 the rows. The columns are 12 um apart. The spine, about 40 um, holds the top's
 logic and the sensor at its center, with a 4 um halo and an M1 to M4 blockage.

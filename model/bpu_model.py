@@ -469,6 +469,14 @@ class Tracker:
 
 # Predictor
 
+# Core reset among lookups. The reset acts at the top in the third cycle after the first
+# cycle with rst_n low, and discards every request whose prediction has not left by then.
+# After a reset of a single cycle, one lookup that was already in a bank's compare stage can
+# still return a prediction in the next cycle, with the request-side fields of pred_meta zero.
+CORE_RESET_ACT_CYCLES = 3
+STRAY_PREDICTION_CYCLES = 1
+
+
 class Predictor:
     """One possible state of the whole predictor."""
 

@@ -648,6 +648,18 @@ def core_reset_case():
     s.alarm = 0
     for number in range(3):
         program.round(s, rng)
+
+    # Keep the tables' read-data clocks still while nothing reads
+    s.quiet(40)
+
+    # Reset for one cycle among lookups of bank 0
+    for number in range(8):
+        s.request(address(region, 0x040 + 8 * number))
+    s.reset_pulse([address(region, 0x0C0 + 8 * number) for number in range(3)])
+    s.request(address(region, 0x021))
+    s.barrier()
+    for number in range(2):
+        program.round(s, rng)
     s.finish()
     return s
 

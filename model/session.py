@@ -6,6 +6,7 @@ from bpu_model import (
     AmbiguousCase, Predictor, Registers, build_update, steer_update, unpack_update,
     region_of, pack_update, REQUEST_SIDE_MASK, GROUP_ROWS, TABLES,
     REGISTER_STATUS, REGISTER_LANDING_CYCLES, REGISTER_HANDOVER_COUNT, REGISTER_CONTROL,
+    CORE_RESET_ACT_CYCLES, STRAY_PREDICTION_CYCLES,
 )
 
 # Main stream operations
@@ -23,6 +24,7 @@ OP_WAIT_READY = 10
 OP_DROOP = 11
 OP_CHECK_ALARM = 12
 OP_WAIT_PREDICTIONS = 13
+OP_RESET_PULSE = 14
 
 # AXI stream operations
 AXI_END = 0
@@ -43,6 +45,8 @@ MARK_RATE_STOP = 4
 MARK_RATE_FIGURE = 8
 MARK_GAP_START = 1 << 36
 MARK_GAP_STOP = 1 << 37
+MARK_QUIET_START = 1 << 56
+MARK_QUIET_STOP = 1 << 57
 
 META_BITS = 176
 FULL_META = (1 << META_BITS) - 1
@@ -558,6 +562,14 @@ class Session:
         self.main_op(OP_IDLE, cycles)
         self.adjacent_possible = False
 
+    def quiet(self, cycles):
+        """Idle cycles in which no table may read, after every update has landed."""
+        self.barrier()
+        self.drain()
+        self.main_op(OP_MARK, MARK_QUIET_START)
+        self.main_op(OP_IDLE, cycles)
+        self.main_op(OP_MARK, MARK_QUIET_STOP)
+
     def drain(self, cycles=DRAIN_CYCLES):
         self.idle(cycles)
         self.dirty_rows = set()
@@ -644,6 +656,24 @@ class Session:
 
     def reset_release(self):
         op = self.main_op(OP_RESET_RELEASE)
+        self.reset_state()
+        return op
+
+    def reset_pulse(self, addresses):
+        """A core reset of one cycle, with a request in each cycle until it acts.
+
+        Those requests, and every earlier one whose prediction has not left, are discarded.
+        """
+        assert len(addresses) == CORE_RESET_ACT_CYCLES
+        self.flush_pending()
+        op = self.main_op(OP_RESET_PULSE, CORE_RESET_ACT_CYCLES | (STRAY_PREDICTION_CYCLES << 8))
+        for address in addresses:
+            self.request(address)
+        self.reset_state()
+        self.wait_ready()
+        return op
+
+    def reset_state(self):
         self.worlds = [self.model]
         self.model.core_reset()
         self.registers.core_reset()
@@ -652,7 +682,6 @@ class Session:
         self.fill_group = None
         self.exact = True
         self.adjacent_possible = False
-        return op
 
     def wait_ready(self):
         self.main_op(OP_WAIT_READY)

@@ -83,6 +83,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched ahead of the bank chains after the first placement"
 
+# The top bench again with its clock gate probe, which the gate-level runs leave out
+[[extra_bench]]
+top = "bpu_tb"
+files = ["tb/bpu_tb.sv"]
+defines = ["BPU_TB_CLOCK_PROBE"]
+timescale = "1ns/1ps"
+plusargs = ["+test=core_reset"]
+
 # Bumps: 16 um pads, each rail on a 50 um pitch and the rails 25 um apart, a VDD and a VSS pad
 # on either side of the sensor. Each pad feeds the M9 strap of its rail under it every 4 um.
 [power]

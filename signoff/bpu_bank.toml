@@ -38,6 +38,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched into two chains after the first placement"
 
+# Bank-level runs that place an update and a starved claim cycle by cycle
+[[extra_bench]]
+top = "bpu_bank_tb"
+files = ["tb/bpu_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=unmerged", "+test=starved"]
+
 # Budgets of the wire cycles on the top: 700 ps for the top, the rest of the period for the bank
 [[timing.port]]
 name = "*"
