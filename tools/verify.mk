@@ -70,19 +70,39 @@ check-vt: $(BANK_NETLIST) $(TOP_NETLIST)
 	python3 scripts/check_vt.py --level bank bpu_bank $(BANK_NETLIST) --level top bpu $(TOP_NETLIST) \
 		--macros fakeram_256x64 fakeram7_128x64 fakeram_256x128 droop_sensor --copies bpu_bank bank
 
-# Flat timing of both levels at SS and FF in both modes
+# Flat timing of both levels at SS and FF in both modes. It reads extracted parasitics only, unless
+# FLAT_ESTIMATES=1 allows own extraction or placement estimates for early work.
+FLAT_ESTIMATES ?= 0
+flat_timing = FLAT_ESTIMATES=$(FLAT_ESTIMATES) bash tools/verify/flat_timing.sh $(1) "$(2)" $(BANK_DB) $(TOP_DB) \
+	$(SIGNOFF_BANK) $(SIGNOFF_TOP) $(3)
+judge_timing = python3 scripts/check_timing.py judge $(1) --signoff-top $(SIGNOFF_TOP) --table $(1)/worst_paths.tsv
 flat-timing:
 	@mkdir -p $(VERIFY)
-	bash tools/verify/flat_timing.sh $(VERIFY)/flat-timing "func shift" $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) \
-		2>&1 | tee $(VERIFY)/flat-timing.log; \
-	python3 scripts/check_timing.py judge $(VERIFY)/flat-timing
+	$(call flat_timing,$(VERIFY)/flat-timing,func shift) 2>&1 | tee $(VERIFY)/flat-timing.log; \
+	$(call judge_timing,$(VERIFY)/flat-timing) 2>&1 | tee -a $(VERIFY)/flat-timing.log
 
-# Sensor drop from the sign-off's maps and its interface timing
+# Sensor drop from the drop maps and its interface timing. The sign-off's maps carry no node on the
+# sensor's M4 pins (an open item of the sign-off), so the drop is judged on the project's own analysis
+# of the routed top. SENSOR_MAPS="$(SIGNOFF_TOP)/ir" shows the sign-off's maps failing for that reason.
+TOP_DEF ?= $(TOP_DB:.odb=.def)
+SENSOR_DROP := $(VERIFY)/sensor-check/drop
+SENSOR_MAPS ?= $(SENSOR_DROP)
+SENSOR_DROP_GRID ?= 0.48
+sensor_lef := views/droop_sensor.lef
+check_sensor = python3 scripts/check_sensor.py --lef $(sensor_lef) --layout $(TOP_DEF) $(2) --ir $(1)
 sensor-check:
-	@mkdir -p $(VERIFY)
-	bash tools/verify/flat_timing.sh $(VERIFY)/sensor-check func $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) \
-		2>&1 | tee $(VERIFY)/sensor-check.log; \
-	python3 scripts/check_sensor.py --ir $(SIGNOFF_TOP)/ir --timing $(VERIFY)/sensor-check
+	@mkdir -p $(SENSOR_DROP)
+	python3 tools/verify/sensor_drop.py inputs --out $(SENSOR_DROP) --config signoff/bpu.toml \
+		--instances $(SIGNOFF_TOP)/power/instances.tsv --bank-report $(SIGNOFF_BANK)/report.json \
+		2>&1 | tee $(VERIFY)/sensor-check.log
+	OUT=$(SENSOR_DROP) DEF=$(TOP_DEF) BANK_LEF=build/bpu_bank/views/bpu_bank.lef SENSOR=u_sensor SUPPLY_V=0.7 \
+		RAILS="VDD VSS" GRID_UM=$(SENSOR_DROP_GRID) POWER=$(SENSOR_DROP)/power.tsv QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -gui -threads 4 tools/verify/sensor_drop.tcl > $(SENSOR_DROP)/drop.log 2>&1 \
+		|| { tail -5 $(SENSOR_DROP)/drop.log; exit 1; }
+	grep -E '^drop: ' $(SENSOR_DROP)/drop.log | tee -a $(VERIFY)/sensor-check.log
+	python3 tools/verify/sensor_drop.py maps --out $(SENSOR_DROP) --lef $(sensor_lef) --layout $(TOP_DEF) 2>&1 | tee -a $(VERIFY)/sensor-check.log
+	$(call flat_timing,$(VERIFY)/sensor-check/timing,func) 2>&1 | tee -a $(VERIFY)/sensor-check.log; \
+	$(call check_sensor,$(SENSOR_MAPS),--timing $(VERIFY)/sensor-check/timing) 2>&1 | tee -a $(VERIFY)/sensor-check.log
 
 # Each check on its bad case, where it must fail with the expected line
 equiv-bank-case: $(BANK_NETLIST)
@@ -109,14 +129,19 @@ check-vt-case:
 		-- python3 scripts/check_vt.py --level bank bpu_bank $(CASES)/vt_share/slvt_bank.v --macros fakeram_256x64
 
 flat-timing-case:
-	bash tools/verify/expect_failure.sh $(VERIFY)/cases/flat-timing.log 'FAIL  setup/func/SS: worst slack -' \
-		'FAIL  setup/shift/FF: worst slack -' -- bash -c 'bash tools/verify/flat_timing.sh $(VERIFY)/cases/flat-timing \
-		"func shift" $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CASES)/flat_timing/tight_uncertainty.sdc; \
-		python3 scripts/check_timing.py judge $(VERIFY)/cases/flat-timing'
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/flat-timing.log 'FAIL  setup/func/SS/top: worst slack -' \
+		'FAIL  setup/shift/FF/bank: worst slack -' -- bash -c '$(call flat_timing,$(VERIFY)/cases/flat-timing,func shift,$(CASES)/flat_timing/tight_uncertainty.sdc); $(call judge_timing,$(VERIFY)/cases/flat-timing)'
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/flat-timing-port.log \
+		'FAIL  setup/func/SS/output: worst slack -[0-9.]+ ps, .* to axi_phase$$' 'PASS  setup/func/SS/top: ' \
+		-- bash -c '$(call flat_timing,$(VERIFY)/cases/flat-timing-port,func shift,$(CASES)/flat_timing/tight_axi_phase.sdc); $(call judge_timing,$(VERIFY)/cases/flat-timing-port)'
 
 sensor-check-case:
-	bash tools/verify/expect_failure.sh $(VERIFY)/cases/sensor-check.log 'FAIL  drop/VDD: 9.10 mV' \
-		'PASS  drop/VSS: 2.10 mV' 'FAIL  config/setup/SS' 'FAIL  alarm/setup/FF' -- bash -c 'bash tools/verify/flat_timing.sh \
-		$(VERIFY)/cases/sensor-check func $(BANK_DB) $(TOP_DB) $(SIGNOFF_BANK) $(SIGNOFF_TOP) \
-		$(CASES)/flat_timing/tight_uncertainty.sdc; python3 scripts/check_sensor.py --ir $(CASES)/sensor_drop \
-		--timing $(VERIFY)/cases/sensor-check'
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/sensor-check-pins.log \
+		'FAIL  drop/VDD \[$(CASES)/sensor_drop/no_pin_node\]: no node on the M4 pin shapes of u_sensor' \
+		'FAIL  drop/VSS \[$(CASES)/sensor_drop/no_pin_node\]: no node on the M4 pin shapes of u_sensor' \
+		-- $(call check_sensor,$(CASES)/sensor_drop/no_pin_node)
+	bash tools/verify/expect_failure.sh $(VERIFY)/cases/sensor-check.log \
+		'FAIL  drop/VDD \[$(CASES)/sensor_drop/over_limit\]: 9.10 mV' \
+		'PASS  drop/VSS \[$(CASES)/sensor_drop/over_limit\]: 2.10 mV' 'FAIL  mesh/VDD' 'FAIL  stack/VDD' \
+		'FAIL  config/setup/SS' 'FAIL  alarm/setup/FF' \
+		-- bash -c '$(call flat_timing,$(VERIFY)/cases/sensor-check,func,$(CASES)/flat_timing/tight_uncertainty.sdc); $(call check_sensor,$(CASES)/sensor_drop/over_limit,--timing $(VERIFY)/cases/sensor-check)'

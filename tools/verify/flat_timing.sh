@@ -13,10 +13,15 @@ platform=$FLOW_HOME/platforms/asap7
 rm -rf "$out"
 mkdir -p "$out"
 
-# Take the sign-off's netlist and parasitics of a level, else extract or estimate them from its database
+# Take the sign-off's netlist and parasitics of a level, else the flow's final netlist and SPEF. Own
+# extraction and placement estimates serve early work only, with FLAT_ESTIMATES=1.
+estimates=${FLAT_ESTIMATES:-0}
 prepare() {
     local level=$1 database=$2 signoff=$3
-    if [[ -f $signoff/parasitics/SS.spef && $database -nt $signoff/parasitics/SS.spef ]]; then
+    [[ -f $database ]] || { echo "flat: no database $database"; return 1; }
+    if [[ $database != *final.odb ]]; then
+        echo "flat: $database is not a final database, so the sign-off's parasitics in $signoff do not fit it"
+    elif [[ -f $signoff/parasitics/SS.spef && $database -nt $signoff/parasitics/SS.spef ]]; then
         echo "flat: the sign-off's parasitics in $signoff are older than $database and are not used"
     elif [[ -f $signoff/layout/final.v && -f $signoff/parasitics/SS.spef && -f $signoff/parasitics/FF.spef ]]; then
         cp "$signoff/layout/final.v" "$out/$level.v"
@@ -27,7 +32,7 @@ prepare() {
         return 0
     fi
     local stem=${database%.odb}
-    if [[ $database == *final.odb && -f $stem.spef && -f $stem.v ]]; then
+    if [[ $database == *final.odb && -f $stem.spef && -f $stem.v && ! $database -nt $stem.spef ]]; then
         cp "$stem.v" "$out/$level.v"
         cp "$stem.spef" "$out/${level}_SS.spef"
         cp "$stem.spef" "$out/${level}_FF.spef"
@@ -35,10 +40,14 @@ prepare() {
         echo "extracted" > "$out/$level.source"
         return 0
     fi
-    [[ -f $database ]] || { echo "flat: no database $database"; return 1; }
+    if [[ $estimates != 1 ]]; then
+        echo "flat: no extracted parasitics of $level for $database, neither the sign-off's in $signoff nor $stem.spef"
+        echo "flat: FLAT_ESTIMATES=1 allows own extraction or placement estimates for early work"
+        return 1
+    fi
     local what=estimate
     [[ $database == *final.odb ]] && what=extract
-    echo "flat: $level netlist and parasitics from $database ($what)"
+    echo "flat: $level netlist and parasitics from $database ($what, as FLAT_ESTIMATES=1 allows)"
     WHAT=$what DB=$database SPEF="$out/${level}_SS.spef" NETLIST="$out/$level.v" \
         laypnr -exit tools/verify/export.tcl > "$out/${level}_export.log" 2>&1 \
         || { tail -5 "$out/${level}_export.log"; return 1; }
