@@ -24,7 +24,7 @@ else the placed one (``3_detail_place.odb``, ``4_detail_place.odb``). Name
 another database on the command line to check an earlier stage::
 
     make equiv-bank BANK_DB=build/bpu_bank/2_global_place.odb
-    make flat-timing BANK_DB=build/bpu_bank/3_detail_place.odb TOP_DB=build/bpu/4_detail_place.odb
+    make flat-timing FLAT_ESTIMATES=1 BANK_DB=build/bpu_bank/3_detail_place.odb TOP_DB=build/bpu/4_detail_place.odb
 
 ``make -k verify`` runs every check, and ``make -k verify-cases`` runs every check on
 its bad case. The netlists are written from the databases into
@@ -62,13 +62,14 @@ its bad case. The netlists are written from the databases into
      - at most 28%
      - 5 s
    * - ``flat-timing``
-     - setup and hold across both levels, ``func`` and ``shift``, SS and FF
+     - setup and hold of every path class across both levels, ports included,
+       ``func`` and ``shift``, SS and FF
      - no negative slack
      - 40 s
    * - ``sensor-check``
-     - static drop at the sensor's pins and its interface timing
-     - 7 mV on each rail, no negative slack
-     - 25 s
+     - static drop at the sensor's M4 pins and its interface timing
+     - 7 mV on each rail (4.9 mV mesh, 2.1 mV stack), no negative slack
+     - 10 min
 
 Equivalence
 -----------
@@ -142,32 +143,116 @@ typical-only views, as in the bank's constraints. The clock gate views are
 mended as the sign-off mends them, so that a gate held open in ``shift``
 passes its clock.
 
-The parasitics of each level come from the first of these that exists:
+Only extracted parasitics are read. For each level the check takes the
+sign-off's netlist and SPEF (``build/signoff-bank/`` and
+``build/signoff-top/``, or ``SIGNOFF_BANK`` and ``SIGNOFF_TOP``), or else the
+flow's final netlist and SPEF beside a final database. It fails when neither
+exists or when both are older than the database. For early work you can allow
+the check's own extraction of a routed database or estimates from a placed
+one, with ideal clocks::
 
-#. the sign-off's netlist and parasitics (``build/signoff-bank/`` and
-   ``build/signoff-top/``, or ``SIGNOFF_BANK`` and ``SIGNOFF_TOP``), unless the
-   database is newer;
-#. the flow's own final netlist and SPEF beside a final database;
-#. extraction from a final database;
-#. estimates from the placement of any other database, with ideal clocks.
+    make flat-timing FLAT_ESTIMATES=1 BANK_DB=build/bpu_bank/3_detail_place.odb TOP_DB=build/bpu/4_detail_place.odb
 
-The output says which were used. Figures from placed databases are estimates.
+The output says which parasitics were read. Figures from placed databases are
+estimates.
 
-Setup and hold are judged on the paths between registers and macros, the
-paths from the top into the banks and back included. The run fails when a
+The port budgets of the top's constraints count from the mean clock arrival at
+the registers. The sign-off times the top with the banks as macros, so its mean
+covers the top's own registers: every register of the clock except the macros
+and the clock gates, each at the midpoint of its early and late arrival. In the
+flat design the bank registers would move that mean, so the check takes the
+mean over the top's own registers at the corner and counts each budget from it,
+through a virtual copy of the clock (``clk_mean``, ``axi_clk_mean``) with the
+mean as latency and the clock's uncertainty. The output gives the mean of each
+clock and the register nearest to it, with a note when the top's sign-off took
+another register as its reference pin.
+
+Note that the budgets count from the mean itself, not from a reference pin. The
+sign-off's timer takes the late arrival of its reference pin for both the
+launch of an input and the capture of an output, and credits common clock path
+pessimism between the reference pin and the capture register, so its port
+slacks at SS read up to about 35 ps more than these.
+
+Setup and hold are judged on the worst path of each class, and any negative
+slack fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - From
+     - To
+   * - ``top``
+     - register of the top
+     - register or macro of the top
+   * - ``top-bank``
+     - register of the top
+     - register or SRAM in a bank
+   * - ``bank-top``
+     - register or SRAM in a bank
+     - register of the top
+   * - ``bank``
+     - register or SRAM in a bank
+     - register or SRAM in a bank
+   * - ``input``
+     - input port
+     - any end
+   * - ``output``
+     - any start
+     - output port
+
+The worst path of each class, mode and corner is written to
+``build/verify/flat-timing/worst_paths.tsv``, and the three worst of each class
+with their clock paths to ``MODE_CORNER.paths``. The run also fails when a
 driven net with loads has no parasitics, when fewer than eight bank copies are
-read, and on any negative slack of those paths. The port paths are printed as
-notes only, because here their budgets count from the mean clock arrival over
-all registers, those of the banks included, and the sign-off judges them at
-the top from the top's own registers.
+read, and when a class has no timed path.
 
 Sensor
 ------
 
-``sensor-check`` reads the sign-off's drop maps of the top,
-``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in ``build/signoff-top/``,
-and holds the sensor's worst node on each rail to 1% of 0.7 V (7 mV). It fails
-while the top's sign-off has not written them.
+The specification holds the static drop at the sensor's M4 pins to 1% of
+0.7 V (7 mV) on each rail, shared as 0.7% (4.9 mV) in the mesh and 0.3%
+(2.1 mV) in the sensor's local via stacks. ``sensor-check`` places the M4 pin
+shapes of ``views/droop_sensor.lef`` where the final DEF places ``u_sensor``,
+and judges in each drop map only the nodes on those shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Drop
+     - Limit
+   * - ``drop/VDD``, ``drop/VSS``
+     - worst node on the sensor's M4 pin shapes
+     - 7.0 mV
+   * - ``mesh/VDD``, ``mesh/VSS``
+     - worst M8 node over the sensor, at the top of its local stack
+     - 4.9 mV
+   * - ``stack/VDD``, ``stack/VSS``
+     - worst pin node, less the M8 node nearest above it
+     - 2.1 mV
+
+A map fails when it has no node on the pin shapes or no M8 node over the
+sensor. ``SENSOR_MAPS`` names the folders of ``VDD.voltage.csv`` and
+``VSS.voltage.csv`` to judge, by default the project's own in
+``build/verify/sensor-check/drop/``.
+
+The sign-off's maps (``build/signoff-top/ir/``) hold one M1 node for each
+instance, so they fail this check, and ``signoff/pending`` lists that as an
+open item of the sign-off (run ``make sensor-check
+SENSOR_MAPS=build/signoff-top/ir`` to see it). The project's own analysis solves both rails of the final DEF in
+OpenROAD, with the sign-off's feed points (the ``[power]`` sources of
+``signoff/bpu.toml`` as 2 um squares on M9) and 0.7 V. Each cell of the top
+takes its power at the workload from the sign-off's power table of the top
+(``power/instances.tsv``), each bank copy the bank's sign-off power
+(``power_mw`` in its ``report.json``), and the sensor the specification's
+1 mW. Sheet resistances are the platform's wire figures at the minimum width,
+and M8 and M9 take the figure of M7. The solver writes instance nodes only, so
+the drop on M4 and M8 is read from its IR drop heat map of each layer, dumped
+on a 0.48 um grid. Every M4 bin that overlaps a pin shape of its rail stands
+for the nodes on that shape, and every M8 bin over the sensor for the mesh
+above it. Neither the router nor a batch session of OpenROAD fills the heat
+map, so this step runs in OpenROAD's GUI on an offscreen display.
 
 It then times the flat design in ``func`` at SS and FF. Each of the four
 ``config`` pins must be reached from its configuration register with no
@@ -202,12 +287,17 @@ check on it and passes only when the check fails with the expected lines.
      - ``vt_share/slvt_bank.v``: three of five cells in SLVT
      - 60% SLVT
    * - ``flat-timing-case``
-     - ``flat_timing/tight_uncertainty.sdc``: 12 ns of setup uncertainty
-     - negative setup slack
+     - ``flat_timing/tight_uncertainty.sdc``: 12 ns of setup uncertainty, and
+       ``flat_timing/tight_axi_phase.sdc``: 1100 ps of output budget on
+       ``axi_phase`` in place of 940 ps
+     - negative setup slack of the registers, and of the ``axi_phase`` output
+       alone
    * - ``sensor-check-case``
-     - ``sensor_drop/``: 9.1 mV at the sensor's VDD node, and the same
-       uncertainty
-     - VDD drop, setup of ``config`` and of the alarm path
+     - ``sensor_drop/no_pin_node/``: the sensor's nodes off its M4 pins, and
+       ``sensor_drop/over_limit/``: 9.1 mV at a VDD pin node with the
+       uncertainty above
+     - no node on the M4 pins, then the VDD drop and its mesh and stack parts,
+       setup of ``config`` and of the alarm path
 
 What is not checked
 -------------------
@@ -218,7 +308,8 @@ What is not checked
   ``shift`` mode of ``flat-timing``.
 * The reset check runs one seed on RTL, not on netlists, and an X in the RTL
   can hide behind an ``if`` that takes its ``else`` branch.
-* Flat timing does not judge the port paths, and it does not time crosstalk.
-* The sensor's drop is the solver's worst node of the sensor, whose layer is
-  printed but not judged. The 280 ps of the alarm and the other sensor figures
-  rest on the views written from the specification, so they are estimates.
+* Flat timing does not time crosstalk.
+* The sensor's drop on M4 and M8 comes from heat map bins of 0.48 um, not
+  from the solver's nodes themselves. The 280 ps of the alarm and
+  the other sensor figures rest on the views written from the specification,
+  so they are estimates.
