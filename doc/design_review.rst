@@ -1,9 +1,8 @@
 Design review
 =============
 
-The specification was reviewed before any design work, by reviewers who had
-no part in writing it and were given only the requirements and the
-specification. Each finding is a concrete case that failed on the reviewed
+The specification was reviewed against the requirements before any design
+work. Each finding is a concrete case that failed on the reviewed
 text, and the specification was changed for every one. R1 to R9 come from the
 first read. C1 to C6 come from a second read of the same kind. The testbench
 runs are described in ``tb/README.rst``.
@@ -27,7 +26,8 @@ runs are described in ``tb/README.rst``.
        the top drops those that would change nothing. An access that has
        waited too long makes the top lower ``fetch_ready`` for one cycle, and
        the specification states the loop's rate.
-     - bench runs ``loop`` and ``workload``
+     - bench runs ``loop`` and ``workload``. Fault ``keep_unchanged_updates``
+       fails the run ``loop``.
    * - R2
      - A core reset alone switched the divider to full rate and reset the AXI
        slave, so the master ran at core rate and a read accepted just before
@@ -37,7 +37,8 @@ runs are described in ``tb/README.rst``.
        The AXI slave and its registers are reset by ``axi_rst_n`` only and
        complete every accepted access, and core-driven fields read their
        reset values until initialization ends.
-     - bench runs ``core_reset`` and ``axi_reset``
+     - bench runs ``core_reset`` and ``axi_reset``. Fault
+       ``core_reset_full_rate`` fails the run ``core_reset``.
    * - R3
      - A bank that is hit in every cycle cannot finish its fill before the
        next prefetch arrives, and each way of handling that prefetch loses or
@@ -46,7 +47,8 @@ runs are described in ``tb/README.rst``.
      - No handover starts while one is in progress, and a starved fill access
        also lowers ``fetch_ready`` for one cycle.
      - bench run ``hot_bank``, with a check
-       that no prefetch is sent while a fill runs
+       that no prefetch is sent while a fill runs. Fault
+       ``handover_during_fill`` fails the run ``hot_bank``.
    * - R4
      - With a chunk holding one way of seven rows, a row could merge only
        once all four ways were buffered. At the smallest buffer depths a
@@ -56,7 +58,9 @@ runs are described in ``tb/README.rst``.
        chunks arrive, and each hot row is read and written once. Tables of
        the two stores run together when the buffer allows, and the
        specification derives the landing time for each depth.
-     - bench run ``workload``, landing time at the chosen depth
+     - bench run ``workload``, landing time at the chosen depth. Fault
+       ``merge_after_whole_table`` fails the run ``workload``, where the
+       fill never ends because the buffer cannot hold a whole table.
    * - R5
      - An update that arrives after its group has changed owner writes the
        old region's tag into the new owner's rows or lowers their useful
@@ -65,7 +69,8 @@ runs are described in ``tb/README.rst``.
      - Each group has a handover count, which ``pred_meta`` returns and the
        update carries back. A bank drops the tagged parts of an update whose
        count differs from its own.
-     - bench run ``regions``
+     - bench run ``regions``. Fault ``ignore_handover_count`` fails the
+       run ``regions``.
    * - R6
      - A wall column of one store and two tagged tables fixed the bank's
        height, and a bank at 52% utilization then made the top about 1.8:1
@@ -74,7 +79,10 @@ runs are described in ``tb/README.rst``.
      - A wall column holds one store and one tagged table, the other two
        tables stand beside the bimodal table, and the bank is sized from its
        first synthesis.
-     - first placement of both levels, the project's floorplan check
+     - first placement of both levels, the project's floorplan check. Fault
+       ``tall_wall_columns`` fails ``make check-floorplan-top``, because the
+       taller banks push the top to 639 x 319 um and widen its west strip
+       to 89 um.
    * - R7
      - With one feed point per bump and each rail fed only every 100 um, the
        macro powers alone used the top's whole drop budget.
@@ -82,7 +90,11 @@ runs are described in ``tb/README.rst``.
      - Bumps are modeled as pads with feed points along the M9 straps, each
        rail on a 50 um pitch, and the limit is shared between the top and the
        bank.
-     - the sign-off's ir check at both levels
+     - the sign-off's ir check at both levels. No fault is kept. A fault
+       runs in a copy of the project, where the top's power analysis gave
+       the banks no power (8.3 mW in all instead of 269 mW), so the ir
+       check still passed with one feed point per bump on a 100 um pitch,
+       at 0.40% drop.
    * - R8
      - The sensor's 1% limit had no budget. It sits where the mesh drop
        peaks, and a single via stack to its M4 pins drops several times the
@@ -91,7 +103,11 @@ runs are described in ``tb/README.rst``.
      - A VDD and a VSS pad stand on either side of the sensor, and its limit
        is shared between the mesh and its local via stacks, which are placed
        in parallel.
-     - the project's sensor drop script on the sign-off drop maps
+     - the project's sensor drop check, ``make sensor-check``. No fault is
+       kept. Dropping the sensor's pads from the feed points would plant it,
+       but the check needs the finished top's sign-off outputs (power table,
+       parasitics) in the fault's copy and about 10 minutes, and it was not
+       tried, so no fault covers this finding.
    * - R9
      - ``axi_phase`` changes on core edges, so its AXI output budget leaves
        about 200 ps of the core cycle, which is met only with its register
@@ -100,7 +116,9 @@ runs are described in ``tb/README.rst``.
      - medium
      - ``axi_phase`` and ``sensor_alarm`` are launched by registers beside
        their pins.
-     - the sign-off's port budget and setup checks on both outputs
+     - the sign-off's port budget and setup checks on both outputs. Fault
+       ``loose_axi_phase_budget`` fails the sign-off's constraint check, in
+       release runs only, because that check times the finished top.
    * - C1
      - Groups went only to predicted successor regions. A program that stays
        in one region never gets a group, and it is predicted from the bimodal
@@ -108,7 +126,8 @@ runs are described in ``tb/README.rst``.
      - high
      - A request whose region owns no group makes its region the first
        candidate for a handover, ahead of a predicted successor.
-     - bench run ``train``
+     - bench run ``train``. Fault ``successor_only_handover`` fails the run
+       ``train``.
    * - C2
      - ``pred_meta`` and the update could not express that a region had no
        group. Such an update was either dropped whole, so the bimodal counter
@@ -116,7 +135,8 @@ runs are described in ``tb/README.rst``.
      - high
      - Row 127 means no group. A provider or allocation on row 126 or 127 is
        not tagged, and the bimodal part of an update is never dropped.
-     - bench run ``train``
+     - bench run ``train``. Fault ``bimodal_dropped_without_group`` fails
+       the run ``train``.
    * - C3
      - At power-on the AXI clock still runs at core rate when its reset ends,
        while the AXI logic is timed at half rate. The release can reach part
@@ -125,7 +145,12 @@ runs are described in ``tb/README.rst``.
      - high
      - The AXI logic leaves reset only after two AXI cycles at half rate, and
        the AXI ready outputs stay low until then.
-     - every bench run (an access right after the power-on reset), bench run ``axi_reset``
+     - every bench run (an access right after the power-on reset), bench run ``axi_reset``.
+       No fault is planted. A release that is timed at half rate but
+       arrives at core rate shows neither in simulation nor in static
+       timing, and a slave released without the wait still raises its
+       ready only after the first access, which the bench offers at the
+       first AXI cycle, so every run passes.
    * - C4
      - An entry that the new owner allocates into a row not yet merged is
        later written back as the old owner's, and until the merge the new
@@ -133,7 +158,8 @@ runs are described in ``tb/README.rst``.
      - medium
      - A bank keeps a merged flag for each row of each table. Until it is
        set, lookups skip the row and tagged update parts for it are dropped.
-     - bench run ``regions``
+     - bench run ``regions``. Fault ``no_merged_flags`` fails the run
+       ``regions``.
    * - C5
      - The tracker learned of a fill from the banks' busy reports, which
        arrive cycles after the broadcast. Two region changes in consecutive
@@ -142,7 +168,7 @@ runs are described in ``tb/README.rst``.
      - A handover is in progress from the tracker's own broadcast until every
        bank has reported the end of its fill.
      - bench run ``regions``, with the check of
-       R3
+       R3. Fault ``busy_from_bank_reports`` fails the run ``regions``.
    * - C6
      - In a one-block loop whose updates never stop, the cycle freed for a
        starved fill went to an update. The fill never advanced and no later
@@ -150,4 +176,10 @@ runs are described in ``tb/README.rst``.
      - high
      - The free cycle goes to the starved access ahead of the normal order,
        and its claim holds until it is granted.
-     - bench run ``hot_bank``
+     - bench run ``hot_bank``. No fault is kept, because no run catches one.
+       A patch that lets an update take the free cycle ahead of a starved
+       fill, and one that holds a starved claim for a single cycle, both
+       passed every run. The fill still finds enough free cycles between
+       the updates, and the extra starvation requests show at the ports
+       only within ``fetch_ready``, as with a surviving bank mutant
+       (*Testbench*, section "Mutants that survive").

@@ -64,3 +64,24 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Faults of the design review's findings
+[[fault]]
+name = "merge_after_whole_table"
+patch = "tests/faults/merge_after_whole_table.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "ignore_handover_count"
+patch = "tests/faults/ignore_handover_count.patch"
+fails = "bench:run/test=regions"
+
+[[fault]]
+name = "bimodal_dropped_without_group"
+patch = "tests/faults/bimodal_dropped_without_group.patch"
+fails = "bench:run/test=train"
+
+[[fault]]
+name = "no_merged_flags"
+patch = "tests/faults/no_merged_flags.patch"
+fails = "bench:run/test=regions"
