@@ -77,6 +77,7 @@ help:
 	@echo "handoff                hand-off views of both levels and the sensor into build/handoff, then their check"
 	@echo "check-handoff          read the hand-off views back: ports, directions, pin edges and layers"
 	@echo "handoff-case           the hand-off check on its bad case, where it must fail"
+	@echo "bank-bench             one run of the bank-level bench (BANK_TEST=starved_fill, unmerged or starved)"
 	@echo "verify                 the project's own checks: equivalence, scan, reset, Vt share, flat timing, sensor"
 	@echo "verify-cases           each of those checks on its bad case, where it must fail"
 	@echo "equiv-bank, equiv-top  equivalence of each level's netlist with its RTL"
@@ -237,6 +238,17 @@ clean-bank:
 
 # Hand-off views for chip integration
 -include tools/handoff.mk
+
+# One run of the bank-level bench, which drives a bank's own ports
+BANK_TEST ?= starved_fill
+.PHONY: bank-bench
+bank-bench:
+	@mkdir -p build/bank-bench
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module bpu_bank_tb -j 2 \
+		--Mdir build/bank-bench/obj $(BANK_RTL) views/sim/fakeram*.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/bpu_bank_tb.sv \
+		> build/bank-bench/build.log 2>&1 || { tail build/bank-bench/build.log; exit 1; }
+	build/bank-bench/obj/Vbpu_bank_tb +test=$(BANK_TEST)
 
 # Continuous integration
 #

@@ -176,10 +176,7 @@ runs are described in ``tb/README.rst``.
      - high
      - The free cycle goes to the starved access ahead of the normal order,
        and its claim holds until it is granted.
-     - bench run ``hot_bank``. No fault is kept, because no run catches one.
-       A patch that lets an update take the free cycle ahead of a starved
-       fill, and one that holds a starved claim for a single cycle, both
-       passed every run. The fill still finds enough free cycles between
-       the updates, and the extra starvation requests show at the ports
-       only within ``fetch_ready``, as with a surviving bank mutant
-       (*Testbench*, section "Mutants that survive").
+     - bench run ``hot_bank``, bank bench run ``starved_fill``. Faults
+       ``starved_fill_passed_by_update`` and ``starved_claim_dropped`` fail
+       the run ``starved_fill``, where the fill does not end within its
+       bound.

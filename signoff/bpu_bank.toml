@@ -43,7 +43,7 @@ reason = "the flops are swapped to scan flops after the floorplan and stitched i
 top = "bpu_bank_tb"
 files = ["tb/bpu_bank_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=unmerged", "+test=starved"]
+plusargs = ["+test=unmerged", "+test=starved", "+test=starved_fill"]
 
 # Budgets of the wire cycles on the top: 700 ps for the top, the rest of the period for the bank
 [[timing.port]]
@@ -85,3 +85,16 @@ fails = "bench:run/test=train"
 name = "no_merged_flags"
 patch = "tests/faults/no_merged_flags.patch"
 fails = "bench:run/test=regions"
+
+# The bench check runs the top bench alone, so these run the bank bench's starved_fill themselves
+[[fault]]
+name = "starved_fill_passed_by_update"
+patch = "tests/faults/starved_fill_passed_by_update.patch"
+command = "make bank-bench BANK_TEST=starved_fill"
+says = "fill not done"
+
+[[fault]]
+name = "starved_claim_dropped"
+patch = "tests/faults/starved_claim_dropped.patch"
+command = "make bank-bench BANK_TEST=starved_fill"
+says = "fill not done"
