@@ -17,12 +17,10 @@ runs are recorded in ``runs/top_runs.rst`` and ``runs/bank_runs.rst`` (bank run
 S7 is the sign-off of R7). ``make signoff`` from a clean checkout rebuilt both
 layouts byte for byte and passed at both levels (``runs/clean_run.rst``), so
 its figures are the same, and this guide calls it the clean run. Sign-off
-figures are read from ``build/signoff-top/report.json``,
-``build/signoff-bank/report.json`` and the timing reports under ``timing/``
-beside them. Note that the work tree's ``report.json`` of top run 16 carries
-the verdict FAIL only because two rows of open items had nothing left under
-them (``runs/top_runs.rst``, section "Sign-off of run 16"). Every figure that
-is an estimate is listed at the end.
+figures are read from the sign-off's reports (``report.json`` and the timing
+reports beside it), and the release runs of both levels on the same layouts
+gave the same figures (``runs/release.rst``). Every figure that is an
+estimate is listed at the end.
 
 .. figure:: images/bpu.png
    :width: 100%
@@ -310,11 +308,11 @@ top and at the M6 pins for a bank.
      - 0.25%, 1.72 mV
      - 0.5%
      - bank run S7 sign-off
-   * - sensor
-     - 0.74 mV (0.11%)
-     - under 7 mV, value not recorded
-     - 1% (7 mV)
-     - ``make sensor-check``, clean run
+   * - sensor, at its M4 pins
+     - 0.105%, 0.74 mV (mesh 0.24, stack 0.62)
+     - 0.090%, 0.63 mV (mesh 0.24, stack 0.50)
+     - 1% (7 mV): 0.7% mesh, 0.3% stack
+     - ``make sensor-check``, own analysis
 
 The drop from a bump to a bank's rails is about 1.6% on VDD and 1.5% on VSS,
 an estimate made by adding the two levels' figures.
@@ -442,8 +440,13 @@ and the AXI logic leaves reset from a register on ``axi_clk``.
      - the slave and its registers reset, ``SENSOR_CONFIG`` included, and the
        predictor is not affected
 
-Hold ``rst_n`` low over at least one core edge and ``axi_rst_n`` over at least
-one AXI edge. ``make reset-xcheck`` checks the RTL with both resets asserted
+Hold ``rst_n`` low over at least two core edges and ``axi_rst_n`` over at
+least one AXI edge. A core reset acts at the top three cycles after ``rst_n``
+falls and discards the requests and updates in flight. After a reset of a
+single cycle, one prediction that answers no request can leave the block in
+the cycle after ``fetch_ready`` falls, with the request fields of
+``pred_meta`` (bits 87:0) zero, so a core that may pulse ``rst_n`` for one
+cycle must ignore it (specification, section "Clocks and resets"). ``make reset-xcheck`` checks the RTL with both resets asserted
 for 32 cycles, and then each reset alone for 12 cycles. The accepted cycles of
 the first transfers after each reset are given in the interface guide, section
 "Timing at the ports".
@@ -715,24 +718,23 @@ These figures are estimates:
    * - drop from a bump to a bank's rails, about 1.6% and 1.5%
      - the sum of two separate runs, each with ideal supplies at its boundary
    * - drop at the sensor, 0.74 mV
-     - read on the M1 nodes near the sensor, not on its M4 pins, and it rests
-       on the sensor's assumed power
+     - read on the sensor's M4 pins from the project's own analysis, in IR heat
+       map bins of 0.48 um, since the sign-off's maps hold no node there, and
+       it rests on the sensor's assumed power
    * - current, 384 mA, and density, 1.56 W/mm2
      - derived from the estimated power
 
 These items were not checked:
 
 * DRC windows that no draw reached. Each sign-off draws 354 of the top's 1,770
-  windows of 10 um and 36 of the bank's 156, and three more draws of the top
-  and eight of the bank passed on the same GDS.
+  windows of 10 um and 36 of the bank's 156, and ``runs/drc_coverage.rst``
+  lists the windows that further draws reached and those that none did.
 * The continuity of the free M6 bands through the channels, the west strip and
   the east margin.
 * The arrival at the bank clock pins at TT, which no report of top run 16
   gives apart from one derated path.
-* The value of the sensor's drop on VSS, which passed the 7 mV limit in the
-  clean run but is not recorded.
-* The flat timing of both levels notes -6.8 ps on the output ``axi_phase`` and
-  +3.6 ps on the input ``axi_rst_n`` at SS, where the sign-off reads +52.6 ps
-  and +55.2 ps. The flat run derates the clock paths too and does not judge
-  port paths.
+* The flat timing of both levels judges every port path and reads +19.6 ps
+  on the output ``axi_phase`` and +38.9 ps on the input ``axi_rst_n`` at SS,
+  where the sign-off reads +52.6 ps and +55.2 ps. Both count from the mean
+  clock arrival at the top's own registers.
 * Dynamic drop and droop, since the sign-off judges static drop only.
