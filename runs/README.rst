@@ -14,6 +14,12 @@ figures before and after:
 * ``bank_runs.rst`` and ``bpu_bank_signoff.rst``: the bank's runs and sign-off
 * ``top_runs.rst`` and ``top_signoff.rst``: the top's runs and sign-off
 * ``clean_run.rst``: ``make signoff`` from a clean checkout, both levels
+* ``closure_runs.rst``: the outline goals, flat timing of every path, the
+  sensor's drop at its M4 pins, the mutants' tests and the review's faults
+* ``drc_coverage.rst``, ``drc_windows_bank.txt``, ``drc_windows_top.txt``:
+  the DRC windows that the draws reached, and those that none did
+* ``release.rst``: the release runs of both levels and the clean checkout of
+  release 1.0
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 
@@ -168,6 +174,30 @@ so it is an estimate.
      - 0
      - 3512
    * - both levels from a clean checkout (``make signoff``)
+     - sign-off, PASS at both
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512
+   * - bank S8, outline goal
+     - sign-off, PASS
+     - 183.5
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 2173
+   * - bank S9 and top run 16, release bars
+     - sign-off, PASS at both
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512
+   * - release 1.0 from a clean checkout (``make signoff``, release bars)
      - sign-off, PASS at both
      - 52.6
      - 0

@@ -1,0 +1,123 @@
+Release 1.0 sign-off
+====================
+
+Release 1.0 was signed off twice on the same layouts (bank run R7, top run
+16): once in the work tree with ``signoff run --release`` at each level, and
+once by ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
+afa0969, which rebuilt both levels from the committed files. The commits
+after afa0969 up to the release change only documents and run records.
+
+Release runs in the work tree
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+     - Figures
+   * - bank (S9)
+     - ``SIGNOFF PASS bpu_bank: 30 passed``; N/A frozen, antenna, rebuilt,
+       levels
+     - 21 minutes at 6 cores
+     - record 17 of 17; setup +183.5 ps, hold +7.6 ps, die 14,079 um2
+   * - top (run 16, release)
+     - ``SIGNOFF PASS bpu: 32 passed``; N/A frozen, antenna
+     - 96 minutes at 12 cores, of which the faults took 49 (R9's fault runs
+       the constraint check twice)
+     - record 17 of 17; setup +52.6 ps, hold +8.7 ps, die 172,996 um2,
+       power 269.1 mW
+
+The release bars count the mutants that each level's own bench catches (the
+top bench), and they run the faults marked ``release``. Lines from the bank's
+run:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1108 s
+           note: survivor 7 (all): rtl/bpu_bank_row_block.sv:13: u_fill.g_lane[0].u_lane.fill_rows[32] inverted in 'row == fill_rows[r]', ...
+           note: survivor 91 (control): rtl/bpu_bank_arbiter.sv:108: 'allocation_starved || !lane_starved' stuck at 1, ...
+   PASS  faults       6 of 6 items passed, 172 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Lines from the top's run:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 589 s
+           note: survivor 7 (all): rtl/bpu_clock_gate.sv:10: ... test_enable inverted at pin SE of u_bank7.g_table_data[0].u_data.u_clock_gate.u_cell
+           note: survivor 97 (control): rtl/bpu_bank_arbiter.sv:112: '!init_row[7]' inverted, in the logic of u_bank0.u_arbiter.table_enable
+   PASS  goals        4 of 4 items passed, 0 s
+           die_area_um2: 1.73e+05 (at most 1.739e+05)
+   PASS  faults       7 of 7 items passed, 2942 s
+           loose_axi_phase_budget: caught by sdc:output_delay/func: axi_phase: [0, 0.59] ns against the mean clock arrival at SS (min at most 0, max at least 0.94)
+           keep_unchanged_updates: caught by bench:run/test=loop: ERROR loop cycle 3548: prediction rate 0.9615 below 1.0000
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu: 32 passed; not applicable: frozen, antenna
+
+The sensor views compared by ``rebuilt`` are the LEF, the three Liberty files
+and the simulation model, each written anew by ``make fresh-sensor-views``.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
+afa0969 with an empty ``build/``. It synthesized both levels, ran the bank's
+layout to GDS and its views and the top's layout to GDS, ran the whole
+sign-off of each level with the release bars, and then ``make -k verify`` and
+``make -k verify-cases``. It took 66 minutes, and its last line was
+``4 passed, 0 failed``. The final DEF and GDS of both levels are identical,
+byte for byte, to those of bank run R7 and top run 16 in the work tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff-bank``
+     - ``SIGNOFF PASS bpu_bank: 29 passed``; N/A lock, frozen, antenna,
+       rebuilt, levels; faults 6 of 6, record 17 of 17
+   * - ``make signoff-top``
+     - ``SIGNOFF PASS bpu: 31 passed``; N/A lock, frozen, antenna; faults 7 of
+       7, record 17 of 17
+   * - ``make -k verify``
+     - every check passed: equivalence of both levels, 2 + 16 scan chains,
+       reset, SLVT share (chip 2.1%), flat timing 48 of 48, sensor 15 of 15
+   * - ``make -k verify-cases``
+     - every check failed on its bad case, as it must
+   * - ``make handoff`` (after the run, 37 s)
+     - 24 files in ``build/handoff/`` with their manifest; the read-back
+       check passed 71 of 71, and ``make handoff-case`` failed as it must
+
+Lines from the project's checks in that run:
+
+.. code-block:: text
+
+   PASS  setup/func/SS/top: worst slack 100.9 ps, u_region_tracker.looked_owns$_DFF_P_/QN to u_region_tracker.prefetch_old_valid$_DFFE_PP_/D
+   PASS  setup/func/SS/input: worst slack 38.9 ps, axi_rst_n to axi_reset_port_n$_DFF_P_/D
+   PASS  setup/func/SS/output: worst slack 19.6 ps, u_clock_divider.axi_phase$_DFF_P_/QN to axi_phase
+   PASS  hold/shift/FF/output: worst slack 13.8 ps, u_axi_slave.axi_bresp[1]$_SDFFE_PP0P_/QN to axi_bresp[1]
+   48 passed, 0 failed
+   PASS  drop/VDD [build/verify/sensor-check/drop]: 0.74 mV (0.105%) at (297.350, 154.800) of 80 nodes on M4, limit 7.0 mV
+   PASS  mesh/VDD [build/verify/sensor-check/drop]: 0.24 mV on M8 at (298.800, 144.750) of 390 nodes, limit 4.9 mV
+   PASS  stack/VDD [build/verify/sensor-check/drop]: 0.62 mV from M8 down to (297.350, 154.800) on M4, limit 2.1 mV
+   PASS  drop/VSS [build/verify/sensor-check/drop]: 0.63 mV (0.090%) at (297.350, 156.132) of 144 nodes on M4, limit 7.0 mV
+   PASS  config/setup/SS: worst slack 588.6 ps at u_sensor/config[1] from u_registers.sensor_config[1]$_SDFFE_PP0P_/QN
+   PASS  alarm/setup/SS: slack 435.7 ps into sensor_alarm$_SDFF_PP0_/D
+   PASS  chip: SLVT 2.1% of 148506 cells
+
+Its figures match the README's targets table, which quotes bank S7, top run
+16 and the work tree's checks on the same layouts.
+
+Not checked
+-----------
+
+* The sign-off's lock check printed N/A in the clean clone, since the locked
+  limits lie outside the project's folder. It passed in the work tree.
+* The DRC windows that no draw reached (``runs/drc_coverage.rst``).
+* The sensor's drop on the sign-off's own maps, which hold no node on its M4
+  pins (``signoff/pending``). The project's own analysis stands in.
