@@ -193,4 +193,5 @@ with either patch it has not ended after 1,101 (``fill not done``), nor after
 DRC windows
 -----------
 
-See ``runs/drc_coverage.rst``.
+Further draws reached 129 of the bank's 156 windows and 1,190 of the top's
+1,770, and every draw passed (``runs/drc_coverage.rst``).

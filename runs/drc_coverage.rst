@@ -1,0 +1,48 @@
+DRC window coverage
+===================
+
+The sign-off's DRC runs the kit's deck on a draw of 10 um windows of each
+GDS: 36 of the bank's 156 windows and 354 of the top's 1,770. A whole run
+always draws the same windows, and ``signoff run --only drc --seed N`` draws
+others. Every draw below ran on the GDS files of bank run R7 and top run 16,
+which are the release's, and every one passed with no marker beyond the rules
+that stock blocks break too.
+
+The reports give only the number of windows drawn, not which. The window
+files that each run leaves in its ``drc/`` folder hold the layout near the
+window, so ``scripts/drc_windows.py`` locates each by the window that holds
+most of its small shapes at more than 2.5 um from the window's edges (a clip
+reaches only a cell's width past its window). It fails on a run folder whose
+report or window count it cannot read, and names any clip it cannot locate.
+Its lists are committed as ``runs/drc_windows_bank.txt`` and
+``runs/drc_windows_top.txt``, each with the windows that no draw reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows reached
+     - Never drawn
+   * - bank
+     - whole runs S7 and S9 (the same windows) and seeds 1 to 30
+     - 129 of 156 (82.7%)
+     - 27
+   * - top
+     - the whole sign-off of run 16 and its release run (the same windows)
+       and seeds 1 to 6
+     - 1,190 of 1,770 (67.2%)
+     - 580
+
+The draws favour dense windows. The bank's first draw reached 36 windows,
+its next 16 more, and each draw after the tenth about one or two. The 27
+bank windows that no draw reached lie mostly in the two wall columns of SRAMs
+at the east and west edges, where the SRAMs are black boxes and the windows
+hold little but their pins, the taps and the power grid. Each draw of the top
+reached 214, 173, 148, 143, 115 and 74 new windows after the first 354. The
+top's windows that no draw reached lie over the banks, where the top's own
+GDS holds the bank cells, and few in the spine, which the draws favour.
+Those windows are unchecked.
+
+A draw of the top took 37 minutes at 5 cores and one of the bank 7 to 10
+minutes at 3 cores.
