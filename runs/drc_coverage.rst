@@ -13,7 +13,9 @@ files that each run leaves in its ``drc/`` folder hold the layout near the
 window, so ``scripts/drc_windows.py`` locates each by the window that holds
 most of its small shapes at more than 2.5 um from the window's edges (a clip
 reaches only a cell's width past its window). It fails on a run folder whose
-report or window count it cannot read, and names any clip it cannot locate.
+report or window count it cannot read (on a folder with no report it stops
+with ``FAIL  ...: no readable report.json``), and names any clip it cannot
+locate. No clip of these runs was left unlocated.
 Its lists are committed as ``runs/drc_windows_bank.txt`` and
 ``runs/drc_windows_top.txt``, each with the windows that no draw reached.
 

@@ -18,10 +18,10 @@ run with the release bars (`signoff run --release`), ended in `SIGNOFF PASS`
 with the outline goals in, and `make signoff SIGNOFF_ARGS=--release` from a
 clean checkout of commit afa0969 rebuilt both layouts and passed
 (`runs/release.rst`). The commits after afa0969 up to the release change only
-documents and run records. One item
-stays open outside the sign-off's own checks, in `signoff/pending`: the
-sign-off's drop maps carry no node on the sensor's M4 pins, so the project's
-own drop analysis stands in for the sensor's 1% (see Known weaknesses).
+documents and run records. One item stays open outside the sign-off's own
+checks, in `signoff/pending`: the sign-off's drop maps carry no node on the
+sensor's M4 pins, so the project's own drop analysis stands in for the
+sensor's 1% (see Known weaknesses).
 
 The release is tag `v1.0`. Its layouts are those of bank run R7 and top run
 16, and the figures below come from their sign-off runs (bank S7, top run 16)
