@@ -442,11 +442,10 @@ and the AXI logic leaves reset from a register on ``axi_clk``.
 
 Hold ``rst_n`` low over at least two core edges and ``axi_rst_n`` over at
 least one AXI edge. A core reset acts at the top three cycles after ``rst_n``
-falls and discards the requests and updates in flight. After a reset of a
-single cycle, one prediction that answers no request can leave the block in
-the cycle after ``fetch_ready`` falls, with the request fields of
-``pred_meta`` (bits 87:0) zero, so a core that may pulse ``rst_n`` for one
-cycle must ignore it (specification, section "Clocks and resets"). ``make reset-xcheck`` checks the RTL with both resets asserted
+falls and discards the requests and updates in flight. ``pred_valid`` stays
+low from then until the first request accepted after the initialization
+returns, also after a reset of a single cycle (specification, section "Clocks
+and resets"). ``make reset-xcheck`` checks the RTL with both resets asserted
 for 32 cycles, and then each reset alone for 12 cycles. The accepted cycles of
 the first transfers after each reset are given in the interface guide, section
 "Timing at the ports".

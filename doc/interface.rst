@@ -456,8 +456,9 @@ The initialization takes the time given in the specification's section
 banks. Between the port's release and that cycle lie the reset stages.
 
 A core reset discards the updates and the requests that are in flight when it
-acts. The cycle in which it acts, and the single prediction of no request that
-a one-cycle reset can let through, are given in the specification's section
+acts, and ``pred_valid`` stays low from the cycle in which it acts at the top
+until the first request accepted after the initialization returns, for a
+reset of any length. That cycle is given in the specification's section
 "Clocks and resets". An AXI reset discards every outstanding access, which
 then gets no response, and holds ``axi_bvalid`` and ``axi_rvalid`` low.
 

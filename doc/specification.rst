@@ -516,13 +516,12 @@ A core reset acts at the top in the third cycle after the first cycle in which
 ``rst_n`` is low, and in the banks one cycle later. ``fetch_ready`` is low from
 the cycle in which it acts at the top. Every update accepted before that cycle
 is discarded, and so is every request whose prediction has not left by then.
-``pred_valid`` then stays low until the first request accepted after the
-initialization returns, with one exception. When ``rst_n`` is low for a single
-cycle, a lookup that is in a bank's compare stage when the reset acts at the
-top still completes, so ``pred_valid`` can be high once, in the cycle after
-``fetch_ready`` falls. That prediction answers no request, and the
-request-side fields of ``pred_meta`` (bits 87:0) are zero. The core must
-ignore it, or hold ``rst_n`` low for two cycles or more to avoid it.
+``pred_valid`` is low from that cycle until the first request accepted after
+the initialization returns, whatever the length of the reset. A lookup that
+is in a bank's compare stage when the reset acts at the top still completes
+in the bank, which resets one cycle later, but the top's output register
+takes a bank's result only while its request is in the top's own stages, so
+no prediction of a discarded request leaves the block.
 
 AXI4-Lite registers
 -------------------
