@@ -26,14 +26,15 @@ $(ECO_SOURCES):
 	done
 	touch $@
 
-# Synthesis of the patched top, the reference of the ECO's equivalence check
+# Synthesis of the patched top, the reference of the ECO's equivalence check. Every RTL change
+# is in eco/rtl.patch, so a change of the tests alone does not redo it.
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 SYNTH_ECO_WORDS := top=bpu out=$(ECO_SYNTH) sdc=constraints/bpu_func.sdc reset=rst_n$(,)axi_rst_n \
 	blackbox=bpu_bank$(,)droop_sensor files=$(ECO_SYNTH)/files.f
-SYNTH_ECO_KEY := $(call content_key,$(TOP_SDC_FILES) tools/synth.tcl,$(SYNTH_ECO_WORDS) $(ECO_SOURCES_KEY))
+SYNTH_ECO_KEY := $(call content_key,$(TOP_RTL) eco/rtl.patch $(TOP_SDC_FILES) tools/synth.tcl,$(SYNTH_ECO_WORDS))
 SYNTH_ECO := $(STAMPS)/synth-eco-$(SYNTH_ECO_KEY)
 synth-eco: $(SYNTH_ECO)
-$(SYNTH_ECO): $(ECO_SOURCES)
+$(SYNTH_ECO): | $(ECO_SOURCES)
 	@rm -f $(STAMPS)/synth-eco-*
 	@mkdir -p $(ECO_SYNTH) $(ECO)/logs $(STAMPS)
 	printf '%s\n' $(ECO_TOP_RTL) > $(ECO_SYNTH)/files.f
