@@ -31,7 +31,13 @@ estimate is listed at the end.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the block into ``build/handoff/``.
+``make handoff`` builds the views of the block into ``build/handoff/`` and
+reads them back. Release 1.1 delivers the functional ECO of top run 16
+(``build/bpu_eco``, sign-off configuration ``signoff/bpu_eco.toml``). It adds
+an AND gate and an inverter in front of the ``pred_valid`` port register and
+keeps the ports, pins, outline, placement and clock tree of top run 16. The
+figures of this guide are those of top run 16 and its sign-off. ``make handoff
+HANDOFF_RELEASE=1.0`` builds the views of release 1.0 instead.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +54,86 @@ Hand-off views
    * - SPEF
      - parasitics of the block's own wires for flat timing
    * - Constraints
-     - the block's constraints of modes ``func`` and ``shift``, from which the
-       port budgets below are taken
+     - the block's constraints of modes ``func`` and ``shift``, with the port
+       budgets below as figures
    * - GDS
      - the block's layout with the banks merged in, for the core's GDS merge,
        DRC and LVS
    * - Manifest
-     - the list of the views in the hand-off
+     - every file with its sha256, the stage that wrote it and the newest
+       commit that changed that stage's inputs
+
+The views of the block are in ``bpu/``. The bank's views (``bpu_bank/``) and
+the sensor's (``droop_sensor/``) come with them, with the partition budgets,
+for flat timing and for the merge of the banks and the sensor.
 
 The GDS holds the SRAMs and the sensor as empty cells, because the kit's
 SRAMs and the sensor are black boxes. The core's GDS merge must bring their
 layouts, and the block's DRC and LVS took both as their LEF pins.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints stand alone and source no other file. Each port delay is a
+figure in ps, and the comment above it gives its budget and the clock arrival
+that it counts from. That arrival is the mean arrival of the port's clock at
+the registers of its own level, at SS for a ``-max`` delay and at FF for a
+``-min`` delay. An input's figure is therefore its budget plus that arrival, and an
+output's figure its budget less it. The header of each file lists the
+arrivals of its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+   * - ``bpu``
+     - ``clk``
+     - 477.6
+     - 305.7
+   * - ``bpu``
+     - ``axi_clk``
+     - 489.6
+     - 304.5
+   * - ``bpu_bank``
+     - ``clk``
+     - 200.1
+     - 113.8
+
+For example, ``fetch_valid`` has ``set_input_delay -max 1007.6``, which is
+its 530 ps budget after 477.6 ps. The AXI4-Lite ports are constrained against
+``virtual_axi_clk``, a virtual clock with the edges of ``axi_clk`` (2.352 ns,
+rising on core edges 1, 3 and 5). A delay on the generated clock itself would
+count from the output of the divider's clock gate.
+
+The sign-off reads each budget from the one register whose arrival is nearest
+the mean, late where the check launches and early where it captures, and the
+output paths earn clock reconvergence credit on that register's clock path.
+With the figures, an input's setup slack is therefore higher than with the
+committed constraints by that register's late arrival less the mean (34.9 ps
+for ``clk`` at SS), and an output's slack differs by less than the spread of
+that register's arrivals around the mean. ``make handoff`` times every port
+with both sets of constraints and fails where a slack differs by more than
+that.
+
+Abstracts
+~~~~~~~~~
+
+Reach the block's signal pins on their own layer from outside the outline.
+Its own wires run over 147 of the 455 on the layer above. In the abstract no
+obstruction on a pin's layer lies within the spacing that the technology LEF
+asks there, and inside a window of 72 nm around each pin the obstructions are
+the block's metal of other nets.
+
+The bank's abstract in ``bpu_bank/`` is the one that the top was routed
+against, with its pins opened in the same way on their own layer and the one
+above, because the top reaches the signal pins on M5 and from M6, and the M6
+supply pins from its M7 straps. The bank's layout is unchanged. In the
+abstract that the top reads (``build/bpu_bank/views/bpu_bank.lef``),
+obstructions cover all of its 313 pin shapes, the 288 signal pins on M5 and
+the 25 supply straps on M6.
 
 Placing the block
 -----------------
@@ -493,12 +568,18 @@ shift clock.
      - +14.8 ps at SS, +8.7 ps at FF (top run 16 sign-off)
 
 ``scan_en`` is the shift enable of every flop and the test enable of every
-clock gate. The sign-off holds it at 0 in ``func`` and at 1 in ``shift``, so
-neither mode times its change. The layout flow times its buffer tree as a
-two-cycle path at the core period with the 530 ps input budget, and the banks
+clock gate. The sign-off holds it at 0 in ``func`` and at 1 in ``shift``. Its
+change is a two-cycle path at the core period with the 530 ps input budget,
+because its buffer tree reaches every scan flop and clock gate, and the banks
 need it 308 to 343 ps ahead of their clock at SS (bank run R7's Liberty view).
-Change ``scan_en`` at least two core periods (2.352 ns) before the first clock
-edge that must see the new value. A 10 ns shift period covers that.
+The layout flow times it so, and the delivered ``func`` constraints of both
+levels leave ``scan_en`` free with a two-cycle setup path and the usual hold
+check (``set_multicycle_path 2 -setup`` and ``1 -hold``). The block's Liberty
+leaves the exception out and checks the setup of ``scan_en`` within one cycle,
+so give the block's ``scan_en`` pin the same two-cycle path in your own
+constraints. Change ``scan_en`` at least two core periods (2.352 ns) before
+the first clock edge that must see the new value. A 10 ns shift period covers
+that.
 
 Sensor
 ------
@@ -737,3 +818,5 @@ These items were not checked:
   where the sign-off reads +52.6 ps and +55.2 ps. Both count from the mean
   clock arrival at the top's own registers.
 * Dynamic drop and droop, since the sign-off judges static drop only.
+* The pin access of the abstracts, which is judged against the spacing
+  tables of the technology LEF and not by a router's own access analysis.

@@ -3,10 +3,13 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import re
 import sys
 import tomllib
+
+import handoff_sdc
 
 # Top ports by edge, from the specification's port table
 TOP_PORTS = {
@@ -61,13 +64,22 @@ BANK_PORTS = {
 # Pin edges and layers of each level. The top's layers are those of "Top
 # floorplan, clock and power grid", section Pins. A bank's pins face the spine
 # from its south edge in its own frame, since the north row is placed R0.
+#
+# Access gives the layers, counted from a pin's own, on which a router must
+# reach it. The core reaches the top's signal pins from outside the outline on
+# their own layer, and its bumps land on the M9 supply pins. The top's router
+# reaches a bank's signal pins on M5 and from M6, and its M6 supply pins from
+# the M7 straps. It reaches the sensor's signal pins like a bank's, and its M4
+# supply bars only from M5, since M1 to M4 are blocked over the sensor.
 LEVELS = {
     "top": {"design": "bpu", "edges": {"west": "M4", "south": "M5"}, "supply_layer": "M9",
-            "obstruction_layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7"], "pins_clear": True},
+            "obstruction_layers": ["M1", "M2", "M3", "M4", "M5", "M6", "M7"],
+            "access": {"signal": (0,), "supply": ()}},
     "bank": {"design": "bpu_bank", "edges": {"south": "M5"}, "supply_layer": "M6",
-             "obstruction_layers": ["M1", "M2", "M3", "M4", "M5", "M6"], "pins_clear": False},
+             "obstruction_layers": ["M1", "M2", "M3", "M4", "M5", "M6"],
+             "access": {"signal": (0, 1), "supply": (0, 1)}},
     "sensor": {"design": "droop_sensor", "edges": None, "supply_layer": "M4", "obstruction_layers": [],
-               "pins_clear": True},
+               "access": {"signal": (0, 1), "supply": (1,)}},
 }
 
 # Nominal conditions of each Liberty corner
@@ -345,7 +357,8 @@ def parse_liberty(path, cell_name):
         nominal = (float(attributes["nom_voltage"]), float(attributes["nom_temperature"]))
     except (KeyError, ValueError):
         raise ParseError(f"{path}: no nominal voltage and temperature") from None
-    return {"pins": pins, "nominal": nominal, "delays": delays, "name": library["argument"]}
+    return {"pins": pins, "nominal": nominal, "delays": delays, "name": library["argument"],
+            "time_unit": attributes.get("time_unit")}
 
 
 def walk(group):
@@ -388,9 +401,116 @@ def open_spans(low, high, rects):
     return result
 
 
+# Technology rules
+
+# Routing layers in order, each with its spacing table as (run lengths, [(width, spacings)])
+def parse_tech(path):
+    text = read_text(path)
+    layers = []
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        name, body = match.groups()
+        body = re.sub(r'PROPERTY\s+\S+\s+"[^"]*"\s*;', "", body, flags=re.S)
+        body = re.sub(r"#[^\n]*", "", body)
+        if not re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
+            continue
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*?)\s*;", body, re.S)
+        if table:
+            words = table.group(1).split()
+            try:
+                first = words.index("WIDTH")
+                lengths = [float(word) for word in words[:first]]
+                rows = []
+                for row in " ".join(words[first:]).split("WIDTH")[1:]:
+                    values = [float(word) for word in row.split()]
+                    if len(values) != len(lengths) + 1:
+                        raise ValueError
+                    rows.append((values[0], values[1:]))
+            except ValueError:
+                raise ParseError(f"{path}: cannot read the spacing table of {name}") from None
+        else:
+            spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+            if not spacing:
+                raise ParseError(f"{path}: routing layer {name} has no spacing")
+            lengths, rows = [0.0], [(0.0, [float(spacing.group(1))])]
+        layers.append((name, (lengths, rows)))
+    if not layers:
+        raise ParseError(f"{path}: no routing layer")
+    return {"order": [name for name, _ in layers], "tables": dict(layers)}
+
+
+# Spacing that a layer asks between two shapes, from the row of the wider one and
+# the column of their run length (LEF counts a row or column when the value exceeds it)
+def required_spacing(table, width, run):
+    lengths, rows = table
+    values = rows[0][1]
+    for row_width, row_values in rows:
+        if width > row_width + 1e-9:
+            values = row_values
+    spacing = values[0]
+    for length, value in zip(lengths, values):
+        if run > length + 1e-9:
+            spacing = value
+    return spacing
+
+
+def gap(a, b):
+    dx = max(b[0] - a[2], a[0] - b[2], 0.0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0.0)
+    if dx > 0 and dy > 0:
+        return (dx * dx + dy * dy) ** 0.5, 0.0
+    if dx > 0:
+        return dx, min(a[3], b[3]) - max(a[1], b[1])
+    return dy, min(a[2], b[2]) - max(a[0], b[0])
+
+
+# Pin access: no obstruction on the layers that must reach a pin overlaps it or stands
+# nearer than that layer's spacing, taken for the wider of the two and their run length
+def check_pin_access(report, level, macro, tech, access):
+    order = tech["order"]
+    faults = []
+    shapes = 0
+    for name, pin in sorted(macro["pins"].items()):
+        offsets = access["supply" if pin["use"] in ("POWER", "GROUND") else "signal"]
+        for layer, rect in pin["shapes"]:
+            if not offsets:
+                continue
+            if layer not in order:
+                raise ParseError(f"{level}: pin {name} is on {layer}, which the technology does not route")
+            shapes += 1
+            fault = None
+            for offset in offsets:
+                if order.index(layer) + offset >= len(order):
+                    continue
+                reach = order[order.index(layer) + offset]
+                for obstruction in macro["obs"].get(reach, []):
+                    distance, run = gap(rect, obstruction)
+                    width = max(min(rect[2] - rect[0], rect[3] - rect[1]),
+                                min(obstruction[2] - obstruction[0], obstruction[3] - obstruction[1]))
+                    need = required_spacing(tech["tables"][reach], width, run)
+                    if distance < need - 1e-6:
+                        fault = f"{name} on {layer}, {reach} obstruction {distance:.3f} um off, {need:.3f} asked"
+                        break
+                if fault:
+                    break
+            if fault:
+                faults.append((name, fault))
+    phrases = {(0,): "its own layer", (1,): "the layer above", (0, 1): "its own layer and the one above"}
+    if access["signal"] == access["supply"]:
+        text = f"every pin reachable on {phrases[access['signal']]}"
+    elif not access["supply"]:
+        text = f"every signal pin reachable on {phrases[access['signal']]}"
+    else:
+        text = (f"every signal pin reachable on {phrases[access['signal']]}, "
+                f"every supply pin on {phrases[access['supply']]}")
+    examples = list({name: fault for name, fault in faults}.values())[:3]
+    report.check(not faults, f"{level}: {text} "
+                 + (f"({len(faults)} of {shapes} pin shapes not, such as {'; '.join(examples)})" if faults
+                    else f"({shapes} pin shapes)"))
+
+
 # Checks of one level
 
-def check_level(report, level, netlist, lef_path, lib_paths):
+def check_level(report, level, netlist, lef_path, lib_paths, tech, sdc_paths=None):
     rules = LEVELS[level]
     design = rules["design"]
     progress(f"{level}: reading {netlist}")
@@ -454,20 +574,17 @@ def check_level(report, level, netlist, lef_path, lib_paths):
         for layer, rect in pin["shapes"]:
             if any(overlap(rect, obstruction) for obstruction in macro["obs"].get(layer, [])):
                 covered.append(f"{name} on {layer}")
-    # The bank's abstract is handed over as the top was routed with it, and its
-    # writer repeats the pins in the obstructions, so that level is only noted
-    if rules["pins_clear"]:
-        report.check(not covered, f"{level}: no obstruction covers a pin on its own layer"
-                     + (f" ({len(covered)} covered, such as {', '.join(covered[:4])})" if covered else ""))
-    elif covered:
-        print(f"note: {level}: {len(covered)} pin shapes lie under obstructions of their own layer, "
-              f"such as {', '.join(covered[:4])}", flush=True)
+    report.check(not covered, f"{level}: no obstruction covers a pin on its own layer"
+                 + (f" ({len(covered)} covered, such as {', '.join(covered[:4])})" if covered else ""))
+    check_pin_access(report, level, macro, tech, rules["access"])
 
     # Liberty views, one corner each
     means = {}
+    time_units = set()
     for corner, path in lib_paths.items():
         progress(f"{level}: reading {path}")
         library = parse_liberty(path, design)
+        time_units.add(library["time_unit"])
         pins = library["pins"]
         missing = sorted(set(ports) - set(pins))
         extra = sorted(set(pins) - set(ports))
@@ -486,6 +603,12 @@ def check_level(report, level, netlist, lef_path, lib_paths):
         report.check(means["ss"] > means["tt"] > means["ff"],
                      f"{level}: mean arc delay falls from SS to FF "
                      f"({means['ss']:.1f}, {means['tt']:.1f}, {means['ff']:.1f} ps)")
+
+    # Constraints of each mode, in the Liberty's time unit
+    for mode, path in (sdc_paths or {}).items():
+        if len(time_units) != 1:
+            raise ParseError(f"{level}: the Liberty views differ in their time unit ({time_units})")
+        check_constraints(report, f"{level}/{mode}", path, ports, mode, next(iter(time_units)))
     return ports, macro
 
 
@@ -552,9 +675,19 @@ def bank_placements(def_path):
     return {name: (x / units, y / units, orientation) for name, (x, y, orientation) in placements.items()}
 
 
-def check_free_m6(report, top, bank, placements):
+def check_free_m6(report, top, bank, placements, tech):
     width, height = bank["size"]
-    bank_open = sum(end - start for start, end in open_spans(0.0, height, bank["obs"].get("M6", [])))
+
+    # Count the bank's M6 pins as taken, with the spacing that a wire must keep from them,
+    # since its abstract leaves them out of the obstructions
+    taken = list(bank["obs"].get("M6", []))
+    for pin in bank["pins"].values():
+        for layer, rect in pin["shapes"]:
+            if layer == "M6":
+                length = max(rect[2] - rect[0], rect[3] - rect[1])
+                space = required_spacing(tech["tables"]["M6"], min(rect[2] - rect[0], rect[3] - rect[1]), length)
+                taken.append((rect[0] - space, rect[1] - space, rect[2] + space, rect[3] + space))
+    bank_open = sum(end - start for start, end in open_spans(0.0, height, taken))
     report.check(bank_open >= M6_FREE_SHARE * height,
                  f"bank: M6 open over {100 * bank_open / height:.1f}% of the height in its abstract")
     obstructions = top["obs"].get("M6", [])
@@ -631,6 +764,79 @@ def check_spef(report, path, design, ports):
                  + (f" ({len(wrong)} not, such as {', '.join(wrong[:4])})" if wrong else f" ({len(ports)} bits)"))
 
 
+# Constraints that stand alone: nothing sourced, every port delay a figure with the clock
+# arrival that it counts from written above it, and in the functional mode the layout flow's
+# two-cycle path on scan_en with its reason
+def check_constraints(report, label, path, ports, mode, time_unit):
+    progress(f"reading {path}")
+    try:
+        entries = handoff_sdc.items(read_text(path), path)
+        commands = []
+        block = []
+        for kind, text in entries:
+            if kind == "comment":
+                block.append(text)
+                continue
+            if kind == "command":
+                commands.append((text, handoff_sdc.words(text), " ".join(block)))
+            block = []
+        delays = handoff_sdc.port_delays(path)
+    except handoff_sdc.GenerateError as error:
+        raise ParseError(str(error)) from None
+
+    outside = [text for text, parts, _ in commands if parts[0] == "source" or "$" in text or "-reference_pin" in text
+               or "at_mean_arrival" in text or "mean_clock_arrival" in text]
+    report.check(not outside, f"{label}: stands alone, with no source line, variable or reference pin"
+                 + (f" ({len(outside)} not, such as '{outside[0][:70]}')" if outside else ""))
+
+    units = [parts for _, parts, _ in commands if parts[0] == "set_units" and "-time" in parts]
+    declared = units[0][units[0].index("-time") + 1] if units else None
+    expected = (time_unit or "").lstrip("1")
+    report.check(declared is not None and declared.lstrip("1") == expected,
+                 f"{label}: times in {declared or 'no declared unit'}, as the Liberty's {time_unit}")
+
+    clocks = {}
+    for _, parts, _ in commands:
+        if parts[0] in ("create_clock", "create_generated_clock") and "-name" in parts:
+            clocks[parts[parts.index("-name") + 1]] = handoff_sdc.port_names(parts[-1]) or frozenset()
+    clock_ports = set().union(*clocks.values()) if clocks else set()
+    report.check(bool(clocks), f"{label}: clocks {', '.join(clocks) or 'none'}")
+
+    unreadable = [delay["text"] for delay in delays
+                  if delay["clock"] not in clocks or delay["side"] is None or delay["reference"] or delay["expanded"]
+                  or not handoff_sdc.NUMBER.fullmatch(delay["value"])
+                  or not delay["comment"] or "arrival" not in delay["comment"]]
+    report.check(delays and not unreadable, f"{label}: every port delay a figure on a clock of the file, "
+                 f"with the arrival that it counts from above it ({len(delays)} delays)"
+                 + (f", {len(unreadable)} not, such as '{unreadable[0][:70]}'" if unreadable else ""))
+
+    missing = []
+    for port, direction in sorted(ports.items()):
+        if port in clock_ports or port.split("[")[0] in clock_ports:
+            continue
+        command = "set_input_delay" if direction == "input" else "set_output_delay"
+        for side in ("-max", "-min"):
+            found = False
+            for delay in delays:
+                if delay["command"] != command or delay["side"] not in (side, None):
+                    continue
+                found = found or bool(handoff_sdc.selects(delay["objects"], port, direction, clock_ports))
+            if not found:
+                missing.append(f"{port} {side}")
+    report.check(not missing, f"{label}: every port but the clock has a -max and a -min delay"
+                 + (f" ({len(missing)} missing, such as {', '.join(missing[:4])})" if missing
+                    else f" ({len(ports) - len(clock_ports)} ports)"))
+
+    if mode == "func":
+        held = [text for text, parts, _ in commands if parts[0] == "set_case_analysis" and "scan_en" in text]
+        paths = [(parts, comment) for text, parts, comment in commands
+                 if parts[0] == "set_multicycle_path" and "-setup" in parts and "-from" in parts
+                 and "scan_en" in parts[parts.index("-from") + 1]]
+        reasoned = [parts for parts, comment in paths if "2" in parts and comment and "scan_en" in comment]
+        report.check(not held and reasoned, f"{label}: scan_en free and a two-cycle path, with its reason above it"
+                     + (" (held by case analysis)" if held else "") + ("" if reasoned else " (no such path)"))
+
+
 def check_manifest(report, root):
     path = root / "MANIFEST"
     progress(f"reading {path}")
@@ -656,7 +862,7 @@ def check_manifest(report, root):
     report.check(not wrong, "manifest: every sha256 matches" + (f" (not: {', '.join(wrong)})" if wrong else ""))
 
 
-def check_handoff(report, root, def_path, config_path):
+def check_handoff(report, root, def_path, config_path, tech):
     root = pathlib.Path(root)
     views = {}
     for level, folder in (("bank", "bpu_bank"), ("top", "bpu"), ("sensor", "droop_sensor")):
@@ -664,12 +870,13 @@ def check_handoff(report, root, def_path, config_path):
         base = root / folder
         netlist = base / (f"{design}.v")
         libs = {corner: base / f"{design}_{corner}.lib" for corner in CORNERS}
-        views[level] = check_level(report, level, netlist, base / f"{design}.lef", libs)
+        sdc = {} if level == "sensor" else {mode: base / f"{design}_{mode}.sdc" for mode in ("func", "shift")}
+        views[level] = check_level(report, level, netlist, base / f"{design}.lef", libs, tech, sdc)
 
     top_ports, top = views["top"]
     bank_ports, bank = views["bank"]
     check_bumps(report, top, config_path)
-    check_free_m6(report, top, bank, bank_placements(def_path))
+    check_free_m6(report, top, bank, bank_placements(def_path), tech)
 
     # Netlist hierarchy of the top
     text = read_text(root / "bpu" / "bpu.v")
@@ -682,11 +889,6 @@ def check_handoff(report, root, def_path, config_path):
     check_spef(report, root / "bpu_bank" / "bpu_bank.spef", "bpu_bank", bank_ports)
     check_gds(report, root / "bpu" / "bpu.gds", "bpu", top["size"], ["bpu_bank"])
     check_gds(report, root / "bpu_bank" / "bpu_bank.gds", "bpu_bank", bank["size"], [])
-    for folder, design in (("bpu", "bpu"), ("bpu_bank", "bpu_bank")):
-        for mode in ("func", "shift"):
-            path = root / folder / f"{design}_{mode}.sdc"
-            text = read_text(path)
-            report.check("create_clock" in text, f"{folder}/{path.name}: constraints with a clock")
     read_text(root / "partition_budgets.rst")
     report.check(True, "partition_budgets.rst is present")
     check_manifest(report, root)
@@ -697,21 +899,37 @@ def main():
     parser.add_argument("handoff", nargs="?", help="hand-off folder, checked whole")
     parser.add_argument("--def", dest="def_path", default="build/bpu/8_final.def", help="final DEF of the top")
     parser.add_argument("--config", default="signoff/bpu.toml", help="sign-off configuration with the feed points")
+    parser.add_argument("--tech", default=None, help="technology LEF with the spacing rules (default: the platform's "
+                        "asap7_tech_1x_201209.lef under $FLOW_HOME)")
     parser.add_argument("--level", choices=sorted(LEVELS), help="check one level's views only")
     parser.add_argument("--netlist", help="netlist of the level")
     parser.add_argument("--lef", help="LEF abstract of the level")
     parser.add_argument("--lib", nargs=3, metavar=("SS", "TT", "FF"), help="Liberty of the three corners")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of one mode")
     arguments = parser.parse_args()
 
     report = Report()
     try:
+        tech_path = arguments.tech
+        if tech_path is None:
+            if "FLOW_HOME" not in os.environ:
+                raise ParseError("no --tech and no FLOW_HOME, so the spacing rules are unknown")
+            tech_path = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+        progress(f"reading the spacing rules in {tech_path}")
+        tech = parse_tech(tech_path)
         if arguments.level:
             if not (arguments.netlist and arguments.lef and arguments.lib):
                 parser.error("--level needs --netlist, --lef and --lib")
+            sdc = {}
+            for entry in arguments.sdc:
+                mode, _, path = entry.partition("=")
+                if mode not in ("func", "shift") or not path:
+                    parser.error(f"--sdc takes func=FILE or shift=FILE, not '{entry}'")
+                sdc[mode] = path
             check_level(report, arguments.level, arguments.netlist, arguments.lef,
-                        dict(zip(("ss", "tt", "ff"), arguments.lib)))
+                        dict(zip(("ss", "tt", "ff"), arguments.lib)), tech, sdc)
         elif arguments.handoff:
-            check_handoff(report, arguments.handoff, arguments.def_path, arguments.config)
+            check_handoff(report, arguments.handoff, arguments.def_path, arguments.config, tech)
         else:
             parser.error("give a hand-off folder or --level")
     except ParseError as error:
