@@ -4,25 +4,58 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff-work
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_FLOW := flow/handoff
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: handoff check-handoff handoff-case
+.PHONY: handoff check-handoff handoff-case handoff-release
+
+# The top of the release. Release 1.1 is the functional ECO on release 1.0's routed top, and
+# HANDOFF_RELEASE=1.0 hands over that routed top itself.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_TOP := $(ECO)
+HANDOFF_TOP_KEY := $(ECO_LAYOUT_KEY)
+HANDOFF_TOP_STEP := $(ECO_LAYOUT)
+HANDOFF_TOP_STAGE := eco-top
+HANDOFF_GDS_KEY := $(GDS_ECO_KEY)
+HANDOFF_GDS_STEP := $(GDS_ECO)
+HANDOFF_GDS_STAGE := gds-eco
+HANDOFF_CONFIG := signoff/bpu_eco.toml
+HANDOFF_ECO_INPUTS := $(ECO_INPUTS)
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP := $(TOP)
+HANDOFF_TOP_KEY := $(FINAL_TOP_KEY)
+HANDOFF_TOP_STEP := $(FINAL_TOP)
+HANDOFF_TOP_STAGE := final-top
+HANDOFF_GDS_KEY := $(GDS_TOP_KEY)
+HANDOFF_GDS_STEP := $(GDS_TOP)
+HANDOFF_GDS_STAGE := gds-top
+HANDOFF_CONFIG := signoff/bpu.toml
+HANDOFF_ECO_INPUTS :=
+endif
+HANDOFF_TOP_ENV := TOP_BUILD=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)
+
+handoff-release:
+	@test -n "$(HANDOFF_TOP_STEP)" -a -n "$(HANDOFF_GDS_STEP)" || { echo "handoff: release $(HANDOFF_RELEASE)" \
+		"has no layout stage; HANDOFF_RELEASE is 1.1 (the ECO of flow/eco/eco.mk) or 1.0"; exit 1; }
+	@echo "handoff: release $(HANDOFF_RELEASE), top from $(HANDOFF_TOP)"
 
 # Top parasitics from the final database
-HANDOFF_EXTRACT_KEY := $(call content_key,$(TOP_COMMON) $(HANDOFF_FLOW)/extract.tcl,$(FINAL_TOP_KEY))
+HANDOFF_EXTRACT_KEY := $(call content_key,$(TOP_COMMON) $(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_TOP_KEY))
 HANDOFF_EXTRACT := $(HANDOFF_STAMPS)/extract-$(HANDOFF_EXTRACT_KEY)
-$(HANDOFF_EXTRACT): $(FINAL_TOP)
+$(HANDOFF_EXTRACT): $(HANDOFF_TOP_STEP) | handoff-release
 	@rm -f $(HANDOFF_STAMPS)/extract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
-	$(call logged,HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT) $(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_WORK)/logs/extract.log)
+	$(call logged,$(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_WORK)/logs/extract.log)
 	touch $@
 
-# Top abstract with its bump pins
-HANDOFF_ABSTRACT_KEY := $(call content_key,$(TOP_COMMON) $(HANDOFF_FLOW)/abstract.tcl,$(FINAL_TOP_KEY))
+# Top abstract with its bump pins and open signal pins
+HANDOFF_ABSTRACT_KEY := $(call content_key,$(TOP_COMMON) $(addprefix $(HANDOFF_FLOW)/,abstract.tcl pin_access.tcl),\
+	$(HANDOFF_TOP_KEY))
 HANDOFF_ABSTRACT := $(HANDOFF_STAMPS)/abstract-$(HANDOFF_ABSTRACT_KEY)
-$(HANDOFF_ABSTRACT): $(FINAL_TOP)
+$(HANDOFF_ABSTRACT): $(HANDOFF_TOP_STEP) | handoff-release
 	@rm -f $(HANDOFF_STAMPS)/abstract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
-	$(call logged,HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT) $(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log)
+	$(call logged,$(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log)
 	touch $@
 
 # Top Liberty, one corner a session
@@ -32,25 +65,75 @@ HANDOFF_TIMING := $(HANDOFF_STAMPS)/timing-$(HANDOFF_TIMING_KEY)
 $(HANDOFF_TIMING): $(HANDOFF_EXTRACT) $(VIEWS_BANK)
 	@rm -f $(HANDOFF_STAMPS)/timing-*
 	for view in ss tt ff; do \
-		$(call logged,VIEW=$$view HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT) $(HANDOFF_FLOW)/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_$$view.log) \
+		$(call logged,VIEW=$$view $(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_$$view.log) \
 		|| exit 1; \
 	done
 	touch $@
 
+# Bank abstract with its pins open, from the abstract that the top was routed against
+HANDOFF_BANK_ABSTRACT_KEY := $(call content_key,$(BANK_COMMON) $(addprefix $(HANDOFF_FLOW)/,bank_abstract.tcl \
+	pin_access.tcl),$(VIEWS_BANK_KEY))
+HANDOFF_BANK_ABSTRACT := $(HANDOFF_STAMPS)/bank-abstract-$(HANDOFF_BANK_ABSTRACT_KEY)
+$(HANDOFF_BANK_ABSTRACT): $(VIEWS_BANK)
+	@rm -f $(HANDOFF_STAMPS)/bank-abstract-*
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
+	$(call logged,HANDOFF_WORK=$(HANDOFF_WORK) $(LAYOUT) $(HANDOFF_FLOW)/bank_abstract.tcl,$(HANDOFF_WORK)/logs/bank_abstract.log)
+	touch $@
+
+# Constraints of both levels with every port delay as a figure. Each mode is read as the layout
+# flow reads it, at SS for the -max delays and at FF for the -min ones, and the written
+# constraints are then timed again and compared port by port.
+HANDOFF_SDC_LEVELS := top:bpu:$(HANDOFF_TOP)/8_final.odb bank:bpu_bank:$(BANK)/6_final.odb
+HANDOFF_CONSTRAINTS_KEY := $(call content_key,$(TOP_COMMON) $(BANK_COMMON) $(TOP_SDC_FILES) $(BANK_SDC) \
+	$(SENSOR_VIEWS) $(HANDOFF_FLOW)/constraints.tcl scripts/handoff_sdc.py,$(HANDOFF_EXTRACT_KEY) $(VIEWS_BANK_KEY))
+HANDOFF_CONSTRAINTS := $(HANDOFF_STAMPS)/constraints-$(HANDOFF_CONSTRAINTS_KEY)
+$(HANDOFF_CONSTRAINTS): $(HANDOFF_EXTRACT) $(VIEWS_BANK)
+	@rm -f $(HANDOFF_STAMPS)/constraints-*
+	@rm -rf $(HANDOFF_WORK)/constraints
+	@mkdir -p $(HANDOFF_WORK)/constraints $(HANDOFF_WORK)/logs
+	@for entry in $(HANDOFF_SDC_LEVELS); do \
+		IFS=: read -r level design layout <<< "$$entry"; \
+		for mode in func shift; do \
+			stem=$(HANDOFF_WORK)/constraints/$${design}_$$mode; \
+			for view in ss ff; do \
+				echo "handoff: $$design $$mode at $$view, as the layout flow reads it"; \
+				LEVEL=$$level MODE=$$mode VIEW=$$view $(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/constraints.tcl \
+					> $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$$view.log 2>&1 || exit 1; \
+				grep '^constraints: .*arrives' $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$$view.log; \
+			done; \
+			python3 scripts/handoff_sdc.py write constraints/$${design}_$$mode.sdc --level $$level --layout $$layout \
+				--flow $${stem}_ss_flow.sdc --late $${stem}_ss_flow.arrival --early $${stem}_ff_flow.arrival \
+				--out $(HANDOFF_WORK)/$${design}_$$mode.sdc || exit 1; \
+			for view in ss ff; do \
+				echo "handoff: $$design $$mode at $$view, with the written constraints"; \
+				LEVEL=$$level MODE=$$mode VIEW=$$view HANDOFF_SDC=$(HANDOFF_WORK)/$${design}_$$mode.sdc $(HANDOFF_TOP_ENV) \
+					$(LAYOUT) $(HANDOFF_FLOW)/constraints.tcl > $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$${view}_handoff.log \
+					2>&1 || exit 1; \
+			done; \
+			python3 scripts/handoff_sdc.py compare $${stem}_ss_flow.slack $${stem}_ss_handoff.slack --check setup \
+				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ss_flow.arrival --label "$$design/$$mode SS" \
+				|| exit 1; \
+			python3 scripts/handoff_sdc.py compare $${stem}_ff_flow.slack $${stem}_ff_handoff.slack --check hold \
+				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ff_flow.arrival --label "$$design/$$mode FF" \
+				|| exit 1; \
+		done; \
+	done 2>&1 | tee $(HANDOFF_WORK)/logs/constraints.log
+	touch $@
+
 # Each file of the hand-off as DESTINATION:STAGE:SOURCE
 HANDOFF_FILES := \
-	bpu/bpu.gds:gds-top:$(TOP)/8_final.gds \
+	bpu/bpu.gds:$(HANDOFF_GDS_STAGE):$(HANDOFF_TOP)/8_final.gds \
 	bpu/bpu.lef:handoff-abstract:$(HANDOFF_WORK)/bpu.lef \
 	$(foreach view,ss tt ff,bpu/bpu_$(view).lib:handoff-timing:$(HANDOFF_WORK)/bpu_$(view).lib) \
-	bpu/bpu.v:final-top:$(TOP)/8_final.v \
+	bpu/bpu.v:$(HANDOFF_TOP_STAGE):$(HANDOFF_TOP)/8_final.v \
 	bpu/bpu.spef:handoff-extract:$(HANDOFF_WORK)/bpu.spef \
-	$(foreach mode,func shift,bpu/bpu_$(mode).sdc:committed:constraints/bpu_$(mode).sdc) \
+	$(foreach mode,func shift,bpu/bpu_$(mode).sdc:handoff-constraints:$(HANDOFF_WORK)/bpu_$(mode).sdc) \
 	bpu_bank/bpu_bank.gds:gds-bank:$(BANK)/6_final.gds \
-	bpu_bank/bpu_bank.lef:views-bank:$(BANK)/views/bpu_bank.lef \
+	bpu_bank/bpu_bank.lef:handoff-bank-abstract:$(HANDOFF_WORK)/bpu_bank.lef \
 	$(foreach view,ss tt ff,bpu_bank/bpu_bank_$(view).lib:views-bank:$(BANK)/views/bpu_bank_$(view).lib) \
 	bpu_bank/bpu_bank.v:final-bank:$(BANK)/6_final.v \
 	bpu_bank/bpu_bank.spef:final-bank:$(BANK)/6_final.spef \
-	$(foreach mode,func shift,bpu_bank/bpu_bank_$(mode).sdc:committed:constraints/bpu_bank_$(mode).sdc) \
+	$(foreach mode,func shift,bpu_bank/bpu_bank_$(mode).sdc:handoff-constraints:$(HANDOFF_WORK)/bpu_bank_$(mode).sdc) \
 	$(foreach view,$(SENSOR_VIEWS),droop_sensor/$(notdir $(view)):committed:$(view)) \
 	droop_sensor/droop_sensor.v:committed:views/sim/droop_sensor.v \
 	partition_budgets.rst:committed:doc/partition_budgets.rst
@@ -59,15 +142,20 @@ HANDOFF_COMMITTED := $(foreach entry,$(HANDOFF_FILES),$(if $(filter committed,$(
 # Source files behind each stage, for the commit in the manifest
 HANDOFF_BANK_INPUTS := $(sort $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk $(wildcard $(BANK_FLOW)/*))
 HANDOFF_TOP_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(TOP_RTL) $(TOP_SDC_FILES) $(SENSOR_VIEWS) $(wildcard $(TOP_FLOW)/*))
-HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(wildcard $(HANDOFF_FLOW)/*) tools/handoff.mk)
-HANDOFF_STAGES := final-bank:BANK gds-bank:BANK views-bank:BANK final-top:TOP gds-top:TOP handoff-extract:OWN \
-	handoff-abstract:OWN handoff-timing:OWN
+HANDOFF_ECO_STAGE_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(HANDOFF_ECO_INPUTS))
+HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_ECO_STAGE_INPUTS) $(wildcard $(HANDOFF_FLOW)/*) scripts/handoff_sdc.py tools/handoff.mk)
+HANDOFF_BANK_OWN_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(addprefix $(HANDOFF_FLOW)/,bank_abstract.tcl pin_access.tcl) \
+	tools/handoff.mk)
+HANDOFF_STAGES := final-bank:BANK gds-bank:BANK views-bank:BANK $(HANDOFF_TOP_STAGE):TOP $(HANDOFF_GDS_STAGE):TOP \
+	handoff-extract:OWN handoff-abstract:OWN handoff-timing:OWN handoff-constraints:OWN handoff-bank-abstract:BANK_OWN
 
 # Assembly and manifest. The commit is part of the key, since the manifest records it.
-HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(GDS_TOP_KEY) \
-	$(GDS_BANK_KEY) $(VIEWS_BANK_KEY) $(HANDOFF_ABSTRACT_KEY) $(HANDOFF_TIMING_KEY) $(shell git rev-parse HEAD 2>/dev/null))
+HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(HANDOFF_RELEASE) \
+	$(HANDOFF_GDS_KEY) $(GDS_BANK_KEY) $(VIEWS_BANK_KEY) $(HANDOFF_ABSTRACT_KEY) $(HANDOFF_TIMING_KEY) \
+	$(HANDOFF_BANK_ABSTRACT_KEY) $(HANDOFF_CONSTRAINTS_KEY) $(shell git rev-parse HEAD 2>/dev/null))
 HANDOFF_STAMP := $(HANDOFF_STAMPS)/handoff-$(HANDOFF_KEY)
-$(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING)
+$(HANDOFF_STAMP): $(HANDOFF_GDS_STEP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) \
+		$(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS) | handoff-release
 	@test -z "$(BANK_VIEWS)" || { echo "handoff: the hand-off takes the bank's own views, not BANK_VIEWS"; exit 1; }
 	@rm -f $(HANDOFF_STAMPS)/handoff-*
 	rm -rf $(HANDOFF)
@@ -84,34 +172,54 @@ $(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HAN
 		IFS=: read -r stage inputs <<< "$$entry"; \
 		case $$inputs in \
 			BANK) echo "$$stage $(HANDOFF_BANK_INPUTS)" ;; \
-			TOP) echo "$$stage $(HANDOFF_TOP_INPUTS)" ;; \
+			TOP) echo "$$stage $(HANDOFF_ECO_STAGE_INPUTS)" ;; \
 			OWN) echo "$$stage $(HANDOFF_OWN_INPUTS)" ;; \
+			BANK_OWN) echo "$$stage $(HANDOFF_BANK_OWN_INPUTS)" ;; \
 		esac >> $(HANDOFF_WORK)/stages.txt; \
 	done
-	python3 scripts/handoff_manifest.py $(HANDOFF) --stages $(HANDOFF_WORK)/stages.txt --files $(HANDOFF_WORK)/files.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF) --stages $(HANDOFF_WORK)/stages.txt --files $(HANDOFF_WORK)/files.txt \
+		--release $(HANDOFF_RELEASE) --top $(HANDOFF_TOP)
 	touch $@
 
 # Read the views back
-HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(TOP)/8_final.def --config signoff/bpu.toml
+HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(HANDOFF_TOP)/8_final.def --config $(HANDOFF_CONFIG) \
+	--tech $(HANDOFF_TECH_LEF)
 handoff: $(HANDOFF_STAMP)
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
 
-check-handoff:
+check-handoff: handoff-release
 	@mkdir -p $(HANDOFF_WORK)/logs
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
 
-# The check on the bank's views with one pin moved to the west edge and one
-# output turned into an input in the fast view
+# The check on its bad cases: the delivered bank abstract with one pin moved to the west edge and
+# one output turned into an input in the fast view, release 1.0's bank abstract, whose
+# obstructions cover its pins, and bank constraints that source the sign-off's port budget
+# script and lack a port's delays
 HANDOFF_CASE := $(HANDOFF_WORK)/case
-handoff-case: $(VIEWS_BANK) $(FINAL_BANK)
+HANDOFF_CASE_BANK = python3 scripts/check_handoff.py --level bank --netlist $(BANK)/6_final.v --tech $(HANDOFF_TECH_LEF)
+handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(HANDOFF_CASE)
-	sed -f tests/cases/handoff_bad/move_pin.sed $(BANK)/views/bpu_bank.lef > $(HANDOFF_CASE)/bpu_bank.lef
-	cmp -s $(BANK)/views/bpu_bank.lef $(HANDOFF_CASE)/bpu_bank.lef && { echo "move_pin.sed changed nothing"; exit 1; } || true
+	sed -f tests/cases/handoff_bad/move_pin.sed $(HANDOFF_WORK)/bpu_bank.lef > $(HANDOFF_CASE)/bpu_bank.lef
+	cmp -s $(HANDOFF_WORK)/bpu_bank.lef $(HANDOFF_CASE)/bpu_bank.lef && { echo "move_pin.sed changed nothing"; exit 1; } || true
 	sed -f tests/cases/handoff_bad/flip_direction.sed $(BANK)/views/bpu_bank_ff.lib > $(HANDOFF_CASE)/bpu_bank_ff.lib
 	cmp -s $(BANK)/views/bpu_bank_ff.lib $(HANDOFF_CASE)/bpu_bank_ff.lib && { echo "flip_direction.sed changed nothing"; exit 1; } || true
 	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/check.log \
 		'FAIL  bank: every signal pin on its edge and layer \(1 not: init_done on M5 at the west edge' \
 		'FAIL  bank/ff: every port is a Liberty pin with its direction \(direction differs: fill_done' \
 		'PASS  bank/tt: every port is a Liberty pin' \
-		-- python3 scripts/check_handoff.py --level bank --netlist $(BANK)/6_final.v --lef $(HANDOFF_CASE)/bpu_bank.lef \
+		-- $(HANDOFF_CASE_BANK) --lef $(HANDOFF_CASE)/bpu_bank.lef \
 		--lib $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(HANDOFF_CASE)/bpu_bank_ff.lib
+	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/pin_access.log \
+		'FAIL  bank: every pin reachable on its own layer and the one above \(313 of 313 pin shapes not' \
+		'PASS  bank: every signal pin on its edge and layer' \
+		-- $(HANDOFF_CASE_BANK) --lef $(BANK)/views/bpu_bank.lef \
+		--lib $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(BANK)/views/bpu_bank_ff.lib
+	sed -f tests/cases/handoff_bad/sourced_constraints.sed $(HANDOFF_WORK)/bpu_bank_func.sdc > $(HANDOFF_CASE)/bpu_bank_func.sdc
+	cmp -s $(HANDOFF_WORK)/bpu_bank_func.sdc $(HANDOFF_CASE)/bpu_bank_func.sdc && { echo "sourced_constraints.sed changed nothing"; exit 1; } || true
+	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/constraints.log \
+		'FAIL  bank/func: stands alone, with no source line, variable or reference pin \(1 not, such as .source /opt/signoff/sdc.tcl' \
+		'FAIL  bank/func: every port but the clock has a -max and a -min delay \(2 missing, such as up_credit -max, up_credit -min' \
+		'PASS  bank/func: scan_en free and a two-cycle path' \
+		-- $(HANDOFF_CASE_BANK) --lef $(HANDOFF_WORK)/bpu_bank.lef \
+		--lib $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(BANK)/views/bpu_bank_ff.lib \
+		--sdc func=$(HANDOFF_CASE)/bpu_bank_func.sdc
