@@ -44,7 +44,7 @@ $(SYNTH_ECO): | $(ECO_SOURCES)
 # Gate, placement in fill, incremental route, checks, final files and extracted timing,
 # from release 1.0's routed top
 ECO_START := $(TOP)/8_final.odb
-ECO_LAYOUT_KEY := $(call content_key,$(TOP_COMMON) $(ECO_FLOW)/eco.tcl,$(FINAL_TOP_KEY))
+ECO_LAYOUT_KEY := $(call content_key,$(TOP_COMMON) $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/picture.tcl,$(FINAL_TOP_KEY))
 ECO_LAYOUT := $(STAMPS)/eco-top-$(ECO_LAYOUT_KEY)
 eco-top: $(ECO_LAYOUT)
 $(ECO_LAYOUT): $(FINAL_TOP)
@@ -53,6 +53,8 @@ $(ECO_LAYOUT): $(FINAL_TOP)
 	$(call logged,TOP_BUILD=$(ECO) ECO_START=$(ECO_START) $(LAYOUT) $(ECO_FLOW)/eco.tcl,$(ECO)/logs/eco.log)
 	PICTURE_STAGE=8_final TOP_BUILD=$(ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_FLOW)/picture.tcl \
 		2>&1 | tee $(ECO)/logs/picture_final.log
+	TOP_BUILD=$(ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui $(ECO_FLOW)/picture.tcl \
+		2>&1 | tee $(ECO)/logs/picture_eco.log
 	touch $@
 
 # The ECO's GDS, merged with the cells' and the bank's
@@ -65,7 +67,7 @@ $(GDS_ECO): $(ECO_LAYOUT) $(GDS_BANK)
 	touch $@
 
 # Source files behind the ECO's layout, for the hand-off's manifest
-ECO_INPUTS := $(sort $(ECO_FLOW)/eco.mk $(ECO_FLOW)/eco.tcl $(ECO_PATCHES) $(ECO_DESIGN))
+ECO_INPUTS := $(sort $(ECO_FLOW)/eco.mk $(ECO_FLOW)/eco.tcl $(ECO_FLOW)/picture.tcl $(ECO_PATCHES) $(ECO_DESIGN))
 
 # Whole sign-off of the ECO; one such run at a time on a machine
 SIGNOFF_ECO_OUT ?= build/signoff-eco

@@ -25,16 +25,103 @@ proc note {line} {
     puts $::record $line
 }
 
-# Find the prediction valid register and the last request stage
-set output_register [find_instance {u_response.pred_valid$*}]
+# Follow a net back through buffers to the first net that no buffer drives
+proc unbuffered_source {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Output pin of a net's driving cell, or nothing for a port
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Input pins that a net reaches through buffers
+proc buffered_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set loads [concat $loads [buffered_loads [[$inst findITerm Y] getNet]]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Find the registers of the change
+set valid_register [find_instance {u_response.pred_valid$*}]
 set stage_register [find_instance {u_response.stage_valid\[3\]$*}]
-set data_pin [$output_register findITerm D]
-set merged_net [$data_pin getNet]
-set stage_pin [$stage_register findITerm QN]
-if {$stage_pin eq "NULL"} { error "eco: [$stage_register getName] has no inverted output" }
-set stage_inverted_net [$stage_pin getNet]
-note "output register [$output_register getName], data net [$merged_net getName]"
-note "stage register [$stage_register getName], inverted output net [$stage_inverted_net getName]"
+set reset_register [find_instance {response_reset_n$*}]
+foreach register [list $valid_register $stage_register $reset_register] {
+    if {[$register findITerm QN] eq "NULL"} { error "eco: [$register getName] has no inverted output" }
+}
+note "registers [$valid_register getName], [$stage_register getName], [$reset_register getName]"
+
+# Find the net that clears the request fields of pred_meta: the OR of the
+# inverted reset and the inverted last stage valid
+set stage_inverted_net [[$stage_register findITerm QN] getNet]
+set reset_inverted_net [[$reset_register findITerm QN] getNet]
+set clear_net ""
+foreach iterm [$stage_inverted_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match OR2* [[$inst getMaster] getName]]} continue
+    set inputs [lmap pin {A B} {[[$inst findITerm $pin] getNet] getName}]
+    if {[lsort $inputs] eq [lsort [list [$stage_inverted_net getName] [$reset_inverted_net getName]]]} {
+        set clear_net [[$inst findITerm Y] getNet]
+    }
+}
+if {$clear_net eq ""} { error "eco: no OR of [$stage_inverted_net getName] and [$reset_inverted_net getName]" }
+note "clear of the request fields: [$clear_net getName]"
+
+# Find the reset of the banks' fields: from the valid register's data pin back
+# through buffers to its gate, and from the gate's reset input back to the
+# buffer that the inverted reset register drives
+set gate [[driver_of [unbuffered_source [[$valid_register findITerm D] getNet]]] getInst]
+set reset_tree ""
+foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set root_buffer ""
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        if {[string match INV* [[$inst getMaster] getName]] && $input eq $reset_inverted_net && $root_buffer ne ""} {
+            set reset_tree $root_buffer
+            set reset_net $net
+            break
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set root_buffer $inst
+        set net $input
+    }
+}
+if {$reset_tree eq ""} { error "eco: the reset of [$gate getName] does not come from [$reset_register getName]" }
+note "reset of the banks' fields: [$reset_net getName] into [$reset_tree getName]"
+
+# Check that the tree loads only the data gates of the prediction registers
+set registers {}
+foreach load [buffered_loads [[$reset_tree findITerm Y] getNet]] {
+    set output [[[$load getInst] findITerm Y] getNet]
+    foreach end [buffered_loads $output] {
+        set name [string map {\\ {}} [[$end getInst] getName]]
+        if {[$end getMTerm] ne [[[$end getInst] getMaster] findMTerm D] || ![regexp {^u_response\.pred_(valid|taken|meta)} $name]} {
+            error "eco: the reset tree of [$reset_tree getName] also reaches [$end getInst] [[$end getMTerm] getName]"
+        }
+        lappend registers $name
+    }
+}
+note "the tree clears the data of [llength $registers] prediction registers"
 
 # Find a run of fill cells in one row, next to a point, with room for a cell and a
 # margin of fill on either side. Returns the row's y, its orientation, the cell's x
@@ -124,39 +211,31 @@ set fill_margin_sites 2
 # Open the incremental global route before the netlist changes
 global_route -start_incremental
 
-# Add the gate. The stage register has an inverted output only, so its value
-# is inverted beside it and then gates the merged valid beside the output register.
-set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] eco_stage_valid_inverter]
-set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] eco_pred_valid_gate]
-set stage_net [odb::dbNet_create $block eco_stage_valid]
-set next_net [odb::dbNet_create $block eco_pred_valid_next]
-[$inverter findITerm A] connect $stage_inverted_net
-[$inverter findITerm Y] connect $stage_net
-[$gate findITerm A] connect $merged_net
-[$gate findITerm B] connect $stage_net
-$data_pin disconnect
-$data_pin connect $next_net
-[$gate findITerm Y] connect $next_net
+# Feed the tree from the clear of the request fields, inverted, so that every
+# prediction register loads zero unless a request is in the last stage. The
+# inverter has the strength of the reset inverter whose branch it takes over.
+set inverter [odb::dbInst_create $block [$db findMaster INVx3_ASAP7_75t_L] eco_prediction_load_inverter]
+set load_net [odb::dbNet_create $block eco_prediction_load]
+[$inverter findITerm A] connect $clear_net
+[$inverter findITerm Y] connect $load_net
+set tree_input [$reset_tree findITerm A]
+$tree_input disconnect
+$tree_input connect $load_net
 
-# Place each new cell in free sites beside the driver of the net that it reads:
-# the inverter beside the stage register, and the gate beside the last repeater
-# of the merged valid, whose wire to the output register the gate's output then
-# takes over. Beside the output register the router moved neighbouring nets.
-set driver_pin {}
-foreach iterm [$merged_net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver_pin $iterm }
-}
-place_in_fill $inverter [[$stage_pin getBBox] xCenter] [[$stage_pin getBBox] yCenter]
-place_in_fill $gate [[$driver_pin getBBox] xCenter] [[$driver_pin getBBox] yCenter]
+# Place the inverter in free sites beside the gate that drives the clear, next
+# to the reset inverter, so that the new net takes the old branch's route to the
+# tree. Beside the tree's buffer, 40 um away, the router moved a neighbouring net.
+set clear_driver [driver_of $clear_net]
+place_in_fill $inverter [[$clear_driver getBBox] xCenter] [[$clear_driver getBBox] yCenter]
 global_connect
 check_placement
 
 # Reroute only the nets whose pins changed, and the new ones
-foreach net [list $merged_net $stage_inverted_net] {
+foreach net [list $reset_net $clear_net] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     note "rerouted [$net getName]"
 }
-note "routed new nets [$stage_net getName] [$next_net getName]"
+note "routed the new net [$load_net getName]"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
@@ -180,7 +259,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage eco
 report_clock_tree eco
 foreach side {max min} {
-    report_checks -path_delay $side -through [get_pins [$gate getName]/Y] -format full_clock_expanded -digits 1 \
-        > $reports/eco_gate_$side.rpt
+    report_checks -path_delay $side -through [get_pins [$inverter getName]/Y] -format full_clock_expanded -digits 1 \
+        > $reports/eco_path_$side.rpt
 }
 close $record
