@@ -18,8 +18,10 @@ figures before and after:
   sensor's drop at its M4 pins, the mutants' tests and the review's faults
 * ``drc_coverage.rst``, ``drc_windows_bank.txt``, ``drc_windows_top.txt``:
   the DRC windows that the draws reached, and those that none did
-* ``release.rst``: the release runs of both levels and the clean checkout of
-  release 1.0
+* ``eco.rst``: the functional ECO on the routed top (ECO E1) and its
+  sign-off
+* ``release.rst``: the release runs and the clean checkouts of releases 1.0
+  and 1.1
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 
@@ -199,6 +201,30 @@ so it is an estimate.
      - 3512
    * - release 1.0 from a clean checkout (``make signoff``, release bars)
      - sign-off, PASS at both
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512
+   * - ECO E1 tries 1 and 2, two cells on ``pred_valid`` alone
+     - routed; the bench's new check failed on ``pred_meta``
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512
+   * - ECO E1 try 3, inverter beside the reset tree's buffer
+     - routed, one other net moved; not kept
+     -
+     -
+     -
+     - 0
+     - 0
+     - 3512
+   * - ECO E1 (try 4), sign-off E1-S2
+     - sign-off, PASS
      - 52.6
      - 0
      - 8.7
