@@ -90,11 +90,13 @@ runs are described in ``tb/README.rst``.
      - Bumps are modeled as pads with feed points along the M9 straps, each
        rail on a 50 um pitch, and the limit is shared between the top and the
        bank.
-     - the sign-off's ir check at both levels. No fault is kept. A fault
-       runs in a copy of the project, where the top's power analysis gave
-       the banks no power (8.3 mW in all instead of 269 mW), so the ir
-       check still passed with one feed point per bump on a 100 um pitch,
-       at 0.40% drop.
+     - the sign-off's ir check at both levels. Fault ``sparse_bump_feed``
+       writes one feed point per pad on every second pad column and row of
+       each rail, and the top's ir check fails at 2.63% on VDD and 2.84% on
+       VSS, against 2.0%. The fault runs the check as its own command in the
+       copy of the project. A check run for the fault from the sign-off's
+       folder finds no run of the bank and counts the banks with no power
+       (8.3 mW in all instead of 269 mW), and it passed at 0.40%.
    * - R8
      - The sensor's 1% limit had no budget. It sits where the mesh drop
        peaks, and a single via stack to its M4 pins drops several times the
@@ -103,11 +105,15 @@ runs are described in ``tb/README.rst``.
      - A VDD and a VSS pad stand on either side of the sensor, and its limit
        is shared between the mesh and its local via stacks, which are placed
        in parallel.
-     - the project's sensor drop check, ``make sensor-check``. No fault is
-       kept. Dropping the sensor's pads from the feed points would plant it,
-       but the check needs the finished top's sign-off outputs (power table,
-       parasitics) in the fault's copy and about 10 minutes, and it was not
-       tried, so no fault covers this finding.
+     - the project's sensor drop check, ``make sensor-check``. Fault
+       ``single_sensor_stack`` gives the sensor's grid one strap per rail on
+       M5, M6 and M7, and the check fails at its pins with 12.55 mV on VSS and
+       7.23 mV on VDD, against 7.0 mV, nearly all of it in the stacks. The
+       fault lays out the top again, and its command makes the top's power
+       table and parasitics in the copy, which holds no sign-off outputs.
+       Dropping the sensor's two pads from the feed points passes at 1.03 mV
+       on VDD and 0.96 mV on VSS, because the pads 50 um away still feed the
+       mesh.
    * - R9
      - ``axi_phase`` changes on core edges, so its AXI output budget leaves
        about 200 ps of the core cycle, which is met only with its register
