@@ -1,15 +1,115 @@
-Release notes, 1.0
-==================
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Jannu-BPU is release 1.0's bank and top with one functional
+ECO on the routed top. Its whole sign-off passed in the work tree (ECO run
+E1-S2).
+
+The change
+~~~~~~~~~~
+
+In release 1.0 a core reset of a single cycle let one prediction that answers
+no request leave the top, with the banks' fields of ``pred_meta`` set and its
+request fields zero. The top's stages take the reset one cycle before the
+banks, and the prediction registers in ``rtl/bpu_response.sv`` loaded the
+banks' results without the top's own last stage valid. In release 1.1 these
+registers are reset while the last stage holds no request, so ``pred_valid``,
+``pred_taken`` and ``pred_meta`` stay low from the cycle in which a core reset
+acts until the first request after the initialization is answered, for a
+reset of any length. The specification and ``doc/interface.rst`` state the
+rule, and the exception is gone.
+
+The change is made as an ECO (``runs/eco.rst``). Release 1.0's RTL and scripts
+stay as they are. ``eco/rtl.patch`` and ``eco/tests.patch`` hold the RTL and
+test change, ``make eco-sources`` applies them to a copy in
+``build/eco/src``, and ``make eco-top`` changes release 1.0's routed top: one
+inverter, placed in room taken from three fill cells, feeds the existing
+reset tree of the 97 bank-fed prediction registers from the existing clear of
+the request fields, and three nets are routed. The design has no spare cells,
+so the change could not be metal-only. ``signoff/bpu_eco.toml`` signs it off
+with the top's locked limits, a ``[frozen]`` table on release 1.0's routed top
+(ports, placement, clock tree, pins, pin order, outline) and goals on what
+the change needs (one cell added, none removed, resized or moved, three nets
+routed).
+
+The bench run ``core_reset`` of the patched testbench adds 24 core resets of
+one to three cycles, with the last request at every stage from the request
+register to the prediction register, amid back-to-back requests and updates.
+It fails on release 1.0's RTL (``ERROR core_reset cycle 1438: prediction
+without a request``) and passes on the ECO's, at RTL and on both netlists. The
+fault ``reset_gate_reverted``, which takes the patch back, fails it too.
+
+The hand-off now delivers the ECO's top, constraints that stand alone with
+each port delay as a figure and its reference, the ``scan_en`` two-cycle path
+with its reason, and a bank abstract whose pins can be reached on their own
+layer and the one above (``doc/integration.rst``).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (top run 16)
+     - Release 1.1 (ECO E1-S2)
+   * - setup at SS
+     - +52.6 ps
+     - +52.6 ps
+   * - hold at FF
+     - +8.7 ps (8.685)
+     - +8.7 ps (8.693)
+   * - tightest port paths at SS
+     - ``axi_phase`` +52.6 ps, ``axi_rst_n`` +55.2 ps
+     - the same
+   * - flat timing, every path class
+     - 48 of 48, ``axi_phase`` out +19.6 ps
+     - 48 of 48, ``axi_phase`` out +19.6 ps
+   * - static drop at the top
+     - 1.35%
+     - 1.35%
+   * - power at the workload
+     - 269.11 mW
+     - 269.11 mW
+   * - cells of the routed top
+     - 24,954 placed, 3,511.61 um2
+     - 24,955 placed, 3,511.68 um2
+   * - mutants caught by the own bench
+     - 29 of 30, control 19 of 20
+     - 29 of 30, control 19 of 20
+   * - frozen check
+     - not applicable
+     - 1 cell added, 0 removed, resized or moved, 3 nets rerouted
+
+Not checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The DRC windows of the ECO's GDS that no draw reached
+  (``runs/drc_coverage.rst``). Every window that the ECO changed was drawn.
+* The release 1.0 bench in ``tb/`` on the ECO, since it expects the stray
+  prediction of release 1.0's RTL. The patched bench runs instead.
+* Review finding C3 has no fault that a run catches. R8's fault as first
+  planned (the sensor's pads dropped from the feed points) is not caught, at
+  1.03 mV on VDD and 0.96 mV on VSS against 7.0 mV, and the fault
+  ``single_sensor_stack`` catches R8 instead (``doc/design_review.rst``).
+* The hand-off's bank abstract is judged for pin access against the
+  technology LEF's spacing table, not by a router.
+
+Release 1.0
+-----------
 
 Release 1.0 of Jannu-BPU is the TAGE branch predictor ``bpu`` with its bank
 partition ``bpu_bank``, signed off at both levels in ASAP7 at 850 MHz. It is
-tag ``v1.0`` of the repository. The layouts are those of bank run R7 and top
+commit 999f528, tag ``v1.0``. The layouts are those of bank run R7 and top
 run 16, and the whole sign-off of each level passed with the release bars.
 ``make signoff`` from a clean checkout of the release rebuilt both layouts
 from the committed files and passed (``runs/release.rst``).
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +141,8 @@ Contents
    * - Run records
      - ``runs/``
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +200,8 @@ Figures
      - 111,013 logic cells, 56 SRAMs
      - top run 16
 
-Known weaknesses
-----------------
+Known weaknesses of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The sign-off's drop maps hold no node on the sensor's M4 pins. The sensor's
   1% is judged on the project's own static drop analysis, read from IR heat
@@ -127,8 +227,8 @@ Known weaknesses
   source the sign-off's port-budget helper, and the top's Liberty leaves out
   the multicycle on ``scan_en``.
 
-Not checked
------------
+Not checked in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The DRC windows that no draw reached: 27 of the bank's 156 and 580 of the
   top's 1,770 (``runs/drc_coverage.rst``).
