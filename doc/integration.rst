@@ -34,10 +34,12 @@ Hand-off views
 ``make handoff`` builds the views of the block into ``build/handoff/`` and
 reads them back. Release 1.1 delivers the functional ECO of top run 16
 (``build/bpu_eco``, sign-off configuration ``signoff/bpu_eco.toml``). It adds
-an AND gate and an inverter in front of the ``pred_valid`` port register and
-keeps the ports, pins, outline, placement and clock tree of top run 16. The
-figures of this guide are those of top run 16 and its sign-off. ``make handoff
-HANDOFF_RELEASE=1.0`` builds the views of release 1.0 instead.
+one inverter, so that the prediction port registers load zero unless a
+request is in the top's last stage (``runs/eco.rst``), and keeps the ports,
+pins, outline, placement and clock tree of top run 16. The figures of this
+guide are those of top run 16 and its sign-off, which the ECO's sign-off
+equals. ``make handoff HANDOFF_RELEASE=1.0`` builds the views of release 1.0
+instead.
 
 .. list-table::
    :header-rows: 1
