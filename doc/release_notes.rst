@@ -5,8 +5,9 @@ Release 1.1
 -----------
 
 Release 1.1 of Jannu-BPU is release 1.0's bank and top with one functional
-ECO on the routed top. Its whole sign-off passed in the work tree (ECO run
-E1-S2).
+ECO on the routed top. It is commit 2e4bfb6, tag ``v1.1``. ``make signoff``
+with the release bars from a clean checkout of that commit rebuilt all three
+layouts and passed at each (``runs/release.rst``).
 
 The change
 ~~~~~~~~~~
@@ -83,6 +84,9 @@ Figures before and after
    * - frozen check
      - not applicable
      - 1 cell added, 0 removed, resized or moved, 3 nets rerouted
+   * - faults of the review's findings
+     - 13 caught; R7, R8 and C3 none
+     - 15 caught (R7 and R8 on the ECO's top); C3 none
 
 Not checked in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -231,3 +231,11 @@ so it is an estimate.
      - 0
      - 0
      - 3512
+   * - release 1.1 from a clean checkout (``make signoff``, release bars)
+     - sign-off, PASS at the bank, the top and the ECO
+     - 52.6
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3512

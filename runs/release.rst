@@ -1,5 +1,82 @@
-Release 1.0 sign-off
-====================
+Release sign-off
+================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 2e4bfb6, tag ``v1.1``. ``make signoff
+SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an empty
+``build/``: it synthesized both levels and the patched top, ran the bank's and
+the top's layouts to GDS and the ECO on the routed top, signed off the bank,
+release 1.0's top and the ECO with the release bars, one at a time, and then
+ran ``make -k verify-eco`` and ``make -k verify-cases``. It took 145 minutes, and
+its last line was ``5 passed, 0 failed``. The final DEF files of the bank, the top and
+the ECO are identical, byte for byte, to those of bank run R7, top run 16 and
+ECO E1 in the work tree, and so are the GDS files. The commits after 2e4bfb6
+change only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff-bank``
+     - ``SIGNOFF PASS bpu_bank: 29 passed``; N/A lock, frozen, antenna,
+       rebuilt, levels; faults 6 of 6, record 17 of 17
+   * - ``make signoff-top``
+     - ``SIGNOFF PASS bpu: 31 passed``; N/A lock, frozen, antenna; faults 7
+       of 7 (R9's took most of the 18 minutes), record 17 of 17
+   * - ``make signoff-eco``
+     - ``SIGNOFF PASS bpu_eco: 32 passed``; N/A lock, antenna; frozen 6 of
+       6, goals 9 of 9, faults 3 of 3 (R7's and R8's took 42 minutes side by
+       side), record 17 of 17 against release 1.0's figures
+   * - ``make -k verify-eco``
+     - every check passed on the ECO's top: equivalence of both levels with
+       the patched RTL, 2 + 16 scan chains, reset, SLVT share (chip 2.1%),
+       flat timing 48 of 48 (setup +100.9 ps, ``axi_phase`` out +19.6 ps,
+       ``axi_rst_n`` in +38.9 ps, hold +8.7 ps), sensor 15 of 15 (0.74 mV
+       VDD, 0.63 mV VSS)
+   * - ``make -k verify-cases``
+     - every check failed on its bad case, as it must
+   * - ``make handoff`` in the work tree on the same layouts (85 s)
+     - 24 files in ``build/handoff/`` with their manifest; the read-back
+       check passed 93 of 93, and ``make handoff-case`` failed on its three
+       bad cases as it must, release 1.0's bank abstract among them
+
+Lines from the ECO's release run:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 84 s
+   PASS  mutants      2 of 2 items passed, 886 s
+   PASS  drc          3 of 3 items passed, 1597 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 2503 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu_eco: 32 passed; not applicable: lock, antenna
+   reset_gate_reverted: caught by bench:run/test=core_reset: BENCH FAIL, after: ERROR core_reset cycle 1438: prediction without a request
+   sparse_bump_feed: the command exited with 1 and printed 'FAIL  ir'
+   single_sensor_stack: the command exited with 2 and printed 'FAIL  drop/VSS'
+   cells_added: 1 (at most 1), cells_removed: 0, cells_resized: 0, cells_moved: 0, nets_rerouted: 3 (at most 3)
+
+The release bars count the mutants that the ECO's own bench catches: 29 of 30
+and 19 of 20 control, as at release 1.0. The survivors are the clock gate's
+test enable, which only the clock probe's extra bench catches, and the
+initialization's row order, which the specification leaves free.
+
+Not checked in 1.1
+~~~~~~~~~~~~~~~~~~
+
+* The sign-off's lock check printed N/A in the clean clone, since the locked
+  limits lie outside the project's folder. It passed in the work tree.
+* The DRC windows of the ECO's GDS that no draw reached, 1,035 of 1,770
+  (``runs/drc_coverage.rst``). All seven windows that the ECO changed were
+  drawn.
+* The sensor's drop on the sign-off's own maps, which hold no node on its M4
+  pins (``signoff/pending``). The project's own analysis stands in.
+
+Release 1.0
+-----------
 
 Release 1.0 was signed off twice on the same layouts (bank run R7, top run
 16): once in the work tree with ``signoff run --release`` at each level, and
@@ -7,8 +84,8 @@ once by ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
 afa0969, which rebuilt both levels from the committed files. The commits
 after afa0969 up to the release change only documents and run records.
 
-Release runs in the work tree
------------------------------
+Release runs of 1.0 in the work tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +139,8 @@ Lines from the top's run:
 The sensor views compared by ``rebuilt`` are the LEF, the three Liberty files
 and the simulation model, each written anew by ``make fresh-sensor-views``.
 
-Clean checkout
---------------
+Clean checkout of 1.0
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
 afa0969 with an empty ``build/``. It synthesized both levels, ran the bank's
@@ -113,8 +190,8 @@ Lines from the project's checks in that run:
 Its figures match the README's targets table, which quotes bank S7, top run
 16 and the work tree's checks on the same layouts.
 
-Not checked
------------
+Not checked in 1.0
+~~~~~~~~~~~~~~~~~~
 
 * The sign-off's lock check printed N/A in the clean clone, since the locked
   limits lie outside the project's folder. It passed in the work tree.

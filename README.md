@@ -23,9 +23,12 @@ and clock tree. Its RTL and test change are patches in `eco/`, which
 `make eco-sources` applies to a copy, so release 1.0's RTL and scripts stay
 as they are and `make` still rebuilds release 1.0's databases.
 
-The whole sign-off of the ECO passed in the work tree (run E1-S2,
-`runs/eco.rst`), with its record held to release 1.0's figures. The release
-runs and the clean `make signoff` of release 1.1 go into `runs/release.rst`.
+Release 1.1 is commit 2e4bfb6 (tag `v1.1`). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
+bank, release 1.0's top and the ECO, byte for byte as in the work tree, and
+signed off all three with the release bars (`SIGNOFF PASS` each), then passed
+the project's own checks on the ECO's top (`runs/release.rst`). The commits
+after 2e4bfb6 change only documents and run records.
 
 One item stays open outside the sign-off's own checks, in `signoff/pending`:
 the sign-off's drop maps carry no node on the sensor's M4 pins, so the
@@ -115,6 +118,8 @@ estimate, and the specification gives the corrected size.
   constraints carry, and the bank abstract's pin access is judged against
   the technology LEF's spacing table, not by a router. The delivered top
   SPEF is the layout tool's extraction, not the sign-off's.
+* `scripts/power_sources.py` counts the feed points by their brackets, so it
+  prints 1,787 for the 1,775 points that it writes. The points are right.
 * The global history stores 140 of the 256 bits, since no component reads
   more.
 * The sign-off's lock check compares the project with a folder beside it, so
