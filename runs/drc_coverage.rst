@@ -55,8 +55,8 @@ The ECO's GDS
 The ECO changes the top's GDS only in the seven windows of row 16 from
 x = 20 to 90 um (its nets run from x = 28.2 to 86.6 um at y = 158.8 to
 161.6 um), so its draws were made anew on the ECO's GDS: the whole
-sign-off E1-S2 and seeds 7 and 13, each at 3 cores beside other runs (65 and
-70 minutes). Every draw passed. ``runs/drc_windows_eco.txt`` lists what they
+sign-off E1-S2 and seeds 7, 13 and 8, each at 3 cores beside other runs (65,
+70 and 69 minutes). Every draw passed. ``runs/drc_windows_eco.txt`` lists what they
 reached.
 
 .. list-table::
@@ -73,10 +73,13 @@ reached.
      - 569
    * - seed 13
      - 166
-     - 735 of 1,770 (41.5%)
+     - 735
+   * - seed 8
+     - 145
+     - 880 of 1,770 (49.7%)
 
 Every window that the ECO changed was drawn. Of the 960 windows that lie
-wholly over a bank, 333 were drawn, so the draws do reach the windows over the
-banks; the other 627 and 408 more elsewhere, 1,035 in all, are unchecked on
-the ECO's GDS. Outside the ECO's windows the ECO's GDS equals release 1.0's,
+wholly over a bank, 425 were drawn, so the draws do reach the windows over the
+banks; the other 535 and 355 more elsewhere, 890 in all, are unchecked on the
+ECO's GDS. Outside the ECO's windows the ECO's GDS equals release 1.0's,
 whose draws are listed above.

@@ -69,7 +69,7 @@ Not checked in 1.1
 
 * The sign-off's lock check printed N/A in the clean clone, since the locked
   limits lie outside the project's folder. It passed in the work tree.
-* The DRC windows of the ECO's GDS that no draw reached, 1,035 of 1,770
+* The DRC windows of the ECO's GDS that no draw reached, 890 of 1,770
   (``runs/drc_coverage.rst``). All seven windows that the ECO changed were
   drawn.
 * The sensor's drop on the sign-off's own maps, which hold no node on its M4

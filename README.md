@@ -81,8 +81,8 @@ estimate, and the specification gives the corrected size.
 * DRC draws a sample of 10 um windows in each run (36 of the bank's 156, 354
   of the top's 1,770). Further draws with `--only drc --seed N` passed. With
   the whole run's, 30 more draws reached 129 of the bank's windows, and on the
-  ECO's GDS the whole run and seeds 7 and 13 reached 735 of 1,770, among them
-  every window that the ECO changed and 333 of the 960 over the banks. The windows that no draw reached were not checked
+  ECO's GDS the whole run and seeds 7, 13 and 8 reached 880 of 1,770, among
+  them every window that the ECO changed and 425 of the 960 over the banks. The windows that no draw reached were not checked
   (`runs/drc_coverage.rst`).
 * The sign-off's drop maps hold one M1 node an instance and none on the
   sensor's M4 pins, so the sensor's 1% is judged on the project's own static
