@@ -118,6 +118,10 @@ estimate, and the specification gives the corrected size.
   constraints carry, and the bank abstract's pin access is judged against
   the technology LEF's spacing table, not by a router. The delivered top
   SPEF is the layout tool's extraction, not the sign-off's.
+* `make eco-top` draws the ECO's close-up picture with OpenROAD's GUI
+  offscreen. A Tcl error in that script left OpenROAD waiting once, while the
+  script was written, so a broken picture script would stall the stage rather
+  than fail it.
 * `scripts/power_sources.py` counts the feed points by their brackets, so it
   prints 1,787 for the 1,775 points that it writes. The points are right.
 * The global history stores 140 of the 256 bits, since no component reads
