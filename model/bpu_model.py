@@ -469,12 +469,17 @@ class Tracker:
 
 # Predictor
 
-# Core reset among lookups. The reset acts at the top in the third cycle after the first
-# cycle with rst_n low, and discards every request whose prediction has not left by then.
-# After a reset of a single cycle, one lookup that was already in a bank's compare stage can
-# still return a prediction in the next cycle, with the request-side fields of pred_meta zero.
+# Core reset among lookups. Whatever its length, the reset acts at the top in the third cycle
+# after the first cycle with rst_n low and discards every request whose prediction has not
+# left by then. No prediction leaves from that cycle until the first request accepted after
+# the initialization is answered.
+LATENCY = 7
 CORE_RESET_ACT_CYCLES = 3
-STRAY_PREDICTION_CYCLES = 1
+
+
+def answered_across_reset(accept_cycle, assert_cycle):
+    """Whether a request accepted in accept_cycle is answered when rst_n falls in assert_cycle."""
+    return accept_cycle + LATENCY < assert_cycle + CORE_RESET_ACT_CYCLES
 
 
 class Predictor:

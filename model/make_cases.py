@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bpu_model import (  # noqa: E402
     GROUP_ROWS, pack_update, unpack_meta, slot_mask, REGISTER_ID, REGISTER_CONTROL,
     REGISTER_STATUS, REGISTER_SENSOR_CONFIG, REGISTER_LANDING_CYCLES, REGISTER_HANDOVER_COUNT,
+    LATENCY, CORE_RESET_ACT_CYCLES, field,
 )
 from session import (  # noqa: E402
     Session, FULL_META, OP_DROOP, OP_CHECK_ALARM, OP_IDLE, OP_WAIT_READY, OP_MARK,
@@ -655,13 +656,79 @@ def core_reset_case():
     # Reset for one cycle among lookups of bank 0
     for number in range(8):
         s.request(address(region, 0x040 + 8 * number))
-    s.reset_pulse([address(region, 0x0C0 + 8 * number) for number in range(3)])
+    s.reset_pulse(1)
+    for number in range(3):
+        s.request(address(region, 0x0C0 + 8 * number))
+    s.reset_acts()
+    s.wait_ready()
     s.request(address(region, 0x021))
+    s.barrier()
+
+    reset_stages(s, random.Random(67), 0x2C7, address(region, 0x021))
     s.barrier()
     for number in range(2):
         program.round(s, rng)
     s.finish()
     return s
+
+
+def kept_update(block_address, slot, taken):
+    """A bimodal update that the top keeps, built without a prediction."""
+    return pack_update(dict(bank=block_address & 7, slot=slot, conditional=1, taken=taken,
+                            bimodal_index=field(block_address, 12, 3), bimodal_counter=1,
+                            provider_row=127, allocation_row=127))
+
+
+def reset_stages(s, rng, region, resume):
+    """Short core resets amid requests and updates, with the last request at each stage.
+
+    Requests come back to back with an update in every cycle, up to the cycle that puts the
+    last request at the chosen distance from the cycle in which the reset acts. Distance 1 is
+    the request register and LATENCY + 1 a prediction that leaves just before the reset acts.
+    Updates go on until the reset acts and write the rows that the next block of traffic
+    reads, so those reads show that the updates were discarded. The first request after each
+    reset is offered from the cycle in which it acts, and is taken when fetch_ready rises. The
+    last of them goes to `resume`.
+    """
+    banks = list(range(8))
+    rows = rng.sample(range(32), 16)
+    blocks = [[address(region, 32 * rows[8 * half + bank] + 8 * rng.randrange(4) + bank)
+               for bank in banks] for half in range(2)]
+    traffic = 10
+    first = True
+    for length in (1, 2, 3):
+        for distance in range(1, LATENCY + 2):
+            read, written = blocks[0], blocks[1]
+            blocks.reverse()
+
+            # Offer the first request after the last reset, and let every other reset fall in its fill
+            s.request(read[0], after_reset=not first)
+            first = False
+            if distance % 2:
+                s.barrier()
+            rng.shuffle(read)
+            updates = [kept_update(block, rng.randrange(8), rng.randrange(2))
+                       for block in written]
+
+            # Send requests with an update in every cycle, then updates alone
+            after = max(0, CORE_RESET_ACT_CYCLES + 1 - distance)
+            gap = max(0, distance - CORE_RESET_ACT_CYCLES - 1)
+            for number in range(traffic):
+                s.request(read[number % 8], pair_update=True)
+                s.update_raw(updates[number % 8], pair=True)
+            for number in range(gap):
+                s.update_raw(updates[number % 8])
+
+            # Assert the reset and keep up the traffic until it acts
+            s.reset_pulse(length)
+            for number in range(CORE_RESET_ACT_CYCLES):
+                if number < after:
+                    s.request(read[(traffic + number) % 8], pair_update=True)
+                    s.update_raw(updates[(traffic + number) % 8], pair=True)
+                else:
+                    s.update_raw(updates[(gap + number) % 8])
+            s.reset_acts()
+    s.request(resume, after_reset=True)
 
 
 def axi_reset_case():

@@ -6,7 +6,7 @@ from bpu_model import (
     AmbiguousCase, Predictor, Registers, build_update, steer_update, unpack_update,
     region_of, pack_update, REQUEST_SIDE_MASK, GROUP_ROWS, TABLES,
     REGISTER_STATUS, REGISTER_LANDING_CYCLES, REGISTER_HANDOVER_COUNT, REGISTER_CONTROL,
-    CORE_RESET_ACT_CYCLES, STRAY_PREDICTION_CYCLES,
+    CORE_RESET_ACT_CYCLES, answered_across_reset,
 )
 
 # Main stream operations
@@ -99,6 +99,7 @@ class Session:
         self.alarm = 0
         self.events = {}
         self.last_pause = -1
+        self.pulse = None
 
     @property
     def model(self):
@@ -211,8 +212,12 @@ class Session:
 
     # Requests
 
-    def request(self, address, pair_update=False, meta_mask=None, taken_mask=None):
-        """Send one request. Return its request index."""
+    def request(self, address, pair_update=False, meta_mask=None, taken_mask=None,
+                after_reset=False):
+        """Send one request. Return its request index.
+
+        With after_reset, the bench offers it only from the cycle in which a core reset acts.
+        """
         index = len(self.requests)
         self.guard_candidate(address, index)
         adjacent = self.adjacent_possible
@@ -244,7 +249,7 @@ class Session:
                 self.count("gap_variant")
             record = self.add_records(group_records)
         op = self.main_op(OP_REQUEST, address | (record << 50) | (variant << 66)
-                          | (int(pair_update) << 68))
+                          | (int(pair_update) << 68) | (int(after_reset) << 69))
         self.requests.append(Request(address, group, uncertain, op))
         self.adjacent_possible = True
         self.count("request")
@@ -659,19 +664,67 @@ class Session:
         self.reset_state()
         return op
 
-    def reset_pulse(self, addresses):
-        """A core reset of one cycle, with a request in each cycle until it acts.
+    def reset_pulse(self, length):
+        """Hold rst_n low for `length` cycles from here on, while the streams go on.
 
-        Those requests, and every earlier one whose prediction has not left, are discarded.
+        Requests and updates may follow until the reset acts, which reset_acts then marks.
         """
-        assert len(addresses) == CORE_RESET_ACT_CYCLES
         self.flush_pending()
-        op = self.main_op(OP_RESET_PULSE, CORE_RESET_ACT_CYCLES | (STRAY_PREDICTION_CYCLES << 8))
-        for address in addresses:
-            self.request(address)
+        self.pulse = self.main_op(OP_RESET_PULSE, CORE_RESET_ACT_CYCLES | (length << 8))
+        return self.pulse
+
+    def reset_acts(self):
+        """The core reset acts: the requests in flight are discarded and the state is initial."""
+        self.main[self.pulse] |= self.requests_in_flight(self.pulse) << 16
+        self.pulse = None
         self.reset_state()
-        self.wait_ready()
-        return op
+
+    def op_cycles(self, index):
+        """Cycles that a main operation takes when nothing holds it up, or None when unknown."""
+        code = self.main[index] >> 124
+        if code == OP_REQUEST:
+            if not (self.main[index] >> 68) & 1:
+                return 1
+            # A paired update built from a prediction can hold its request up
+            if index + 1 < len(self.main) and self.main[index + 1] >> 124 == OP_UPDATE_RAW:
+                return 1
+            return None
+        if code == OP_UPDATE_RAW:
+            previous = self.main[index - 1] if index > 0 else 0
+            return 0 if previous >> 124 == OP_REQUEST and (previous >> 68) & 1 else 1
+        if code == OP_IDLE:
+            return self.main[index] & 0xFFFFFFFF
+        if code == OP_MARK:
+            return 0
+        return None
+
+    def requests_in_flight(self, pulse):
+        """Count the requests that the reset asserted at operation `pulse` discards.
+
+        Cycles are counted from the first cycle with rst_n low. Every operation from the
+        last answered request on must have a known length.
+        """
+        accepted = []
+        offset = 0
+        for index in range(pulse + 1, len(self.main)):
+            cycles = self.op_cycles(index)
+            if cycles is None:
+                raise AmbiguousCase("an operation of unknown length before a core reset acts")
+            if self.main[index] >> 124 == OP_REQUEST:
+                assert offset < CORE_RESET_ACT_CYCLES, "a request after the core reset acts"
+                accepted.append(offset)
+            offset += cycles
+        offset = 0
+        for index in range(pulse - 1, -1, -1):
+            if answered_across_reset(-offset - 1, 0):
+                break
+            cycles = self.op_cycles(index)
+            if cycles is None:
+                raise AmbiguousCase("an operation of unknown length while requests may be in flight")
+            offset += cycles
+            if self.main[index] >> 124 == OP_REQUEST:
+                accepted.append(-offset)
+        return sum(1 for cycle in accepted if not answered_across_reset(cycle, 0))
 
     def reset_state(self):
         self.worlds = [self.model]
