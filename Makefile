@@ -55,15 +55,9 @@ help:
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
 	@echo "                       (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)"
-	@echo "signoff                both levels and the ECO to GDS, their sign-off runs and the project's own checks"
+	@echo "signoff                both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "ci                     the checks of every landing, as continuous integration runs them"
 	@echo "clean-bank             remove the bank's build folder and stamps"
-	@echo "eco-sources            copy of the RTL, testbench, model and cases with the patches of eco/ applied"
-	@echo "synth-eco              synthesis of the patched top, the reference of the ECO's equivalence"
-	@echo "eco-top                the ECO on release 1.0's routed top: gate, placement in fill, incremental route"
-	@echo "gds-eco                the ECO's GDS"
-	@echo "signoff-eco            whole sign-off of the ECO (SIGNOFF_ARGS as for the bank)"
-	@echo "verify-eco             the project's own checks on the ECO's top and the bank"
 	@echo "sensor-views           sensor abstract, Liberty and model from the specification's figures"
 	@echo "fresh-sensor-views     sensor abstract, Liberty and model written anew into build/sensor-views"
 	@echo "floorplan-top          top floorplan from the bank and sensor views"
@@ -242,9 +236,6 @@ clean-bank:
 # Top layout
 -include flow/bpu/bpu.mk
 
-# Functional ECO of the top
--include flow/eco/eco.mk
-
 # Hand-off views for chip integration
 -include tools/handoff.mk
 
@@ -267,8 +258,6 @@ bank-bench:
 CI_STEPS := \
 	"$(SIGNOFF) run signoff/bpu_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/bank" \
 	"$(SIGNOFF) run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top" \
-	"$(MAKE) eco-sources" \
-	"$(SIGNOFF) run signoff/bpu_eco.toml --only lock,design,bench,mutants -j 8 --out build/ci/eco" \
 	"$(MAKE) place-bank" \
 	"$(MAKE) check-floorplan-bank" \
 	"$(MAKE) equiv-bank BANK_DB=$(BANK)/2_global_place.odb" \
@@ -294,13 +283,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both levels and the ECO from committed files, then the project's own checks on the
-# ECO's top and the bank
+# Sign-off of both levels from committed files, then the project's own checks
 #
 # The bank goes first, since the top's check of its levels reads the bank's run. Every step runs
 # even after a failure, and the last line counts them.
-SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) signoff-eco" "$(MAKE) -k verify-eco" \
-	"$(MAKE) -k verify-cases"
+SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) -k verify" "$(MAKE) -k verify-cases"
 
 .PHONY: signoff
 signoff:

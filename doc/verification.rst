@@ -27,12 +27,9 @@ another database on the command line to check an earlier stage::
     make flat-timing FLAT_ESTIMATES=1 BANK_DB=build/bpu_bank/3_detail_place.odb TOP_DB=build/bpu/4_detail_place.odb
 
 ``make -k verify`` runs every check, and ``make -k verify-cases`` runs every check on
-its bad case. ``make verify-eco`` runs every check on release 1.1's top, the
-functional ECO: it reads ``build/bpu_eco/8_final.odb``, the patched RTL of
-``eco/design.json``, the patched top's synthesis and the ECO's sign-off
-configuration and outputs, and writes into ``build/verify-eco/``. ``make
-signoff`` runs it in place of ``make verify``. The netlists are written from the databases into
-``build/verify/bank/`` and ``build/verify/top/`` by the layout tool.
+its bad case. ``make signoff`` runs both after the sign-off of both levels. The
+netlists are written from the databases into ``build/verify/bank/`` and
+``build/verify/top/`` by the layout tool.
 
 .. list-table::
    :header-rows: 1

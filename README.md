@@ -19,9 +19,10 @@ routed top: the prediction registers now load a bank's result only while its
 request is in the top's last stage, so no prediction leaves after a core reset
 of any length (`runs/eco.rst`). The ECO adds one inverter in room taken from
 fill cells and routes three nets, and keeps ports, pins, outline, placement
-and clock tree. Its RTL and test change are patches in `eco/`, which
-`make eco-sources` applies to a copy, so release 1.0's RTL and scripts stay
-as they are and `make` still rebuilds release 1.0's databases.
+and clock tree. The fix and its tests are now part of `rtl/`, `tb/`, `model/`
+and `tests/cases/`, and `make` builds both levels from them through
+synthesis. To rebuild release 1.1 or 1.0 as released, see Building earlier
+releases.
 
 Release 1.1 is commit 2e4bfb6 (tag `v1.1`). `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
@@ -93,10 +94,8 @@ estimate, and the specification gives the corrected size.
   `axi_rst_n` input at +38.9 ps at SS, where the top's sign-off reads +52.6
   and +55.2 ps. Both count from the same mean clock arrival; the flat session
   times the banks' clock pins and the sign-off their views.
-* The release 1.0 bench in `tb/` expects the stray prediction of release
-  1.0's RTL, so it is not run on the ECO; the patched bench is. The reset
-  sweep runs inside the bench run `core_reset`, since the sign-off allows
-  twelve bench runs and the design has twelve.
+* The reset sweep runs inside the bench run `core_reset`, since the
+  sign-off allows twelve bench runs and the design has twelve.
 * Every SRAM path rests on typical-only views, and the sensor's figures on the
   project's own views of it.
 * R8's fault as first planned, the sensor's two pads dropped from the feed
@@ -118,10 +117,6 @@ estimate, and the specification gives the corrected size.
   constraints carry, and the bank abstract's pin access is judged against
   the technology LEF's spacing table, not by a router. The delivered top
   SPEF is the layout tool's extraction, not the sign-off's.
-* `make eco-top` draws the ECO's close-up picture with OpenROAD's GUI
-  offscreen. A Tcl error in that script left OpenROAD waiting once, while the
-  script was written, so a broken picture script would stall the stage rather
-  than fail it.
 * `scripts/power_sources.py` counts the feed points by their brackets, so it
   prints 1,787 for the 1,775 points that it writes. The points are right.
 * The global history stores 140 of the 256 bits, since no component reads
@@ -130,7 +125,8 @@ estimate, and the specification gives the corrected size.
   it runs in the work tree but prints N/A in a clean clone.
 
 RTL freeze: the RTL is frozen at commit 44f51f5. Release 1.1's only RTL
-change is `eco/rtl.patch`, made for the failing reset test in `eco/tests.patch`.
+change is the reset fix in `rtl/bpu_response.sv`, made for the failing bench
+run `core_reset`.
 A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using it
@@ -142,20 +138,33 @@ OpenROAD, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the ECO's testbench and mutants on the patched RTL, the bank's flow through placement with its equivalence, scan and floorplan checks, early sign-off of both levels, and the checks' bad cases |
-| `make signoff` | both levels and the ECO from committed files to GDS, the whole sign-off of each of the three, and the project's own checks on the ECO's top and the bank |
-| `make eco-top` | the ECO on release 1.0's routed top, after `make eco-sources` has applied the patches of `eco/` to a copy |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the bank's flow through placement with its equivalence, scan and floorplan checks, early sign-off of both levels, and the checks' bad cases |
+| `make signoff` | both levels from committed files to GDS, the whole sign-off of each, and the project's own checks on the top and the bank and on their bad cases |
 | `make handoff` | the hand-off views of the ECO's top, the bank and the sensor in `build/handoff/`, with a manifest and their read-back check |
-| `make verify`, `make verify-eco` | the project's own checks on release 1.0's top or the ECO's: equivalence, scan shift, reset, SLVT share, flat timing, sensor drop and timing |
+| `make verify` | the project's own checks on the top and the bank: equivalence, scan shift, reset, SLVT share, flat timing, sensor drop and timing |
 | `make help` | every target, stage by stage |
 
 Each layout stage saves its database and restarts only when the content of
 its inputs changes. Point `build/` at a scratch folder before you start.
 After a change that moves the sign-off's main figures, run
 `make signoff-bank signoff-top SIGNOFF_ARGS=--record` and commit
-`runs/signoff.csv`, since the record check holds every later run to it. The
-ECO's rows there are release 1.0's figures, so its record check holds the ECO
-to release 1.0.
+`runs/signoff.csv`, since the record check holds every later run to it.
+
+## Building earlier releases
+
+Each release is built by the flow of its own commit. To rebuild release 1.1,
+check out commit 2e4bfb6 (tag `v1.1`) in a clean clone, point `build/` at an
+empty scratch folder and run the sign-off:
+
+    git checkout v1.1
+    make signoff
+
+At that commit `make signoff` builds the bank and release 1.0's top from
+synthesis, applies the functional ECO to the routed top, signs off all three
+and then runs the project's own checks on the ECO's top. Add
+`SIGNOFF_ARGS=--release` for the release bars, as the release runs did.
+Release 1.0 is commit 999f528 (tag `v1.0`), where `make signoff` builds and
+signs off the two levels alone.
 
 ## Documents
 
