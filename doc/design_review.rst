@@ -4,7 +4,9 @@ Design review
 The specification was reviewed against the requirements before any design
 work. Each finding is a concrete case that failed on the reviewed
 text, and the specification was changed for every one. R1 to R9 come from the
-first read. C1 to C6 come from a second read of the same kind. The testbench
+first read. C1 to C6 come from a second read of the same kind. R10 and R11
+come from the review of release 1.2, which gates each SRAM's clock with its
+chip enable. The testbench
 runs are described in ``tb/README.rst``.
 
 .. list-table::
@@ -125,6 +127,38 @@ runs are described in ``tb/README.rst``.
      - the sign-off's port budget and setup checks on both outputs. Fault
        ``loose_axi_phase_budget`` fails the sign-off's constraint check, in
        release runs only, because that check times the finished top.
+   * - R10
+     - With the gate's test enable tied high, every functional test still
+       passes, because an SRAM that is not enabled ignores its clock, and
+       equivalence passes too, because the RTL and the netlist hold the same
+       gate. A duty measured on the RTL's chip enables would still predict
+       the saving, while the 32 tagged-table SRAMs would be clocked in every
+       cycle and draw 73.2 mW.
+     - medium
+     - A check bound into every SRAM counts the rising edges at its clock
+       pin in ``func`` and fails unless they fall exactly in the cycles with
+       its chip enable high. The power goal of each level comes from the
+       sign-off's own power figure, which follows the netlist's activity, and
+       is compared with the duty's prediction.
+     - every bench run, on the RTL and on both netlists of each level (the
+       sign-off's bench and gate-level runs), and ``make sram-clock-check``.
+       ``make sram-clock-case`` fails on RTL and on a netlist whose gates
+       always pass the clock. Faults ``sram_gate_always_on`` and
+       ``sram_gate_enable_stuck`` fail the run ``workload``. The power goal
+       at both levels.
+   * - R11
+     - The tree balances the gate's clock pin to the registers' mean, so
+       the SRAM pin arrives one gate delay later than before. Each SRAM
+       input loses that delay of hold at FF, and the 642 SRAM inputs of a
+       bank, whose hold repair left them near zero slack, need more buffers
+       at crowded pin edges, which slow the address and enable paths at SS.
+     - low
+     - The gate's own delay counts as the insertion delay of the sink
+       behind it, so the gate's clock pin is reached earlier and the SRAM
+       pin lands at the registers' mean.
+     - the bank's SRAM clock report at the clock tree and after routing
+       (``reports/cts_sram_clock.rpt``, ``reports/final_sram_clock.rpt``),
+       and the bank's hold buffers against release 1.1's.
    * - C1
      - Groups went only to predicted successor regions. A program that stays
        in one region never gets a group, and it is predicted from the bimodal

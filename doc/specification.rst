@@ -146,6 +146,23 @@ partial write is a read-modify-write.
      - ``fakeram_256x128``
      - chunks of seven entries and a 16-bit header
 
+Each SRAM is clocked through its own clock gate, which sits in the SRAM's
+wrapper and is placed beside the SRAM's clock pin. The gate's enable is the
+SRAM's chip enable (``ce_in``) and its test enable is ``scan_en``. In
+``func`` the SRAM's clock pin therefore rises exactly in the cycles in which
+its chip enable is high, and an SRAM sees no clock edge in a cycle without
+its enable, in which it would ignore the edge anyway. In ``shift`` the gates
+pass every edge. The chip enable comes from a register and already has to
+meet setup at the SRAM, so the gate adds no logic on its path, and the enable
+now has to meet setup at the gate's clock pin, which is one gate delay
+earlier than the SRAM's.
+
+The SRAM clock pin's latency target is the mean clock arrival at its bank's
+registers, as it was without the gate. The clock tree counts the gate's own
+delay as the insertion delay of the sink behind it, so the gate's clock pin
+is reached one gate delay earlier and the SRAM pin lands at the registers'
+mean. Each SRAM pin's latency is reported against that mean at SS and FF.
+
 A bimodal row holds four quarters of eight counters. The counter of slot ``s``
 in quarter ``q`` is at bits ``[2c+1:2c]``, with ``c = 8q + s``. A counter
 predicts taken when its upper bit is set. Counters initialize to 1.
