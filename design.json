@@ -49,7 +49,8 @@
  "bench": {
   "top": "bpu_tb",
   "files": [
-   "tb/bpu_tb.sv"
+   "tb/bpu_tb.sv",
+   "tb/bpu_sram_clock_check.sv"
   ],
   "inc": [],
   "data": [

@@ -42,7 +42,8 @@
    "rtl/bpu_registers.sv",
    "rtl/bpu_response.sv",
    "rtl/bpu_update_steer.sv",
-   "tb/bpu_tb.sv"
+   "tb/bpu_tb.sv",
+   "tb/bpu_sram_clock_check.sv"
   ],
   "inc": [],
   "data": [
