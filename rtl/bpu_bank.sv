@@ -122,6 +122,7 @@ module bpu_bank #(
 
   bpu_sram_256x64 u_bimodal (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (bimodal_enable),
     .write_enable(bimodal_write_enable),
     .address     (bimodal_address),
@@ -131,6 +132,7 @@ module bpu_bank #(
 
   bpu_sram_128x64 u_table1 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (table_enable[0]),
     .write_enable(table_write_enable[0]),
     .address     (table_address[0]),
@@ -140,6 +142,7 @@ module bpu_bank #(
 
   bpu_sram_128x64 u_table2 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (table_enable[1]),
     .write_enable(table_write_enable[1]),
     .address     (table_address[1]),
@@ -149,6 +152,7 @@ module bpu_bank #(
 
   bpu_sram_128x64 u_table3 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (table_enable[2]),
     .write_enable(table_write_enable[2]),
     .address     (table_address[2]),
@@ -158,6 +162,7 @@ module bpu_bank #(
 
   bpu_sram_128x64 u_table4 (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (table_enable[3]),
     .write_enable(table_write_enable[3]),
     .address     (table_address[3]),
@@ -167,6 +172,7 @@ module bpu_bank #(
 
   bpu_sram_256x128 u_store_a (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (store_enable[0]),
     .write_enable(store_write_enable[0]),
     .address     (store_address[0]),
@@ -176,6 +182,7 @@ module bpu_bank #(
 
   bpu_sram_256x128 u_store_b (
     .clk         (clk),
+    .test_enable (scan_en),
     .chip_enable (store_enable[1]),
     .write_enable(store_write_enable[1]),
     .address     (store_address[1]),

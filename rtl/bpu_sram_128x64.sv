@@ -2,6 +2,7 @@
 
 module bpu_sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [6:0]  address,
@@ -9,8 +10,19 @@ module bpu_sram_128x64 (
   output logic [63:0] read_data
 );
 
+  // Clock the SRAM only in the cycles in which its chip enable is high, and on every edge while
+  // scan shifts. The chip enable meets setup at the gate, so the gate needs no logic of its own.
+  logic gated_clk;
+
+  bpu_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (chip_enable),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+  );
+
   fakeram7_128x64 u_ram (
-    .clk    (clk),
+    .clk    (gated_clk),
     .ce_in  (chip_enable),
     .we_in  (write_enable),
     .addr_in(address),
