@@ -133,7 +133,7 @@ synth-count: $(foreach depth,$(COUNT_DEPTHS),$(COUNT_$(depth)))
 	@for depth in $(COUNT_DEPTHS); do echo "FILL_DEPTH $$depth"; cat $(BANK)/count/depth_$$depth/counts.txt; done
 
 # Bank floorplan
-FLOORPLAN_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pdn.tcl scan.tcl),$(SYNTH_BANK_KEY))
+FLOORPLAN_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pdn.tcl scan.tcl pins.tcl),$(SYNTH_BANK_KEY))
 FLOORPLAN_BANK := $(STAMPS)/floorplan-bank-$(FLOORPLAN_BANK_KEY)
 floorplan-bank: $(FLOORPLAN_BANK)
 $(FLOORPLAN_BANK): $(SYNTH_BANK)

@@ -89,6 +89,11 @@ set center_channel 10.8
 set hold_buffers_per_pin 5
 set hold_buffer BUFx2_ASAP7_75t_L
 
+# The outline stays release 1.1's, which the top's floorplan and the core's placement of the block
+# were drawn for: its core width came from release 1.1's netlist at the utilization above. Each SRAM's
+# clock gate adds one cell, and the floorplan reports the utilization that the netlist now reaches.
+set outline_core_width 125.334
+
 # Power grid. The M5 straps stand 2.88 um apart, because at 4.32 um the estimated static drop on
 # VSS reached 0.45% against the bank's share of 0.5%.
 set m5_strap_width 0.216

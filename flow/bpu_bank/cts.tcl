@@ -9,10 +9,11 @@ bar_cells
 # Estimate clock wires on M5, where the router takes them
 set_wire_rc -clock -layer M5
 
-# Build one tree for the registers and the SRAMs. The SRAM clock pins stay connected, because
-# this tree builder gives each its own leaf at the depth of the register leaves. Taken off and
-# hung on the tree afterwards, they lay 35 to 90 um from the nearest leaf and were clocked 80 to
-# 200 ps late.
+# Build one tree for the registers and the SRAMs. Each SRAM clock pin hangs behind its clock gate,
+# and the tree balances the branch behind the gate against the register leaves, so the gate's own
+# delay counts as its sink's insertion delay and the SRAM pin lands at the registers' mean. Taken
+# off and hung on the tree afterwards, the SRAM pins of an earlier run lay 35 to 90 um from the
+# nearest leaf and were clocked 80 to 200 ps late.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
@@ -21,16 +22,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Show the SRAM clock arrivals beside the registers' mean
-foreach corner {ss ff} {
-    set mean [mean_clock_arrival clk $corner]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set pin [get_pins [$inst getName]/clk]
-        puts [format "cts: %s %-28s %6.1f ps, registers' mean %6.1f ps" $corner [get_full_name $pin] \
-            [clock_arrival $pin $corner] $mean]
-    }
-}
+# Show each SRAM clock pin's latency against the registers' mean
+report_sram_clocks cts
 
 # Repair setup, and hold at both corners
 repair_design

@@ -26,3 +26,4 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_clock_skew
 report_stage final
+report_sram_clocks final

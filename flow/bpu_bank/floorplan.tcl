@@ -42,7 +42,10 @@ set core_height [expr {ceil($column_height / $row_height - 1e-6) * $row_height}]
 
 # Size the core width for the specification's utilization
 set core_area [expr {($cell_area + $hold_area + $macro_area) / $utilization}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set sized_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width $outline_core_width
+puts [format "floorplan: the netlist sizes the core %.3f um wide, the outline keeps %.3f um (%.1f%% of the sized area)" \
+    $sized_width $core_width [expr {100.0 * $sized_width / $core_width}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, hold buffers %.1f um2 (%d macro inputs), macros %.1f um2" \
@@ -60,13 +63,14 @@ source flow/bpu_bank/macros.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins on the spine-facing edge, which is the south edge of a bank placed R0, between the wall columns
-set die_ux [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set pins_west [expr {[ord::dbu_to_microns [[$store_a getBBox] xMax]] + $macro_halo}]
-set pins_east [expr {[ord::dbu_to_microns [[$store_b getBBox] xMin]] - $macro_halo}]
+# Pins on the spine-facing edge, which is the south edge of a bank placed R0, between the wall
+# columns: release 1.1's places, so that the top's floorplan and its wires to the banks stay valid
 set_routing_layers -signal M2-M6 -clock M2-M6
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-    -exclude left:* -exclude right:* -exclude top:* -exclude bottom:0-$pins_west -exclude bottom:$pins_east-$die_ux
+source flow/bpu_bank/pins.tcl
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "floorplan: pin [$bterm getName] has no place" }
+}
 
 # Scan flops
 swap_scan_flops

@@ -61,6 +61,24 @@ write_db $build/2_global_place.odb
 write_def $build/2_global_place.def
 report_stage global_place
 
+# Put each SRAM's clock gate beside the SRAM's clock pin, just outside the macro's halo
+set row_dbu [ord::microns_to_dbu $row_height]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [$block findInst [string map {u_ram u_clock_gate.u_cell} [$inst getName]]]
+    if {$gate eq "NULL"} { error "place: [$inst getName] has no clock gate" }
+    set macro [$inst getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    if {[$pin xCenter] > [$macro xCenter]} {
+        set x [expr {[$macro xMax] + $halo}]
+    } else {
+        set x [expr {[$macro xMin] - $halo - [[$gate getMaster] getWidth]}]
+    }
+    set y [expr {[$core yMin] + (([$pin yCenter] - [$core yMin]) / $row_dbu) * $row_dbu}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

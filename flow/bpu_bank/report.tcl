@@ -77,3 +77,41 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/${stage}_paths.rpt
     report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
 }
+
+# Write each SRAM clock pin's latency against the registers' mean, its slew and its gate's distance
+proc report_sram_clocks {stage} {
+    global reports
+    set block [ord::get_db_block]
+    set file [open $reports/${stage}_sram_clock.rpt w]
+    puts $file [format "%-16s %8s %8s %8s %8s %8s %8s %8s %8s %8s" sram gate_um ss_ps mean_ss \
+        ss_diff ff_ps mean_ff ff_diff slew_ss slew_ff]
+    set means {}
+    foreach corner {ss ff} { dict set means $corner [mean_clock_arrival clk $corner] }
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set pin [get_pins $name/clk]
+        set gate [$block findInst [string map {u_ram u_clock_gate.u_cell} $name]]
+        if {$gate eq "NULL"} { error "report: $name has no clock gate" }
+        set pin_box [[$inst findITerm clk] getBBox]
+        set gate_box [[$gate findITerm GCLK] getBBox]
+        set distance [ord::dbu_to_microns [expr {abs([$pin_box xCenter] - [$gate_box xCenter]) \
+            + abs([$pin_box yCenter] - [$gate_box yCenter])}]]
+        set row [list [string map {.u_ram ""} $name] [format %.1f $distance]]
+        foreach corner {ss ff} {
+            set arrival [clock_arrival $pin $corner]
+            set mean [dict get $means $corner]
+            lappend row [format %.1f $arrival] [format %.1f $mean] [format %+.1f [expr {$arrival - $mean}]]
+        }
+        foreach corner {ss ff} {
+            with_output_to_variable text { report_slews -scenes $corner -digits 1 $pin }
+            if {![regexp {\^ [-\d.]+:([-\d.]+)} $text -> slew]} { error "report: no rising slew at $name/clk" }
+            lappend row $slew
+        }
+        puts $file [format "%-16s %8s %8s %8s %8s %8s %8s %8s %8s %8s" {*}$row]
+    }
+    close $file
+    set file [open $reports/${stage}_sram_clock.rpt]
+    puts [read $file]
+    close $file
+}
