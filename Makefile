@@ -57,6 +57,8 @@ help:
 	@echo "                       (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)"
 	@echo "signoff                both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "ci                     the checks of every landing, as continuous integration runs them"
+	@echo "sram-clock-check       SRAM clock edges against their chip enables, on the RTL and the routed bank"
+	@echo "sram-clock-case        the same on a gate that always passes the clock, where it must fail"
 	@echo "clean-bank             remove the bank's build folder and stamps"
 	@echo "sensor-views           sensor abstract, Liberty and model from the specification's figures"
 	@echo "fresh-sensor-views     sensor abstract, Liberty and model written anew into build/sensor-views"
@@ -239,6 +241,9 @@ clean-bank:
 # Hand-off views for chip integration
 -include tools/handoff.mk
 
+# The SRAM clock edge check on the RTL and the bank's netlist, and its bad cases
+-include tb/sram_clock.mk
+
 # One run of the bank-level bench, which drives a bank's own ports
 BANK_TEST ?= starved_fill
 .PHONY: bank-bench
@@ -252,12 +257,14 @@ bank-bench:
 
 # Continuous integration
 #
-# Every landing runs the testbench, coverage and mutants at both levels, the bank's flow through
-# placement with its equivalence, scan and floorplan checks, the early sign-off of both levels and
-# the checks' own bad cases. Each step is run even after a failure, and the last line counts them.
+# Every landing runs the testbench, coverage and mutants at both levels, the SRAM clock edge check
+# on the RTL, the bank's flow through placement with its equivalence, scan and floorplan checks,
+# the early sign-off of both levels and the checks' own bad cases. Each step is run even after a failure, and the last line counts them.
 CI_STEPS := \
 	"$(SIGNOFF) run signoff/bpu_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/bank" \
 	"$(SIGNOFF) run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top" \
+	"$(MAKE) sram-clock-rtl" \
+	"$(MAKE) sram-clock-rtl-case" \
 	"$(MAKE) place-bank" \
 	"$(MAKE) check-floorplan-bank" \
 	"$(MAKE) equiv-bank BANK_DB=$(BANK)/2_global_place.odb" \
@@ -283,11 +290,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both levels from committed files, then the project's own checks
+# Sign-off of both levels from committed files, then the project's own checks and the SRAM clock
+# edge check on the RTL and the routed bank
 #
 # The bank goes first, since the top's check of its levels reads the bank's run. Every step runs
 # even after a failure, and the last line counts them.
-SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) -k verify" "$(MAKE) -k verify-cases"
+SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) -k verify" "$(MAKE) -k verify-cases" \
+	"$(MAKE) sram-clock-check" "$(MAKE) sram-clock-case"
 
 .PHONY: signoff
 signoff:

@@ -98,3 +98,17 @@ name = "starved_claim_dropped"
 patch = "tests/faults/starved_claim_dropped.patch"
 command = "make bank-bench BANK_TEST=starved_fill"
 says = "fill not done"
+
+# Review finding R10: each SRAM clocked in every cycle. The check of the SRAM clock edges is bound
+# into the macros only in its own runs, because the main bench must not reach inside the design.
+[[fault]]
+name = "sram_gate_always_on"
+patch = "tests/faults/sram_gate_always_on.patch"
+command = "make -f tb/sram_clock.mk sram-clock-rtl SRAM_CLOCK_TESTS=workload"
+says = "with ce_in 0, expected 0"
+
+[[fault]]
+name = "sram_gate_enable_stuck"
+patch = "tests/faults/sram_gate_enable_stuck.patch"
+command = "make -f tb/sram_clock.mk sram-clock-rtl SRAM_CLOCK_TESTS=workload"
+says = "with ce_in 0, expected 0"
