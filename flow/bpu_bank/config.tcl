@@ -110,6 +110,7 @@ set output_slew 80
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_L
 set scan_chains 2
+set gate_distance 6.0
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

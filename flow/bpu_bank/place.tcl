@@ -61,28 +61,24 @@ write_db $build/2_global_place.odb
 write_def $build/2_global_place.def
 report_stage global_place
 
-# Put each SRAM's clock gate beside the SRAM's clock pin, just outside the macro's halo
-set row_dbu [ord::microns_to_dbu $row_height]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set gate [$block findInst [string map {u_ram u_clock_gate.u_cell} [$inst getName]]]
-    if {$gate eq "NULL"} { error "place: [$inst getName] has no clock gate" }
-    set macro [$inst getBBox]
-    set pin [[$inst findITerm clk] getBBox]
-    if {[$pin xCenter] > [$macro xCenter]} {
-        set x [expr {[$macro xMax] + $halo}]
-    } else {
-        set x [expr {[$macro xMin] - $halo - [[$gate getMaster] getWidth]}]
-    }
-    set y [expr {[$core yMin] + (([$pin yCenter] - [$core yMin]) / $row_dbu) * $row_dbu}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-}
-
 # Legalize
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+
+# Stop unless each SRAM's clock gate stands beside the SRAM's clock pin. The placer puts it there,
+# since the gate's output drives that pin alone. Moving the gates there by hand before legalizing
+# gave the same distances and, in that one layout, 307 more hold buffers.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [$block findInst [string map {u_ram u_clock_gate.u_cell} [$inst getName]]]
+    if {$gate eq "NULL"} { error "place: [$inst getName] has no clock gate" }
+    set pin [[$inst findITerm clk] getBBox]
+    set output [[$gate findITerm GCLK] getBBox]
+    set distance [ord::dbu_to_microns [expr {abs([$pin xCenter] - [$output xCenter]) + abs([$pin yCenter] - [$output yCenter])}]]
+    puts [format "place: %s stands %.1f um from its SRAM's clock pin" [$gate getName] $distance]
+    if {$distance > $gate_distance} { error "place: [$gate getName] is over $gate_distance um from its SRAM's clock pin" }
+}
 
 # Stop on an untimed endpoint, an illegal cell or macro, or an open supply
 with_output_to_variable problems { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks }
