@@ -36,7 +36,7 @@ BANK_COMMON := $(BANK_FLOW)/config.tcl
 # Run a recipe line with its output in a log and its time at the end
 logged = { time $(1) ; } 2>&1 | tee $(2)
 
-.PHONY: help synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
+.PHONY: help check-bank-pins synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
 	global-route-bank route-bank final-bank gds-bank views-bank early-bank signoff-bank clean-bank
 
 help:
@@ -52,6 +52,7 @@ help:
 	@echo "final-bank             bank fill, final DEF and netlist, extracted timing and picture"
 	@echo "gds-bank               bank GDS, the final DEF merged with the cell layouts"
 	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
+	@echo "check-bank-pins        the bank abstract's pins against release 1.1's, built from its commit"
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
 	@echo "                       (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)"
@@ -232,6 +233,17 @@ SIGNOFF_ARGS ?=
 signoff-bank: $(GDS_BANK) $(VIEWS_BANK)
 	$(SIGNOFF) run signoff/bpu_bank.toml $(SIGNOFF_ARGS) --out build/signoff-bank 2>&1 | tee $(BANK)/logs/signoff.log
 
+# Bank pins against release 1.1's abstract, which is built from release 1.1's commit in a folder
+# of its own
+RELEASE_1_1 := 2e4bfb6
+RELEASE_1_1_BANK := build/release-1.1
+$(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef:
+	rm -rf $(RELEASE_1_1_BANK) && mkdir -p $(RELEASE_1_1_BANK)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_BANK)
+	$(MAKE) -C $(RELEASE_1_1_BANK) views-bank > $(RELEASE_1_1_BANK).log 2>&1 || { tail $(RELEASE_1_1_BANK).log; exit 1; }
+check-bank-pins: $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef $(VIEWS_BANK)
+	python3 scripts/compare_pins.py $< $(BANK)/views/bpu_bank.lef
+
 clean-bank:
 	rm -rf $(BANK) $(STAMPS)/*-bank-* $(STAMPS)/count-*
 
@@ -296,7 +308,7 @@ ci:
 # The bank goes first, since the top's check of its levels reads the bank's run. Every step runs
 # even after a failure, and the last line counts them.
 SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) -k verify" "$(MAKE) -k verify-cases" \
-	"$(MAKE) sram-clock-check" "$(MAKE) sram-clock-case"
+	"$(MAKE) sram-clock-check" "$(MAKE) sram-clock-case" "$(MAKE) check-bank-pins"
 
 .PHONY: signoff
 signoff:
