@@ -261,6 +261,16 @@ negative setup or hold slack, and the path from ``alarm`` (valid 280 ps after
 the clock) into its register must meet setup and hold. The setup of the
 ``config`` pins in the slow view must be the specification's 150 ps.
 
+SRAM clock edges
+----------------
+
+``make sram-clock-check`` runs the bench with a checker bound into every SRAM
+(see the testbench's README) on the RTL and on the routed bank netlist in all
+eight banks, and passes when every run ends with ``BENCH PASS`` and the
+checker counted one rising edge at each SRAM's clock in exactly the cycles
+with its chip enable high, over all 56 SRAMs. Continuous integration runs it
+on the RTL, and ``make signoff`` on both.
+
 Bad cases
 ---------
 
@@ -293,6 +303,11 @@ check on it and passes only when the check fails with the expected lines.
        ``axi_phase`` in place of 940 ps
      - negative setup slack of the registers, and of the ``axi_phase`` output
        alone
+   * - ``sram-clock-case``
+     - ``tests/faults/sram_gate_always_on.patch`` on a copy of the RTL, and
+       the routed bank netlist with the ``SE`` pin of each SRAM's clock gate
+       tied high
+     - a rising edge at an SRAM's clock in a cycle with its ``ce_in`` low
    * - ``sensor-check-case``
      - ``sensor_drop/no_pin_node/``: the sensor's nodes off its M4 pins, and
        ``sensor_drop/over_limit/``: 9.1 mV at a VDD pin node with the
