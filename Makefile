@@ -36,7 +36,7 @@ BANK_COMMON := $(BANK_FLOW)/config.tcl
 # Run a recipe line with its output in a log and its time at the end
 logged = { time $(1) ; } 2>&1 | tee $(2)
 
-.PHONY: help check-bank-pins synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
+.PHONY: help check-bank-pins hold-buffers synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
 	global-route-bank route-bank final-bank gds-bank views-bank early-bank signoff-bank clean-bank
 
 help:
@@ -53,6 +53,7 @@ help:
 	@echo "gds-bank               bank GDS, the final DEF merged with the cell layouts"
 	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
 	@echo "check-bank-pins        the bank abstract's pins against release 1.1's, built from its commit"
+	@echo "hold-buffers           hold buffers of the routed bank and of release 1.1's, by what they feed"
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
 	@echo "                       (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)"
@@ -243,6 +244,14 @@ $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef:
 	$(MAKE) -C $(RELEASE_1_1_BANK) views-bank > $(RELEASE_1_1_BANK).log 2>&1 || { tail $(RELEASE_1_1_BANK).log; exit 1; }
 check-bank-pins: $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef $(VIEWS_BANK)
 	python3 scripts/compare_pins.py $< $(BANK)/views/bpu_bank.lef
+
+# Hold buffers of the routed bank and of release 1.1's, by what they feed
+hold-buffers: $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef $(FINAL_BANK)
+	@for def in $(RELEASE_1_1_BANK)/build/bpu_bank/6_final.def $(BANK)/6_final.def; do \
+		BANK_DEF=$$def $(OPENROAD) -exit -no_init scripts/hold_buffers.tcl > $(BANK)/logs/hold_buffers.log 2>&1 \
+			|| { tail -3 $(BANK)/logs/hold_buffers.log; exit 1; }; \
+		echo "$$def: $$(grep '^hold buffers' $(BANK)/logs/hold_buffers.log)"; \
+	done
 
 clean-bank:
 	rm -rf $(BANK) $(STAMPS)/*-bank-* $(STAMPS)/count-*

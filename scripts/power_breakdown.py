@@ -59,29 +59,11 @@ def clock_energy_pj(liberty):
     return values["rise"]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--instances", action="append", required=True,
-                        help="a run's power/instances.tsv, as COUNT:PATH for a block placed COUNT times")
-    parser.add_argument("--limits", action="append", required=True)
-    parser.add_argument("--liberty-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lib/NLDM"))
-    parser.add_argument("--duty", help="the counts that scripts/sram_duty.py --tsv writes")
-    parser.add_argument("--duty-bank", type=int, default=0)
-    parser.add_argument("--period-ns", type=float, default=1.176)
-    parser.add_argument("--label", default="")
-    parser.add_argument("--report", help="the run's report.json, whose own power groups are printed too")
-    args = parser.parse_args()
-
-    assumed = {}
-    for path in args.limits:
-        with open(path, "rb") as handle:
-            assumed.update(tomllib.load(handle).get("power", {}).get("macro_mw", {}))
-    if not assumed:
-        sys.exit("power_breakdown: the limits give no assumed macro power")
-
+def load(entries, assumed):
+    """Power by group, and the SRAM rows, of one or more power runs (COUNT:PATH for a block placed COUNT times)."""
     groups = defaultdict(float)
     srams = {}
-    for entry in args.instances:
+    for entry in entries:
         count, _, path = entry.rpartition(":") if re.match(r"^\d+:", entry) else ("1", "", entry)
         count = int(count)
         with open(path) as handle:
@@ -95,9 +77,32 @@ def main():
                 groups["assumed macro power"] += count * assumed[row["cell"]]
             if row["cell"].startswith("fakeram"):
                 srams[row["instance"]] = dict(row, count=count)
-    if not srams and args.duty:
-        sys.exit("power_breakdown: no SRAM instances to predict from")
+    return groups, srams
 
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--instances", action="append", required=True,
+                        help="a run's power/instances.tsv, as COUNT:PATH for a block placed COUNT times")
+    parser.add_argument("--limits", action="append", required=True)
+    parser.add_argument("--liberty-dir", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lib/NLDM"))
+    parser.add_argument("--duty", help="the counts that scripts/sram_duty.py --tsv writes")
+    parser.add_argument("--duty-bank", type=int, default=0)
+    parser.add_argument("--baseline", action="append",
+                        help="the power runs before the change, as --instances; with --duty, compares by group")
+    parser.add_argument("--period-ns", type=float, default=1.176)
+    parser.add_argument("--label", default="")
+    parser.add_argument("--report", help="the run's report.json, whose own power groups are printed too")
+    args = parser.parse_args()
+
+    assumed = {}
+    for path in args.limits:
+        with open(path, "rb") as handle:
+            assumed.update(tomllib.load(handle).get("power", {}).get("macro_mw", {}))
+    if not assumed:
+        sys.exit("power_breakdown: the limits give no assumed macro power")
+
+    groups, srams = load(args.instances, assumed)
     # Each SRAM's parts: clock pin at every edge it sees, the other pins, leakage and the assumed power
     frequency_ghz = 1.0 / args.period_ns
     energies = {}
@@ -149,8 +154,11 @@ def main():
     with open(args.duty) as handle:
         for row in csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"):
             duty[row["sram"]] = float(row["duty"])
-    print()
     for label, banks in ((f"bank {args.duty_bank}'s duty", [args.duty_bank]), ("each bank's own duty", range(8))):
+        if args.baseline:
+            break
+        if label.startswith("bank"):
+            print()
         saving = 0.0
         clock = 0.0
         for name, part in parts.items():
@@ -163,6 +171,40 @@ def main():
         print(f"Prediction from {label}: the SRAM clock pins fall from {clock:.3f} to {clock - saving:.3f} mW, "
               f"so the total from {measured:.3f} to {measured - saving:.3f} mW")
 
+
+    if not args.baseline:
+        return
+
+    # Measured against the baseline and the duty's prediction, by group and for each SRAM
+    base_groups, base_srams = load(args.baseline, assumed)
+    print()
+    print(f"  {'group':24s} {'baseline':>9s} {'predicted':>9s} {'measured':>9s} {'difference':>10s}")
+    predicted_total = 0.0
+    for group in GROUPS + ["assumed macro power"]:
+        if group not in groups and group not in base_groups:
+            continue
+        predicted = base_groups.get(group, 0.0)
+        if group == "SRAMs":
+            predicted = 0.0
+            for name, row in base_srams.items():
+                clock = 2 * energies[row["cell"]] * frequency_ghz
+                keys = [f"u_bank{args.duty_bank}.{name}"]
+                predicted += row["count"] * (float(row["total_w"]) * 1e3 - clock * (1 - duty[keys[0]]))
+        predicted_total += predicted
+        measured_group = groups.get(group, 0.0)
+        print(f"  {group:24s} {base_groups.get(group, 0.0):9.3f} {predicted:9.3f} {measured_group:9.3f} "
+              f"{measured_group - predicted:+10.3f}")
+    print(f"  {'total':24s} {sum(base_groups.values()):9.3f} {predicted_total:9.3f} {measured:9.3f} "
+          f"{measured - predicted_total:+10.3f} ({100 * (measured - predicted_total) / predicted_total:+.2f}%)")
+    print()
+    print(f"  {'SRAM':34s} {'duty':>7s} {'predicted':>9s} {'measured':>9s}   (Liberty power: clock pin, other pins, leakage)")
+    for name, row in sorted(base_srams.items()):
+        if name not in srams:
+            sys.exit(f"power_breakdown: {name} is missing from the measured run")
+        clock = 2 * energies[row["cell"]] * frequency_ghz
+        share = duty[f"u_bank{args.duty_bank}.{name}"]
+        predicted = float(row["total_w"]) * 1e3 - clock * (1 - share)
+        print(f"  {name:34s} {100 * share:6.1f}% {predicted:9.3f} {float(srams[name]['total_w']) * 1e3:9.3f}")
 
 if __name__ == "__main__":
     main()
