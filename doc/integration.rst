@@ -32,14 +32,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the block into ``build/handoff/`` and
-reads them back. Release 1.1 delivers the functional ECO of top run 16
-(``build/bpu_eco``, sign-off configuration ``signoff/bpu_eco.toml``). It adds
-one inverter, so that the prediction port registers load zero unless a
-request is in the top's last stage (``runs/eco.rst``), and keeps the ports,
-pins, outline, placement and clock tree of top run 16. The figures of this
-guide are those of top run 16 and its sign-off, which the ECO's sign-off
-equals. ``make handoff HANDOFF_RELEASE=1.0`` builds the views of release 1.0
-instead.
+reads them back. Release 1.2 delivers the top as the layout flow lays it out
+from synthesis (``build/bpu``), signed off by ``signoff/bpu.toml``. The
+hand-offs of releases 1.0 and 1.1 are built from their own tags (``v1.0`` and
+``v1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -78,47 +74,32 @@ Constraints
 
 The constraints stand alone and source no other file. Each port delay is a
 figure in ps, and the comment above it gives its budget and the clock arrival
-that it counts from. That arrival is the mean arrival of the port's clock at
-the registers of its own level, at SS for a ``-max`` delay and at FF for a
-``-min`` delay. An input's figure is therefore its budget plus that arrival, and an
-output's figure its budget less it. The header of each file lists the
-arrivals of its layout.
+that it counts from.
 
-.. list-table::
-   :header-rows: 1
+That arrival is the one that the sign-off counts the budget from. The committed
+constraints name the register of the port's level nearest the mean clock
+arrival as their reference pin, and the timer takes that register's clock late
+for an input's ``-max`` and an output's ``-min`` delay, and early for the other
+two. Each figure counts from that arrival, at SS for a ``-max`` delay and at FF
+for a ``-min`` delay, so an input's figure is its budget plus the arrival and an
+output's its budget less it, rounded by 0.1 ps to the tighter side. The header
+of each file names the register and gives its arrivals.
 
-   * - Level
-     - Clock
-     - Mean arrival at SS (ps)
-     - Mean arrival at FF (ps)
-   * - ``bpu``
-     - ``clk``
-     - 477.6
-     - 305.7
-   * - ``bpu``
-     - ``axi_clk``
-     - 489.6
-     - 304.5
-   * - ``bpu_bank``
-     - ``clk``
-     - 200.1
-     - 113.8
+The AXI4-Lite ports are constrained against ``virtual_axi_clk``, a virtual
+clock with the edges of ``axi_clk`` (2.352 ns, rising on core edges 1, 3 and
+5). A delay on the generated clock itself would count from the output of the
+divider's clock gate.
 
-For example, ``fetch_valid`` has ``set_input_delay -max 1007.6``, which is
-its 530 ps budget after 477.6 ps. The AXI4-Lite ports are constrained against
-``virtual_axi_clk``, a virtual clock with the edges of ``axi_clk`` (2.352 ns,
-rising on core edges 1, 3 and 5). A delay on the generated clock itself would
-count from the output of the divider's clock gate.
-
-The sign-off reads each budget from the one register whose arrival is nearest
-the mean, late where the check launches and early where it captures, and the
-output paths earn clock reconvergence credit on that register's clock path.
-With the figures, an input's setup slack is therefore higher than with the
-committed constraints by that register's late arrival less the mean (34.9 ps
-for ``clk`` at SS), and an output's slack differs by less than the spread of
-that register's arrivals around the mean. ``make handoff`` times every port
-with both sets of constraints and fails where a slack differs by more than
-that.
+Read with the delivered views, an input's slack equals the one that the layout
+flow reads with the committed constraints. An output's slack reads lower by up
+to the spread of the reference register's arrivals, because the committed
+constraints give an output path clock reconvergence credit on that register's
+clock path, which a figure cannot carry. ``make handoff`` times every port
+with both sets of constraints and fails where a delivered slack reads higher.
+It then times the delivered constraints with the delivered views, setup at SS
+and hold at FF in both modes, and fails where a port's slack reads higher than
+in the sign-off run named by ``HANDOFF_SIGNOFF`` (``build/signoff-top`` by
+default).
 
 Abstracts
 ~~~~~~~~~
@@ -648,31 +629,32 @@ The sign-off measures power on the testbench's workload run at TT in mode
 cycle. Each bank is counted at the power of its own run, drawn at its M6
 pins.
 
-.. list-table::
+.. list-table:: Power at the workload
    :header-rows: 1
 
-   * - Figure
-     - ``bpu``
-     - One bank
-   * - Total
-     - 269.1 mW
-     - 32.6 mW
-   * - Macros
-     - 261.8 mW (eight banks and the sensor's 1 mW)
-     - 30.7 mW (seven SRAMs)
-   * - Standard cells
-     - 7.3 mW
-     - 1.9 mW
-   * - of which the clock network
-     - 2.1 mW
-     - 0.58 mW
-   * - Source
-     - top run 16 sign-off
-     - bank run S7 sign-off
+   * - Level
+     - Total (mW)
+     - Macros (mW)
+     - Standard cells (mW)
+     - Clock network (mW)
+     - Source
+   * - bank (``bpu_bank``, one copy)
+     -
+     -
+     -
+     -
+     -
+   * - block (``bpu``)
+     -
+     -
+     -
+     -
+     -
 
-At the nominal 0.7 V the block draws about 384 mA, and its density is about
-1.56 W/mm2 over the outline. Both are derived from the total above and carry
-its uncertainty.
+The block's macros are its eight banks and the sensor's 1 mW, and a bank's
+macros are its seven SRAMs. The block's current at the nominal 0.7 V and its
+power density over the outline follow from its total and carry its
+uncertainty.
 
 Port budgets
 ------------
@@ -791,7 +773,7 @@ These figures are estimates:
    * - the sensor's timing and its slacks, and the sensor's views
      - written from two figures of the specification, the rest chosen by the
        project
-   * - power, 269.1 mW and 32.6 mW
+   * - power of the block and of a bank
      - the SRAMs rest on the kit's typical views and the specification's
        assumed macro powers, the sensor on its assumed 1 mW, and the activity
        on a simulation without cell delays, so glitch power is left out
@@ -803,7 +785,7 @@ These figures are estimates:
      - read on the sensor's M4 pins from the project's own analysis, in IR heat
        map bins of 0.48 um, since the sign-off's maps hold no node there, and
        it rests on the sensor's assumed power
-   * - current, 384 mA, and density, 1.56 W/mm2
+   * - current and power density of the block
      - derived from the estimated power
 
 These items were not checked:

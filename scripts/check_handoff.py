@@ -3,10 +3,13 @@
 
 import argparse
 import hashlib
+import json
 import os
 import pathlib
 import re
+import subprocess
 import sys
+import tempfile
 import tomllib
 
 import handoff_sdc
@@ -87,6 +90,20 @@ CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
 
 # Share of a bank's height where M6 must stay open for the core's bus
 M6_FREE_SHARE = 1 / 3
+
+# Corner of each check against the sign-off, since the delivered constraints give their -max
+# figures at SS and their -min figures at FF
+SLACK_CHECKS = (("ss", "setup", "max"), ("ff", "hold", "min"))
+
+# Kit Liberty of the top's cells, in every flavor that the layout may use
+CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+CELL_FLAVORS = ("LVT", "RVT", "SLVT")
+
+# Time allowed for one timing session, in seconds
+SESSION_LIMIT = 1800
+
+# Ports shown with a failed comparison
+SHOWN = 5
 
 class ParseError(Exception):
     pass
@@ -837,6 +854,280 @@ def check_constraints(report, label, path, ports, mode, time_unit):
                      + (" (held by case analysis)" if held else "") + ("" if reasoned else " (no such path)"))
 
 
+# Port slacks against the sign-off
+
+SESSION = """\
+foreach lib $libs { read_liberty $lib }
+read_verilog $netlist
+link_design bpu
+read_spef $spef
+read_sdc $sdc
+
+# Propagate the block's clocks, since the tree is built
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+set_cmd_units -time ps
+set file [open $out w]
+
+# Write the source latency of each generated clock at both edges
+foreach clock [all_clocks] {
+    if {![$clock is_generated]} continue
+    with_output_to_variable text [list report_clock_latency -clock [get_name $clock]]
+    set latency {}
+    foreach edge {rise fall} {
+        if {![regexp "$edge -> $edge\\\\s+min\\\\s+max\\\\s+(\\\\S+)\\\\s+\\\\S+\\\\s+source latency" $text -> value]} {
+            error "cannot read the source latency of [get_name $clock]"
+        }
+        lappend latency $value
+    }
+    puts $file "clock [get_name $clock] [join $latency]"
+}
+
+# Write the worst path slack of every port that is not a clock source. The slack of the port's
+# own vertex is not used, because a port that no net connects reads a finite figure there.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {[get_full_name $port] in $clock_ports || $direction ni {input output}} continue
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst INF
+    foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "INF" || $slack < $worst} { set worst $slack }
+    }
+    puts $file "port [get_full_name $port] $direction $worst"
+}
+close $file
+"""
+
+
+def tcl_list(items):
+    return "{" + " ".join(f"{{{item}}}" for item in items) + "}"
+
+
+def cell_libraries(corner):
+    if "FLOW_HOME" not in os.environ:
+        raise ParseError("no FLOW_HOME, so the kit's Liberty is unknown")
+    folder = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
+    libs = []
+    for flavor in CELL_FLAVORS:
+        for group in CELL_GROUPS:
+            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{flavor}_{corner.upper()}_nldm_2*.lib*"))
+            if not found:
+                raise ParseError(f"{folder}: no {group} {flavor} Liberty at {corner.upper()}")
+            libs.append(found[0])
+    return libs
+
+
+# Start one timing session of the delivered views at one corner
+def start_session(root, mode, sdc, corner, side, work):
+    stem = work / f"bpu_{mode}_{corner}"
+    libs = cell_libraries(corner) + [root / "bpu_bank" / f"bpu_bank_{corner}.lib",
+                                     root / "droop_sensor" / f"droop_sensor_{corner}.lib"]
+    absent = [str(path) for path in libs + [root / "bpu" / "bpu.v", root / "bpu" / "bpu.spef", sdc] if not path.is_file()]
+    if absent:
+        raise ParseError(f"{', '.join(absent[:3])} missing")
+    settings = [f"set libs {tcl_list(libs)}", f"set netlist {{{root / 'bpu' / 'bpu.v'}}}",
+                f"set spef {{{root / 'bpu' / 'bpu.spef'}}}", f"set sdc {{{sdc}}}", f"set side {side}",
+                f"set out {{{stem}.slack}}"]
+    pathlib.Path(f"{stem}.tcl").write_text("\n".join(settings) + "\n\n" + SESSION)
+    pathlib.Path(f"{stem}.slack").unlink(missing_ok=True)
+    progress(f"top/{mode}: timing the delivered views at {corner.upper()}, log in {stem}.log")
+    log = open(f"{stem}.log", "w")
+    process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", f"{stem}.tcl"], stdout=log,
+                               stderr=subprocess.STDOUT)
+    return process, log, stem
+
+
+# Wait for a session and read its port slacks in ps and its generated clocks' source latencies
+def finish_session(session):
+    process, log, stem = session
+    try:
+        status = process.wait(timeout=SESSION_LIMIT)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        raise ParseError(f"the timing session {stem}.tcl ran over {SESSION_LIMIT} s")
+    finally:
+        log.close()
+    errors = [line for line in read_text(f"{stem}.log").splitlines() if line.startswith("Error")]
+    if status != 0 or errors:
+        raise ParseError(f"the timing session {stem}.tcl failed (exit {status}"
+                         + (f", {errors[0][:90]}" if errors else "") + f"), see {stem}.log")
+    slacks = {}
+    latencies = {}
+    for number, line in enumerate(read_text(f"{stem}.slack").splitlines(), 1):
+        fields = line.split()
+        where = f"{stem}.slack:{number}"
+        if len(fields) == 4 and fields[0] == "port":
+            slacks[fields[1]] = (fields[2], slack_value(fields[3], where))
+        elif len(fields) == 4 and fields[0] == "clock":
+            latencies[fields[1]] = (slack_value(fields[2], where), slack_value(fields[3], where))
+        else:
+            raise ParseError(f"{where}: cannot read '{line}'")
+    if not slacks:
+        raise ParseError(f"{stem}.slack: no port")
+    return slacks, latencies
+
+
+def slack_value(word, where):
+    if word.upper() in ("INF", "-INF"):
+        return None
+    try:
+        value = float(word)
+    except ValueError:
+        raise ParseError(f"{where}: cannot read the figure '{word}'") from None
+    return None if abs(value) > 1e20 else value
+
+
+def sha256(path):
+    return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
+
+
+# The sign-off run must be of the delivered layout: its DEF and the bank's Liberty as the hand-off's
+def check_signoff_run(report, root, signoff, def_path):
+    path = pathlib.Path(signoff) / "report.json"
+    try:
+        inputs = json.loads(read_text(path)).get("inputs", {})
+    except json.JSONDecodeError as error:
+        raise ParseError(f"{path}: {error}") from None
+    pairs = [(name, def_path) for name in inputs if name.endswith(".def")]
+    pairs += [(name, root / "bpu_bank" / pathlib.Path(name).name) for name in inputs
+              if re.fullmatch(r"bpu_bank_(ss|tt|ff)\.lib", pathlib.Path(name).name)]
+    differ = [name for name, ours in pairs if sha256(ours) != inputs[name]]
+    ok = len(pairs) == 4 and not differ
+    report.check(ok, f"top: the sign-off run {signoff} is of the delivered layout and bank views"
+                 + (f" (differs: {', '.join(differ)})" if differ else "" if ok else
+                    f" (it names {len(pairs)} of the DEF and the three bank Liberty files)"))
+    return ok
+
+
+# The sign-off's port slacks of one mode, corner and side, in ps, from its timing facts. The
+# sign-off lists the worst path of each endpoint, so an output's slack is that of its own
+# endpoint and an input's the worst of the listed paths that start at it. An input whose paths
+# all end where another start is worse has no figure there. Its audit tells which ports it
+# times. Clock ports, and the ports that it holds constant in the mode, are left out.
+def signoff_slacks(folder, mode, corner, side):
+    timing = pathlib.Path(folder) / "timing" / mode
+    path = timing / corner.upper() / "sta.tsv"
+    figures = {}
+    ports = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "slack":
+            if len(fields) != 7:
+                raise ParseError(f"{path}:{number}: cannot read the slack row '{line}'")
+            if fields[1] != side:
+                continue
+            value = float(fields[4]) * 1000
+            name = fields[5] if fields[3] == "1" else fields[6]
+            figures[name] = min(value, figures.get(name, value))
+        elif fields[0] == "port":
+            if len(fields) < 6:
+                raise ParseError(f"{path}:{number}: cannot read the port row '{line}'")
+            ports[fields[1]] = "held" if "1" in (fields[3], fields[4]) else "clock" if fields[5] == "1" else "data"
+    if not ports:
+        raise ParseError(f"{path}: no port rows")
+    audits = sorted(timing.glob("*/audit.tsv"))
+    if not audits:
+        raise ParseError(f"{timing} has no audit; run the sign-off with its sdc and slack checks")
+    kind = "after-port" if side == "max" else "after-hold"
+    timed = {line.split("\t")[1] for line in read_text(audits[0]).splitlines() if line.startswith(kind + "\t")}
+    held = {name for name, role in ports.items() if role == "held"}
+    return {name: figures.get(name) for name, role in ports.items() if role != "clock"}, timed, held
+
+
+def check_port_slacks(report, root, signoff, def_path, sdc_paths, work):
+    root = pathlib.Path(root)
+    if signoff is None or not (pathlib.Path(signoff) / "timing").is_dir():
+        report.check(False, f"top: port slacks against the sign-off (no sign-off run folder with timing at "
+                     f"{signoff or 'none given'})")
+        return
+    try:
+        check_signoff_run(report, root, signoff, def_path)
+    except (ParseError, OSError) as error:
+        report.check(False, f"top: the sign-off run {signoff} is of the delivered layout ({error})")
+    with tempfile.TemporaryDirectory(prefix="handoff-slack-") as scratch:
+        folder = pathlib.Path(work or scratch)
+        folder.mkdir(parents=True, exist_ok=True)
+        sessions = {}
+        try:
+            for mode, sdc in sdc_paths.items():
+                for corner, _, side in SLACK_CHECKS:
+                    sessions[mode, corner] = start_session(root, mode, pathlib.Path(sdc), corner, side, folder)
+        except (ParseError, OSError) as error:
+            for process, log, _ in sessions.values():
+                process.kill()
+                process.wait()
+                log.close()
+            report.check(False, f"top: port slacks against the sign-off ({error})")
+            return
+        results = {}
+        for key, session in sessions.items():
+            try:
+                results[key] = finish_session(session)
+            except ParseError as error:
+                results[key] = error
+        for mode in sdc_paths:
+            for corner, check, side in SLACK_CHECKS:
+                label = f"top/{mode} {corner.upper()}"
+                try:
+                    if isinstance(results[mode, corner], ParseError):
+                        raise results[mode, corner]
+                    slacks, latencies = results[mode, corner]
+                    lost = [f"{clock} {edge}" for clock, values in sorted(latencies.items())
+                            for edge, value in zip(("rise", "fall"), values) if not value or value <= 0]
+                    report.check(not lost, f"{label}: every generated clock has a source latency with the delivered "
+                                 "constraints" + (f" (none at {', '.join(lost)})" if lost
+                                                  else f" ({', '.join(sorted(latencies)) or 'no such clock'})"))
+                    compare_slacks(report, label, check, slacks, *signoff_slacks(signoff, mode, corner, side))
+                except (ParseError, ValueError, OSError) as error:
+                    report.check(False, f"{label}: {check} slack against the sign-off ({error})")
+
+
+def compare_slacks(report, label, check, delivered, figures, timed, held):
+    missing = []
+    higher = []
+    closest = None
+    untimed = unlisted = compared = 0
+    for port in sorted(set(delivered) | set(figures)):
+        if port in held:
+            continue
+        if port not in delivered or port not in figures:
+            missing.append(f"{port} ({'not in the delivered netlist' if port not in delivered else 'no sign-off port'})")
+            continue
+        ours = delivered[port][1]
+        if ours is None and port not in timed:
+            untimed += 1
+        elif ours is None or port not in timed:
+            missing.append(f"{port} ({'untimed with the delivered constraints' if ours is None else 'untimed by the sign-off'})")
+        elif figures[port] is None:
+            unlisted += 1
+        else:
+            compared += 1
+            excess = ours - figures[port]
+            if closest is None or excess > closest[0]:
+                closest = (excess, port)
+            if excess > handoff_sdc.RESOLUTION:
+                higher.append((excess, port, ours, figures[port]))
+    report.check(not missing, f"{label}: every port is timed with the delivered constraints where the sign-off times it"
+                 + (f" ({len(missing)} not, such as {'; '.join(missing[:SHOWN])})" if missing
+                    else f" ({compared + unlisted} timed, {untimed} untimed in both, {len(held)} held constant by "
+                         "the sign-off)"))
+    worst = sorted(higher, reverse=True)[:SHOWN]
+    report.check(not higher and compared > 0,
+                 f"{label}: {check} slack with the delivered constraints no higher than the sign-off's"
+                 + (f" ({len(higher)} of {compared} ports higher, worst: "
+                    + "; ".join(f"{port} {ours:.3f} against {theirs:.3f} ps ({excess:+.3f})"
+                                for excess, port, ours, theirs in worst) + ")" if higher
+                    else f" ({compared} ports, closest {closest[1]} at {closest[0]:+.3f} ps, {unlisted} inputs "
+                         "without a path of their own in the sign-off's list)" if closest else " (no port compared)"))
+
+
 def check_manifest(report, root):
     path = root / "MANIFEST"
     progress(f"reading {path}")
@@ -862,7 +1153,7 @@ def check_manifest(report, root):
     report.check(not wrong, "manifest: every sha256 matches" + (f" (not: {', '.join(wrong)})" if wrong else ""))
 
 
-def check_handoff(report, root, def_path, config_path, tech):
+def check_handoff(report, root, def_path, config_path, tech, signoff, work):
     root = pathlib.Path(root)
     views = {}
     for level, folder in (("bank", "bpu_bank"), ("top", "bpu"), ("sensor", "droop_sensor")):
@@ -889,6 +1180,8 @@ def check_handoff(report, root, def_path, config_path, tech):
     check_spef(report, root / "bpu_bank" / "bpu_bank.spef", "bpu_bank", bank_ports)
     check_gds(report, root / "bpu" / "bpu.gds", "bpu", top["size"], ["bpu_bank"])
     check_gds(report, root / "bpu_bank" / "bpu_bank.gds", "bpu_bank", bank["size"], [])
+    check_port_slacks(report, root, signoff, def_path,
+                      {mode: root / "bpu" / f"bpu_{mode}.sdc" for mode in ("func", "shift")}, work)
     read_text(root / "partition_budgets.rst")
     report.check(True, "partition_budgets.rst is present")
     check_manifest(report, root)
@@ -901,37 +1194,55 @@ def main():
     parser.add_argument("--config", default="signoff/bpu.toml", help="sign-off configuration with the feed points")
     parser.add_argument("--tech", default=None, help="technology LEF with the spacing rules (default: the platform's "
                         "asap7_tech_1x_201209.lef under $FLOW_HOME)")
+    parser.add_argument("--signoff", help="sign-off run folder of the top, whose port slacks the delivered "
+                        "constraints may not exceed")
+    parser.add_argument("--work", help="folder for the timing sessions (default: a temporary one)")
+    parser.add_argument("--slack-only", action="store_true", help="compare the top's port slacks with the sign-off's "
+                        "and nothing else")
     parser.add_argument("--level", choices=sorted(LEVELS), help="check one level's views only")
     parser.add_argument("--netlist", help="netlist of the level")
     parser.add_argument("--lef", help="LEF abstract of the level")
     parser.add_argument("--lib", nargs=3, metavar=("SS", "TT", "FF"), help="Liberty of the three corners")
-    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of one mode")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of one mode; "
+                        "with --slack-only, they take the place of the top's delivered constraints")
     arguments = parser.parse_args()
+
+    sdc = {}
+    for entry in arguments.sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in ("func", "shift") or not path:
+            parser.error(f"--sdc takes func=FILE or shift=FILE, not '{entry}'")
+        sdc[mode] = path
+    if arguments.slack_only and not arguments.handoff:
+        parser.error("--slack-only needs a hand-off folder")
+    if sdc and not (arguments.level or arguments.slack_only):
+        parser.error("--sdc goes with --level or --slack-only")
 
     report = Report()
     try:
-        tech_path = arguments.tech
-        if tech_path is None:
-            if "FLOW_HOME" not in os.environ:
-                raise ParseError("no --tech and no FLOW_HOME, so the spacing rules are unknown")
-            tech_path = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef/asap7_tech_1x_201209.lef"
-        progress(f"reading the spacing rules in {tech_path}")
-        tech = parse_tech(tech_path)
-        if arguments.level:
-            if not (arguments.netlist and arguments.lef and arguments.lib):
-                parser.error("--level needs --netlist, --lef and --lib")
-            sdc = {}
-            for entry in arguments.sdc:
-                mode, _, path = entry.partition("=")
-                if mode not in ("func", "shift") or not path:
-                    parser.error(f"--sdc takes func=FILE or shift=FILE, not '{entry}'")
-                sdc[mode] = path
-            check_level(report, arguments.level, arguments.netlist, arguments.lef,
-                        dict(zip(("ss", "tt", "ff"), arguments.lib)), tech, sdc)
-        elif arguments.handoff:
-            check_handoff(report, arguments.handoff, arguments.def_path, arguments.config, tech)
+        if arguments.slack_only:
+            root = pathlib.Path(arguments.handoff)
+            check_port_slacks(report, root, arguments.signoff, arguments.def_path,
+                              sdc or {mode: root / "bpu" / f"bpu_{mode}.sdc" for mode in ("func", "shift")},
+                              arguments.work)
         else:
-            parser.error("give a hand-off folder or --level")
+            tech_path = arguments.tech
+            if tech_path is None:
+                if "FLOW_HOME" not in os.environ:
+                    raise ParseError("no --tech and no FLOW_HOME, so the spacing rules are unknown")
+                tech_path = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef/asap7_tech_1x_201209.lef"
+            progress(f"reading the spacing rules in {tech_path}")
+            tech = parse_tech(tech_path)
+            if arguments.level:
+                if not (arguments.netlist and arguments.lef and arguments.lib):
+                    parser.error("--level needs --netlist, --lef and --lib")
+                check_level(report, arguments.level, arguments.netlist, arguments.lef,
+                            dict(zip(("ss", "tt", "ff"), arguments.lib)), tech, sdc)
+            elif arguments.handoff:
+                check_handoff(report, arguments.handoff, arguments.def_path, arguments.config, tech,
+                              arguments.signoff, arguments.work)
+            else:
+                parser.error("give a hand-off folder or --level")
     except ParseError as error:
         report.check(False, str(error))
     print(f"{report.passed} passed, {report.failed} failed", flush=True)

@@ -2,6 +2,7 @@
 # Hand-off constraints
 
 import argparse
+import math
 import pathlib
 import re
 import sys
@@ -23,6 +24,12 @@ REASONS = {
 EXCEPTIONS = ("set_multicycle_path", "set_false_path", "set_max_delay", "set_min_delay")
 
 NUMBER = re.compile(r"-?\d+(\.\d+)?")
+
+# Step of the written figures in ps
+STEP = 0.1
+
+# Print resolution of the port slacks in ps
+RESOLUTION = 0.001
 
 
 class GenerateError(Exception):
@@ -100,7 +107,7 @@ def port_names(expression):
 
 
 # Each clock's mean arrival at the level's own registers, and the early and late arrival at the
-# register nearest that mean, at one corner
+# register nearest that mean, which the committed constraints name as their reference pin, at one corner
 def read_arrivals(path):
     arrivals = {}
     corner = None
@@ -176,6 +183,21 @@ def exception_lines(flow):
     return lines
 
 
+# The arrival at the reference register that a port delay counts from. The timer takes that
+# register's clock late where the port's path is launched on it for setup or captured on it for
+# hold, and early otherwise.
+def reference_edge(command, side):
+    if command == "set_input_delay":
+        return "late" if side == "-max" else "early"
+    return "early" if side == "-max" else "late"
+
+
+# Round a figure to the tighter side, up for -max and down for -min, so that no slack reads higher
+def tighter(figure, side):
+    steps = round(figure / STEP, 6)
+    return (math.ceil(steps) if side == "-max" else math.floor(steps)) * STEP
+
+
 def generate(arguments):
     committed = pathlib.Path(arguments.committed)
     late_corner, late = read_arrivals(arguments.late)
@@ -234,20 +256,22 @@ def generate(arguments):
             buffered.clear()
             if out[-1] != "":
                 out.append("")
-            out += ["# Every port delay is a figure in ps, which counts from the mean arrival of its clock at",
-                    f"# {owner}, at {late_corner} for -max and at {early_corner} for -min. An input's figure is its",
-                    "# budget plus that arrival, and an output's its budget less it. The committed constraints",
-                    "# count each budget from the register nearest that mean instead, late where the check",
-                    "# launches and early where it captures, and an output path earns clock reconvergence",
-                    "# credit there. A port's slack therefore differs from theirs by up to the spread of that",
-                    "# register's arrivals around the mean:"]
+            out += ["# Every port delay is a figure in ps. It counts from the clock arrival at the one of",
+                    f"# {owner} nearest their mean arrival, which the committed constraints name as",
+                    f"# their reference pin, at {late_corner} for -max and at {early_corner} for -min. The timer takes that",
+                    "# register's clock late for an input's -max and an output's -min delay, and early for the",
+                    "# other two, so the figure counts from that arrival. An input's figure is its budget plus",
+                    "# the arrival, and an output's its budget less it, rounded to the tighter 0.1 ps. The",
+                    "# committed constraints also give an output path clock reconvergence credit on the",
+                    "# register's clock path, which a figure cannot carry, so an output's slack may read lower",
+                    "# than theirs by up to the register's spread. Reference registers and their arrivals:"]
             for clock in sorted(port_clocks):
                 for corner, arrivals in ((late_corner, late), (early_corner, early)):
                     if clock not in arrivals:
                         raise GenerateError(f"no arrival of {clock} at {corner}")
                     arrival = arrivals[clock]
-                    out.append(f"#   {clock} at {corner}: mean {arrival['mean']:.1f} ps, {arrival['register']} "
-                               f"{arrival['early']:.1f} ps early and {arrival['late']:.1f} ps late")
+                    out.append(f"#   {clock} at {corner}: {arrival['register']} {arrival['early']:.3f} ps early and "
+                               f"{arrival['late']:.3f} ps late, mean of the registers {arrival['mean']:.1f} ps")
             out += ["", UNITS, ""]
             header_done = True
 
@@ -302,10 +326,11 @@ def generate(arguments):
             if clock not in arrivals:
                 raise GenerateError(f"no arrival of {clock} at {corner}")
 
-            arrival = arrivals[clock]["mean"]
+            edge = reference_edge(command, side)
+            arrival = arrivals[clock][edge]
             figure = float(budget) + arrival if command == "set_input_delay" else float(budget) - arrival
-            rest[rest.index(side) + 1] = f"{figure:.1f}"
-            emit([f"# {float(budget):g} ps budget from the mean {clock} arrival at {corner}, {arrival:.1f} ps",
+            rest[rest.index(side) + 1] = f"{tighter(figure, side):.1f}"
+            emit([f"# {float(budget):g} ps budget from the {edge} {clock} arrival at {corner}, {arrival:.3f} ps",
                   " ".join([command, "-clock", virtual.get(clock, clock)] + rest)])
         elif command == "set_case_analysis":
             names = port_names(parts[2])
@@ -395,9 +420,9 @@ def selects(objects, port, direction, clock_ports):
 
 
 # Compare the port slacks of the committed constraints, as the layout flow reads them, with the
-# hand-off's. A delay there counts from the late or early arrival at the register nearest the mean,
-# and an output also earns clock reconvergence credit, so an input must differ by exactly the
-# offset between that register and the mean, and an output by no more than the spread of both.
+# hand-off's. Both count from the same arrival at the reference register, so an input's slack
+# must be equal and an output's no higher, lower at most by that register's spread, which bounds
+# its clock reconvergence credit. The rounding of a figure may take another step off either.
 def compare(arguments):
     def read(path):
         slacks = {}
@@ -420,7 +445,8 @@ def compare(arguments):
     delays = [delay for delay in port_delays(arguments.sdc) if delay["side"] in (side, None)]
 
     faults = []
-    largest = {"input": 0.0, "output": 0.0}
+    lowest = {"input": 0.0, "output": 0.0}
+    highest = -math.inf
     timed = 0
     for port in sorted(flow):
         direction = flow[port][2]
@@ -446,21 +472,14 @@ def compare(arguments):
             continue
         timed += 1
         change = float(b) - float(a)
-        mean, early, late = arrival["mean"], arrival["early"], arrival["late"]
-        if direction == "input":
-            expected = late - mean if arguments.check == "setup" else mean - early
-            low = high = expected
-        elif arguments.check == "setup":
-            low, high = mean - late, mean - early
-        else:
-            low, high = early - mean, late - mean
-        miss = max(low - change, change - high, 0.0)
-        largest[direction] = max(largest[direction], miss)
-        if miss > arguments.tolerance:
-            faults.append(f"{port} ({float(a):.1f} against {float(b):.1f} ps, expected {low:+.1f} to {high:+.1f})")
+        low = -STEP if direction == "input" else arrival["early"] - arrival["late"] - STEP
+        highest = max(highest, change)
+        lowest[direction] = min(lowest[direction], change)
+        if change > RESOLUTION or change < low - RESOLUTION:
+            faults.append(f"{port} ({float(a):.3f} against {float(b):.3f} ps, expected {low:+.3f} to 0)")
     print(f"{'PASS' if not faults else 'FAIL'}  {arguments.label}: {arguments.check} slack of {timed} ports against the "
-          f"committed constraints, inputs off the expected offset by {largest['input']:.2f} ps and outputs outside "
-          f"their range by {largest['output']:.2f} ps"
+          f"committed constraints, the highest {highest:+.3f} ps against them, inputs down to {lowest['input']:+.3f} ps "
+          f"and outputs down to {lowest['output']:+.3f} ps"
           + (f" ({len(faults)} not, such as {'; '.join(faults[:3])})" if faults else ""), flush=True)
     return 1 if faults else 0
 
@@ -483,7 +502,6 @@ def main():
     check.add_argument("--arrivals", required=True, help="clock arrivals of the corner")
     check.add_argument("--check", choices=["setup", "hold"], required=True)
     check.add_argument("--label", required=True)
-    check.add_argument("--tolerance", type=float, default=0.5, help="largest difference in ps")
     arguments = parser.parse_args()
 
     try:

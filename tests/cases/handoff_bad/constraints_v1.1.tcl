@@ -1,0 +1,72 @@
+# Clock arrivals and port slacks behind the hand-off constraints
+
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set view $::env(VIEW)
+set work $::env(HANDOFF_WORK)/constraints
+set corner [dict get {ss SS tt TT ff FF} $view]
+file mkdir $work
+
+# Load one corner of the finished layout with its extracted wires
+if {$level eq "top"} {
+    source flow/bpu/settings.tcl
+    set_thread_count 2
+    foreach lib [corner_libraries $corner] { read_liberty $lib }
+    read_db $build/8_final.odb
+    source $platform/setRC.tcl
+    read_spef $::env(HANDOFF_WORK)/bpu.spef
+} else {
+    source flow/bpu_bank/config.tcl
+    set_thread_count 2
+    load_design $build/6_final.odb $corner
+    read_spef $build/6_final.spef
+}
+set ::clock_tree_built 1
+
+# Read either the hand-off constraints, or the committed ones as the layout flow applies them
+if {[info exists ::env(HANDOFF_SDC)]} {
+    set label handoff
+    read_sdc $::env(HANDOFF_SDC)
+} elseif {$mode eq "func"} {
+    set label flow
+    read_constraints
+} else {
+    set label flow
+    read_sdc constraints/${design}_$mode.sdc
+}
+set_propagated_clock [all_clocks]
+set stem $work/${design}_${mode}_${view}_$label
+
+# Write, for each clock, the mean arrival at the level's own registers and the early and late
+# arrival at the register nearest it, which is where the committed budgets count from
+if {$label eq "flow"} {
+    set file [open $stem.arrival w]
+    puts $file "corner $corner"
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set mean [mean_clock_arrival $name]
+        set reference [lindex [at_mean_arrival $name] 3]
+        with_output_to_variable text [list report_arrival -digits 6 $reference]
+        if {![regexp "\\($name \\^\\) r (\[^:\\s\]+):(\\S+)" $text -> early late]} {
+            error "constraints: cannot read the arrival of $name at [get_full_name $reference]"
+        }
+        puts $file "$name [format %.3f $mean] [format %.3f $early] [format %.3f $late] [get_full_name $reference]"
+        puts [format "constraints: %s %s %s, %s arrives at %.1f ps on the mean, at %s %.1f early and %.1f late" \
+            $design $mode $corner $name $mean [get_full_name $reference] $early $late]
+    }
+    close $file
+    write_sdc $stem.sdc
+}
+
+# Write the worst setup and hold slack of every signal port that is not a clock
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set file [open $stem.slack w]
+foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports || [get_property $port direction] ni {input output}} continue
+    puts $file "[get_full_name $port] [get_property $port slack_max] [get_property $port slack_min] [get_property $port direction]"
+}
+close $file
+puts "constraints: wrote $stem.slack"
