@@ -6,43 +6,15 @@ HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_FLOW := flow/handoff
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: handoff check-handoff handoff-case handoff-release
+.PHONY: handoff check-handoff handoff-case
 
-# The top of the release. Release 1.1 is the functional ECO on release 1.0's routed top, and
-# HANDOFF_RELEASE=1.0 hands over that routed top itself.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_TOP := $(ECO)
-HANDOFF_TOP_KEY := $(ECO_LAYOUT_KEY)
-HANDOFF_TOP_STEP := $(ECO_LAYOUT)
-HANDOFF_TOP_STAGE := eco-top
-HANDOFF_GDS_KEY := $(GDS_ECO_KEY)
-HANDOFF_GDS_STEP := $(GDS_ECO)
-HANDOFF_GDS_STAGE := gds-eco
-HANDOFF_CONFIG := signoff/bpu_eco.toml
-HANDOFF_ECO_INPUTS := $(ECO_INPUTS)
-else ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF_TOP := $(TOP)
-HANDOFF_TOP_KEY := $(FINAL_TOP_KEY)
-HANDOFF_TOP_STEP := $(FINAL_TOP)
-HANDOFF_TOP_STAGE := final-top
-HANDOFF_GDS_KEY := $(GDS_TOP_KEY)
-HANDOFF_GDS_STEP := $(GDS_TOP)
-HANDOFF_GDS_STAGE := gds-top
-HANDOFF_CONFIG := signoff/bpu.toml
-HANDOFF_ECO_INPUTS :=
-endif
-HANDOFF_TOP_ENV := TOP_BUILD=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)
-
-handoff-release:
-	@test -n "$(HANDOFF_TOP_STEP)" -a -n "$(HANDOFF_GDS_STEP)" || { echo "handoff: release $(HANDOFF_RELEASE)" \
-		"has no layout stage; HANDOFF_RELEASE is 1.1 (the ECO of flow/eco/eco.mk) or 1.0"; exit 1; }
-	@echo "handoff: release $(HANDOFF_RELEASE), top from $(HANDOFF_TOP)"
+# Environment of the stage scripts on the top
+HANDOFF_TOP_ENV := TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_WORK)
 
 # Top parasitics from the final database
-HANDOFF_EXTRACT_KEY := $(call content_key,$(TOP_COMMON) $(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_TOP_KEY))
+HANDOFF_EXTRACT_KEY := $(call content_key,$(TOP_COMMON) $(HANDOFF_FLOW)/extract.tcl,$(FINAL_TOP_KEY))
 HANDOFF_EXTRACT := $(HANDOFF_STAMPS)/extract-$(HANDOFF_EXTRACT_KEY)
-$(HANDOFF_EXTRACT): $(HANDOFF_TOP_STEP) | handoff-release
+$(HANDOFF_EXTRACT): $(FINAL_TOP)
 	@rm -f $(HANDOFF_STAMPS)/extract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
 	$(call logged,$(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_WORK)/logs/extract.log)
@@ -50,9 +22,9 @@ $(HANDOFF_EXTRACT): $(HANDOFF_TOP_STEP) | handoff-release
 
 # Top abstract with its bump pins and open signal pins
 HANDOFF_ABSTRACT_KEY := $(call content_key,$(TOP_COMMON) $(addprefix $(HANDOFF_FLOW)/,abstract.tcl pin_access.tcl),\
-	$(HANDOFF_TOP_KEY))
+	$(FINAL_TOP_KEY))
 HANDOFF_ABSTRACT := $(HANDOFF_STAMPS)/abstract-$(HANDOFF_ABSTRACT_KEY)
-$(HANDOFF_ABSTRACT): $(HANDOFF_TOP_STEP) | handoff-release
+$(HANDOFF_ABSTRACT): $(FINAL_TOP)
 	@rm -f $(HANDOFF_STAMPS)/abstract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
 	$(call logged,$(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log)
@@ -83,7 +55,7 @@ $(HANDOFF_BANK_ABSTRACT): $(VIEWS_BANK)
 # Constraints of both levels with every port delay as a figure. Each mode is read as the layout
 # flow reads it, at SS for the -max delays and at FF for the -min ones, and the written
 # constraints are then timed again and compared port by port.
-HANDOFF_SDC_LEVELS := top:bpu:$(HANDOFF_TOP)/8_final.odb bank:bpu_bank:$(BANK)/6_final.odb
+HANDOFF_SDC_LEVELS := top:bpu:$(TOP)/8_final.odb bank:bpu_bank:$(BANK)/6_final.odb
 HANDOFF_CONSTRAINTS_KEY := $(call content_key,$(TOP_COMMON) $(BANK_COMMON) $(TOP_SDC_FILES) $(BANK_SDC) \
 	$(SENSOR_VIEWS) $(HANDOFF_FLOW)/constraints.tcl scripts/handoff_sdc.py,$(HANDOFF_EXTRACT_KEY) $(VIEWS_BANK_KEY))
 HANDOFF_CONSTRAINTS := $(HANDOFF_STAMPS)/constraints-$(HANDOFF_CONSTRAINTS_KEY)
@@ -122,10 +94,10 @@ $(HANDOFF_CONSTRAINTS): $(HANDOFF_EXTRACT) $(VIEWS_BANK)
 
 # Each file of the hand-off as DESTINATION:STAGE:SOURCE
 HANDOFF_FILES := \
-	bpu/bpu.gds:$(HANDOFF_GDS_STAGE):$(HANDOFF_TOP)/8_final.gds \
+	bpu/bpu.gds:gds-top:$(TOP)/8_final.gds \
 	bpu/bpu.lef:handoff-abstract:$(HANDOFF_WORK)/bpu.lef \
 	$(foreach view,ss tt ff,bpu/bpu_$(view).lib:handoff-timing:$(HANDOFF_WORK)/bpu_$(view).lib) \
-	bpu/bpu.v:$(HANDOFF_TOP_STAGE):$(HANDOFF_TOP)/8_final.v \
+	bpu/bpu.v:final-top:$(TOP)/8_final.v \
 	bpu/bpu.spef:handoff-extract:$(HANDOFF_WORK)/bpu.spef \
 	$(foreach mode,func shift,bpu/bpu_$(mode).sdc:handoff-constraints:$(HANDOFF_WORK)/bpu_$(mode).sdc) \
 	bpu_bank/bpu_bank.gds:gds-bank:$(BANK)/6_final.gds \
@@ -142,20 +114,19 @@ HANDOFF_COMMITTED := $(foreach entry,$(HANDOFF_FILES),$(if $(filter committed,$(
 # Source files behind each stage, for the commit in the manifest
 HANDOFF_BANK_INPUTS := $(sort $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk $(wildcard $(BANK_FLOW)/*))
 HANDOFF_TOP_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(TOP_RTL) $(TOP_SDC_FILES) $(SENSOR_VIEWS) $(wildcard $(TOP_FLOW)/*))
-HANDOFF_ECO_STAGE_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(HANDOFF_ECO_INPUTS))
-HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_ECO_STAGE_INPUTS) $(wildcard $(HANDOFF_FLOW)/*) scripts/handoff_sdc.py tools/handoff.mk)
+HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(wildcard $(HANDOFF_FLOW)/*) scripts/handoff_sdc.py tools/handoff.mk)
 HANDOFF_BANK_OWN_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(addprefix $(HANDOFF_FLOW)/,bank_abstract.tcl pin_access.tcl) \
 	tools/handoff.mk)
-HANDOFF_STAGES := final-bank:BANK gds-bank:BANK views-bank:BANK $(HANDOFF_TOP_STAGE):TOP $(HANDOFF_GDS_STAGE):TOP \
+HANDOFF_STAGES := final-bank:BANK gds-bank:BANK views-bank:BANK final-top:TOP gds-top:TOP \
 	handoff-extract:OWN handoff-abstract:OWN handoff-timing:OWN handoff-constraints:OWN handoff-bank-abstract:BANK_OWN
 
 # Assembly and manifest. The commit is part of the key, since the manifest records it.
-HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(HANDOFF_RELEASE) \
-	$(HANDOFF_GDS_KEY) $(GDS_BANK_KEY) $(VIEWS_BANK_KEY) $(HANDOFF_ABSTRACT_KEY) $(HANDOFF_TIMING_KEY) \
-	$(HANDOFF_BANK_ABSTRACT_KEY) $(HANDOFF_CONSTRAINTS_KEY) $(shell git rev-parse HEAD 2>/dev/null))
+HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(GDS_TOP_KEY) \
+	$(GDS_BANK_KEY) $(VIEWS_BANK_KEY) $(HANDOFF_ABSTRACT_KEY) $(HANDOFF_TIMING_KEY) $(HANDOFF_BANK_ABSTRACT_KEY) \
+	$(HANDOFF_CONSTRAINTS_KEY) $(shell git rev-parse HEAD 2>/dev/null))
 HANDOFF_STAMP := $(HANDOFF_STAMPS)/handoff-$(HANDOFF_KEY)
-$(HANDOFF_STAMP): $(HANDOFF_GDS_STEP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) \
-		$(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS) | handoff-release
+$(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_BANK_ABSTRACT) \
+		$(HANDOFF_CONSTRAINTS)
 	@test -z "$(BANK_VIEWS)" || { echo "handoff: the hand-off takes the bank's own views, not BANK_VIEWS"; exit 1; }
 	@rm -f $(HANDOFF_STAMPS)/handoff-*
 	rm -rf $(HANDOFF)
@@ -172,32 +143,35 @@ $(HANDOFF_STAMP): $(HANDOFF_GDS_STEP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRA
 		IFS=: read -r stage inputs <<< "$$entry"; \
 		case $$inputs in \
 			BANK) echo "$$stage $(HANDOFF_BANK_INPUTS)" ;; \
-			TOP) echo "$$stage $(HANDOFF_ECO_STAGE_INPUTS)" ;; \
+			TOP) echo "$$stage $(HANDOFF_TOP_INPUTS)" ;; \
 			OWN) echo "$$stage $(HANDOFF_OWN_INPUTS)" ;; \
 			BANK_OWN) echo "$$stage $(HANDOFF_BANK_OWN_INPUTS)" ;; \
 		esac >> $(HANDOFF_WORK)/stages.txt; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF) --stages $(HANDOFF_WORK)/stages.txt --files $(HANDOFF_WORK)/files.txt \
-		--release $(HANDOFF_RELEASE) --top $(HANDOFF_TOP)
+		--release 1.2 --top $(TOP)
 	touch $@
 
-# Read the views back
-HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(HANDOFF_TOP)/8_final.def --config $(HANDOFF_CONFIG) \
-	--tech $(HANDOFF_TECH_LEF)
+# Read the views back and time the delivered constraints against the sign-off's port slacks
+HANDOFF_SIGNOFF ?= build/signoff-top
+HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(TOP)/8_final.def --config signoff/bpu.toml \
+	--tech $(HANDOFF_TECH_LEF) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_WORK)/slack
 handoff: $(HANDOFF_STAMP)
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
 
-check-handoff: handoff-release
+check-handoff:
 	@mkdir -p $(HANDOFF_WORK)/logs
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
 
 # The check on its bad cases: the delivered bank abstract with one pin moved to the west edge and
 # one output turned into an input in the fast view, release 1.0's bank abstract, whose
-# obstructions cover its pins, and bank constraints that source the sign-off's port budget
-# script and lack a port's delays
+# obstructions cover its pins, bank constraints that source the sign-off's port budget script
+# and lack a port's delays, and the top's functional constraints as release 1.1 wrote them,
+# with every budget counted from the mean clock arrival
 HANDOFF_CASE := $(HANDOFF_WORK)/case
 HANDOFF_CASE_BANK = python3 scripts/check_handoff.py --level bank --netlist $(BANK)/6_final.v --tech $(HANDOFF_TECH_LEF)
-handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS)
+HANDOFF_CASE_V11 := $(HANDOFF_CASE)/v1.1
+handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS) $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_CASE)
 	sed -f tests/cases/handoff_bad/move_pin.sed $(HANDOFF_WORK)/bpu_bank.lef > $(HANDOFF_CASE)/bpu_bank.lef
 	cmp -s $(HANDOFF_WORK)/bpu_bank.lef $(HANDOFF_CASE)/bpu_bank.lef && { echo "move_pin.sed changed nothing"; exit 1; } || true
@@ -223,3 +197,21 @@ handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CON
 		-- $(HANDOFF_CASE_BANK) --lef $(HANDOFF_WORK)/bpu_bank.lef \
 		--lib $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(BANK)/views/bpu_bank_ff.lib \
 		--sdc func=$(HANDOFF_CASE)/bpu_bank_func.sdc
+	@rm -rf $(HANDOFF_CASE_V11)
+	@mkdir -p $(HANDOFF_CASE_V11)
+	ln -s $(abspath $(HANDOFF_WORK))/bpu.spef $(HANDOFF_CASE_V11)/bpu.spef
+	for view in ss ff; do \
+		echo "case: release 1.1's arrivals of bpu func at $$view"; \
+		LEVEL=top MODE=func VIEW=$$view TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_CASE_V11) $(LAYOUT) \
+			tests/cases/handoff_bad/constraints_v1.1.tcl > $(HANDOFF_CASE_V11)/constraints_$$view.log 2>&1 || exit 1; \
+	done
+	python3 tests/cases/handoff_bad/handoff_sdc_v1.1.py write constraints/bpu_func.sdc --level top \
+		--layout $(TOP)/8_final.odb --flow $(HANDOFF_CASE_V11)/constraints/bpu_func_ss_flow.sdc \
+		--late $(HANDOFF_CASE_V11)/constraints/bpu_func_ss_flow.arrival \
+		--early $(HANDOFF_CASE_V11)/constraints/bpu_func_ff_flow.arrival --out $(HANDOFF_CASE_V11)/bpu_func.sdc
+	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/slack.log \
+		'FAIL  top/func SS: setup slack with the delivered constraints no higher than the sign-off.s \([0-9]+ of [0-9]+ ports higher, worst: [^ ]+ [0-9.]+ against [0-9.]+ ps \(\+[1-9][0-9]\.' \
+		'FAIL  top/func FF: hold slack with the delivered constraints no higher than the sign-off.s' \
+		'PASS  top/func SS: every port is timed with the delivered constraints where the sign-off times it' \
+		-- python3 scripts/check_handoff.py $(HANDOFF) --slack-only --sdc func=$(HANDOFF_CASE_V11)/bpu_func.sdc \
+		--signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_CASE_V11)/slack
