@@ -112,3 +112,11 @@ name = "sram_gate_enable_stuck"
 patch = "tests/faults/sram_gate_enable_stuck.patch"
 command = "make -f tb/sram_clock.mk sram-clock-rtl SRAM_CLOCK_TESTS=workload"
 says = "with ce_in 0, expected 0"
+
+# Power at the workload with each SRAM clocked only when enabled: bank 0's enable duty predicts
+# 19.46 mW (runs/sram_clock_gating.rst), and the bound is 5% either side of it, well under 85% of
+# release 1.1's 32.6 mW
+[[goal]]
+figure = "power_mw"
+min = 18.48
+max = 20.43
