@@ -93,12 +93,15 @@ runs are described in ``tb/README.rst``.
        rail on a 50 um pitch, and the limit is shared between the top and the
        bank.
      - the sign-off's ir check at both levels. Fault ``sparse_bump_feed``
-       writes one feed point per pad on every second pad column and row of
-       each rail, and the top's ir check fails at 2.63% on VDD and 2.84% on
-       VSS, against 2.0%. The fault runs the check as its own command in the
-       copy of the project. A check run for the fault from the sign-off's
-       folder finds no run of the bank and counts the banks with no power
-       (8.3 mW in all instead of 269 mW), and it passed at 0.40%.
+       writes one feed point per pad on every third pad column and row of
+       each rail (150 um), and the top's ir check fails at 3.02% on VDD and
+       3.52% on VSS, against 2.0%, at release 1.2's power. Up to release 1.1
+       the fault kept every second column and row (100 um), which failed at
+       2.63% and 2.84%. At release 1.2's 163.7 mW that feed drops 1.57% and
+       1.70% and passes, so the 100 um case no longer breaks the limit. The
+       fault runs the check as its own command in the copy of the project. A
+       check run for the fault from the sign-off's folder finds no run of the
+       bank and counts the banks with no power, and it passed at 0.40%.
    * - R8
      - The sensor's 1% limit had no budget. It sits where the mesh drop
        peaks, and a single via stack to its M4 pins drops several times the
