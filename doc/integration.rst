@@ -33,9 +33,12 @@ Hand-off views
 
 ``make handoff`` builds the views of the block into ``build/handoff/`` and
 reads them back. Release 1.2 delivers the top as the layout flow lays it out
-from synthesis (``build/bpu``), signed off by ``signoff/bpu.toml``. The
-hand-offs of releases 1.0 and 1.1 are built from their own tags (``v1.0`` and
-``v1.1``).
+from synthesis (``build/bpu``), signed off by ``signoff/bpu.toml``. The top's
+parasitics are taken from that sign-off's run, so ``make handoff`` needs a run
+of the same layout in the folder named by ``HANDOFF_SIGNOFF``
+(``build/signoff-top`` by default). It checks that the run's DEF and bank
+views are the delivered ones, and it never starts a sign-off. The hand-offs of
+releases 1.0 and 1.1 are built from their own tags (``v1.0`` and ``v1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,8 @@ hand-offs of releases 1.0 and 1.1 are built from their own tags (``v1.0`` and
    * - Gate-level netlist
      - gate-level simulation, equivalence check and flat timing of the core
    * - SPEF
-     - parasitics of the block's own wires for flat timing
+     - parasitics of the block's own wires for flat timing, the sign-off's
+       own extraction with via resistance, for every corner
    * - Constraints
      - the block's constraints of modes ``func`` and ``shift``, with the port
        budgets below as figures
@@ -78,28 +82,114 @@ that it counts from.
 
 That arrival is the one that the sign-off counts the budget from. The committed
 constraints name the register of the port's level nearest the mean clock
-arrival as their reference pin, and the timer takes that register's clock late
-for an input's ``-max`` and an output's ``-min`` delay, and early for the other
-two. Each figure counts from that arrival, at SS for a ``-max`` delay and at FF
-for a ``-min`` delay, so an input's figure is its budget plus the arrival and an
-output's its budget less it, rounded by 0.1 ps to the tighter side. The header
-of each file names the register and gives its arrivals.
+arrival as their reference pin, and the sign-off's timer takes that register's
+clock late for a ``-max`` delay and early for a ``-min`` delay. Each figure
+counts from that arrival, at SS for a ``-max`` delay and at FF for a ``-min``
+delay, so an input's figure is its budget plus the arrival and an output's its
+budget less it, rounded by 0.1 ps to the tighter side. The header of each file
+names the register and gives its arrivals.
+
+The top's arrivals are measured as the sign-off measures them, on the final DEF
+with the delivered parasitics, so the top's constraints count from the
+sign-off's own reference registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Early, late (ps)
+   * - ``clk``
+     - SS
+     - ``u_region_tracker.g_slot[26].region[14]``
+     - 421.1, 488.3
+   * - ``clk``
+     - FF
+     - ``u_region_tracker.g_slot[13].region[12]``
+     - 257.0, 294.9
+   * - ``axi_clk``
+     - SS
+     - ``u_clock_divider.axi_logic_reset_n``
+     - 413.3, 474.4
+   * - ``axi_clk``
+     - FF
+     - ``u_axi_slave.axi_rvalid``
+     - 253.5, 288.9
+
+The bank's arrivals come from the layout flow's timing of the bank's database
+and parasitics. That timer takes an output's reference clock the other way
+round, early for a ``-max`` delay and late for a ``-min`` delay, with clock
+reconvergence credit on its path, and the bank's output figures follow it.
 
 The AXI4-Lite ports are constrained against ``virtual_axi_clk``, a virtual
 clock with the edges of ``axi_clk`` (2.352 ns, rising on core edges 1, 3 and
 5). A delay on the generated clock itself would count from the output of the
 divider's clock gate.
 
-Read with the delivered views, an input's slack equals the one that the layout
-flow reads with the committed constraints. An output's slack reads lower by up
-to the spread of the reference register's arrivals, because the committed
-constraints give an output path clock reconvergence credit on that register's
-clock path, which a figure cannot carry. ``make handoff`` times every port
-with both sets of constraints and fails where a delivered slack reads higher.
-It then times the delivered constraints with the delivered views, setup at SS
-and hold at FF in both modes, and fails where a port's slack reads higher than
-in the sign-off run named by ``HANDOFF_SIGNOFF`` (``build/signoff-top`` by
-default).
+In mode ``shift`` the constraints leave ``scan_en`` free, although it is high
+throughout a shift. With a constant 1 on their test enable, the kit's clock
+gates lose the only arc that passes a rising edge in an OpenSTA-based timer,
+so ``axi_clk`` and the registers behind the top's other 40 clock gates would
+have no clock. The sign-off times this mode with its own copy of the kit's
+sequential Liberty, in which that arc is always enabled. With ``scan_en`` free
+the timer also times the scan flops' functional inputs in this mode, which can
+only lower a port's slack.
+
+``make handoff`` times every port with both sets of constraints and fails
+where a delivered slack reads higher, or lower by more than the rounding and
+the clock reconvergence credit that a figure cannot carry. It then times the delivered constraints with the delivered
+views in OpenSTA, setup at SS and hold at FF in both modes, and fails where a
+port's slack reads higher than in the sign-off run, where a port that the
+sign-off times is untimed, where a generated clock has no source latency, or
+where the SPEF is not the run's own. On release 1.2 it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Ports compared
+     - Closest port to the sign-off
+     - Delivered less sign-off (ps)
+   * - ``func``
+     - setup at SS
+     - 393
+     - ``axi_wready``
+     - -0.019
+   * - ``func``
+     - hold at FF
+     - 395
+     - ``pred_meta[164]``
+     - -0.002
+   * - ``shift``
+     - setup at SS
+     - 393
+     - ``upd_data[22]``
+     - -0.043
+   * - ``shift``
+     - hold at FF
+     - 399
+     - ``pred_meta[164]``
+     - -0.002
+
+Note these limits of the delivered constraints and of the check:
+
+* An input on ``axi_clk`` reads up to 50.2 ps lower at SS and 29.7 ps lower at
+  FF than with the committed constraints. Those earn clock reconvergence
+  credit on the path from ``clk`` to the divider's clock gate, which the
+  reference register shares with every AXI register, and a delay on a virtual
+  clock cannot carry it.
+* The sign-off lists the worst path of each endpoint only. An input is
+  compared with the worst listed path that starts at it, which can have more
+  slack than its own worst path (the listed path of ``axi_awvalid`` has 199 ps
+  more than its worst path with the delivered constraints). The 23 to 29
+  inputs that start no listed path are not compared.
+* The bank's constraints are compared with the layout flow's timing only. Its
+  delivered SPEF is the layout flow's extraction, without via resistance, and
+  its reference registers differ from those of the bank's sign-off.
+* The top's Liberty views are built from the sign-off's parasitics, and they
+  are not compared with the sign-off.
 
 Abstracts
 ~~~~~~~~~

@@ -782,8 +782,8 @@ def check_spef(report, path, design, ports):
 
 
 # Constraints that stand alone: nothing sourced, every port delay a figure with the clock
-# arrival that it counts from written above it, and in the functional mode the layout flow's
-# two-cycle path on scan_en with its reason
+# arrival that it counts from written above it, scan_en free with its reason, and in the
+# functional mode the layout flow's two-cycle path on scan_en
 def check_constraints(report, label, path, ports, mode, time_unit):
     progress(f"reading {path}")
     try:
@@ -844,14 +844,18 @@ def check_constraints(report, label, path, ports, mode, time_unit):
                  + (f" ({len(missing)} missing, such as {', '.join(missing[:4])})" if missing
                     else f" ({len(ports) - len(clock_ports)} ports)"))
 
+    held = [text for text, parts, _ in commands if parts[0] == "set_case_analysis" and "scan_en" in text]
     if mode == "func":
-        held = [text for text, parts, _ in commands if parts[0] == "set_case_analysis" and "scan_en" in text]
         paths = [(parts, comment) for text, parts, comment in commands
                  if parts[0] == "set_multicycle_path" and "-setup" in parts and "-from" in parts
                  and "scan_en" in parts[parts.index("-from") + 1]]
         reasoned = [parts for parts, comment in paths if "2" in parts and comment and "scan_en" in comment]
         report.check(not held and reasoned, f"{label}: scan_en free and a two-cycle path, with its reason above it"
                      + (" (held by case analysis)" if held else "") + ("" if reasoned else " (no such path)"))
+    else:
+        noted = any(kind == "comment" and "scan_en" in text and "free" in text for kind, text in entries)
+        report.check(not held and noted, f"{label}: scan_en free, with the reason where its case analysis was"
+                     + (" (held by case analysis)" if held else "") + ("" if noted else " (no reason)"))
 
 
 # Port slacks against the sign-off
@@ -989,14 +993,14 @@ def sha256(path):
 
 
 # The sign-off run must be of the delivered layout: its DEF and the bank's Liberty as the hand-off's
-def check_signoff_run(report, root, signoff, def_path):
+def check_signoff_run(report, bank_views, signoff, def_path):
     path = pathlib.Path(signoff) / "report.json"
     try:
         inputs = json.loads(read_text(path)).get("inputs", {})
     except json.JSONDecodeError as error:
         raise ParseError(f"{path}: {error}") from None
     pairs = [(name, def_path) for name in inputs if name.endswith(".def")]
-    pairs += [(name, root / "bpu_bank" / pathlib.Path(name).name) for name in inputs
+    pairs += [(name, pathlib.Path(bank_views) / pathlib.Path(name).name) for name in inputs
               if re.fullmatch(r"bpu_bank_(ss|tt|ff)\.lib", pathlib.Path(name).name)]
     differ = [name for name, ours in pairs if sha256(ours) != inputs[name]]
     ok = len(pairs) == 4 and not differ
@@ -1041,6 +1045,25 @@ def signoff_slacks(folder, mode, corner, side):
     return {name: figures.get(name) for name, role in ports.items() if role != "clock"}, timed, held
 
 
+# The delivered parasitics must be the sign-off's own extraction at the corners that are compared,
+# less the header lines that the hand-off adds
+def check_parasitics(report, root, signoff):
+    path = root / "bpu" / "bpu.spef"
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        line = file.readline()
+        while line.startswith(b"//"):
+            line = file.readline()
+        digest.update(line)
+        for block in iter(lambda: file.read(1 << 24), b""):
+            digest.update(block)
+    corners = [corner.upper() for corner, _, _ in SLACK_CHECKS]
+    differ = [corner for corner in corners
+              if sha256(pathlib.Path(signoff) / "parasitics" / f"{corner}.spef") != digest.hexdigest()]
+    report.check(not differ, f"top: bpu.spef is the sign-off's own extraction at {' and '.join(corners)}"
+                 + (f" (differs at {', '.join(differ)})" if differ else ""))
+
+
 def check_port_slacks(report, root, signoff, def_path, sdc_paths, work):
     root = pathlib.Path(root)
     if signoff is None or not (pathlib.Path(signoff) / "timing").is_dir():
@@ -1048,9 +1071,13 @@ def check_port_slacks(report, root, signoff, def_path, sdc_paths, work):
                      f"{signoff or 'none given'})")
         return
     try:
-        check_signoff_run(report, root, signoff, def_path)
+        check_signoff_run(report, root / "bpu_bank", signoff, def_path)
     except (ParseError, OSError) as error:
         report.check(False, f"top: the sign-off run {signoff} is of the delivered layout ({error})")
+    try:
+        check_parasitics(report, root, signoff)
+    except OSError as error:
+        report.check(False, f"top: bpu.spef is the sign-off's own extraction ({error})")
     with tempfile.TemporaryDirectory(prefix="handoff-slack-") as scratch:
         folder = pathlib.Path(work or scratch)
         folder.mkdir(parents=True, exist_ok=True)
@@ -1199,6 +1226,9 @@ def main():
     parser.add_argument("--work", help="folder for the timing sessions (default: a temporary one)")
     parser.add_argument("--slack-only", action="store_true", help="compare the top's port slacks with the sign-off's "
                         "and nothing else")
+    parser.add_argument("--run-only", action="store_true", help="check only that the sign-off run is of the layout "
+                        "given by --def and of the bank views in --bank-views")
+    parser.add_argument("--bank-views", help="folder of the bank's Liberty views, with --run-only")
     parser.add_argument("--level", choices=sorted(LEVELS), help="check one level's views only")
     parser.add_argument("--netlist", help="netlist of the level")
     parser.add_argument("--lef", help="LEF abstract of the level")
@@ -1215,12 +1245,19 @@ def main():
         sdc[mode] = path
     if arguments.slack_only and not arguments.handoff:
         parser.error("--slack-only needs a hand-off folder")
+    if arguments.run_only and not (arguments.signoff and arguments.bank_views):
+        parser.error("--run-only needs --signoff and --bank-views")
     if sdc and not (arguments.level or arguments.slack_only):
         parser.error("--sdc goes with --level or --slack-only")
 
     report = Report()
     try:
-        if arguments.slack_only:
+        if arguments.run_only:
+            try:
+                check_signoff_run(report, arguments.bank_views, arguments.signoff, arguments.def_path)
+            except OSError as error:
+                raise ParseError(f"the sign-off run {arguments.signoff} is of the layout ({error})") from None
+        elif arguments.slack_only:
             root = pathlib.Path(arguments.handoff)
             check_port_slacks(report, root, arguments.signoff, arguments.def_path,
                               sdc or {mode: root / "bpu" / f"bpu_{mode}.sdc" for mode in ("func", "shift")},

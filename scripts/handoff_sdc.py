@@ -6,6 +6,7 @@ import math
 import pathlib
 import re
 import sys
+import textwrap
 
 GENERATOR = "scripts/handoff_sdc.py"
 
@@ -18,6 +19,15 @@ REASONS = {
         "scan_en is low in this mode and changes only before and after a shift. It must change at",
         "least two core cycles before the first edge that must see the new value, since its buffer",
         "tree to every scan flop and clock gate may take that long, so its paths have two cycles.",
+    ],
+}
+
+# Reasons for a port that the layout flow leaves free with no exception of its own
+FREED = {
+    "scan_en": [
+        "scan_en is high throughout this mode, but it is left free here. A constant 1 on the test",
+        "enable of the kit's clock gates makes OpenSTA drop their unconditional clock arc, the only",
+        "one with a rising edge, so every register behind a gate would lose its clock.",
     ],
 }
 
@@ -107,7 +117,8 @@ def port_names(expression):
 
 
 # Each clock's mean arrival at the level's own registers, and the early and late arrival at the
-# register nearest that mean, which the committed constraints name as their reference pin, at one corner
+# register nearest that mean, which the committed constraints name as their reference pin, at one
+# corner. A generated clock also has its early and late arrival at its source pin.
 def read_arrivals(path):
     arrivals = {}
     corner = None
@@ -117,12 +128,14 @@ def read_arrivals(path):
             if fields[0] == "corner" and len(fields) == 2:
                 corner = fields[1]
                 continue
-            if len(fields) != 5:
+            if len(fields) not in (5, 7):
                 raise ValueError
             mean, early, late = (float(field) for field in fields[1:4])
+            source = [float(field) for field in fields[5:]] or [0.0, 0.0]
         except (ValueError, IndexError):
             raise GenerateError(f"{path}:{number}: cannot read '{line}'") from None
-        arrivals[fields[0]] = {"mean": mean, "early": early, "late": late, "register": fields[4]}
+        arrivals[fields[0]] = {"mean": mean, "early": early, "late": late, "register": fields[4],
+                               "source": source, "spread": source[1] - source[0]}
     if corner is None or not arrivals:
         raise GenerateError(f"{path}: no corner or no clock")
     return corner, arrivals
@@ -183,11 +196,21 @@ def exception_lines(flow):
     return lines
 
 
-# The arrival at the reference register that a port delay counts from. The timer takes that
-# register's clock late where the port's path is launched on it for setup or captured on it for
-# hold, and early otherwise.
-def reference_edge(command, side):
-    if command == "set_input_delay":
+# How the timer that read the committed constraints takes the reference register's clock for an
+# output, by the edge that an output's -max delay counts from. OpenSTA takes it as for an input.
+# The other timer takes it as a capture clock, with clock reconvergence credit on its path.
+OUTPUT_EDGES = {
+    "late": "The timer takes that register's clock late for a -max delay and early for a -min delay.",
+    "early": "The timer takes that register's clock late for an input's -max and an output's -min delay, and "
+             "early for the other two. It also gives an output path clock reconvergence credit on that register's "
+             "clock path, which a figure cannot carry, so an output's slack may read lower than theirs by up to the "
+             "register's spread.",
+}
+
+
+# The arrival at the reference register that a port delay counts from
+def reference_edge(command, side, outputs):
+    if command == "set_input_delay" or outputs == "late":
         return "late" if side == "-max" else "early"
     return "early" if side == "-max" else "late"
 
@@ -256,22 +279,28 @@ def generate(arguments):
             buffered.clear()
             if out[-1] != "":
                 out.append("")
-            out += ["# Every port delay is a figure in ps. It counts from the clock arrival at the one of",
-                    f"# {owner} nearest their mean arrival, which the committed constraints name as",
-                    f"# their reference pin, at {late_corner} for -max and at {early_corner} for -min. The timer takes that",
-                    "# register's clock late for an input's -max and an output's -min delay, and early for the",
-                    "# other two, so the figure counts from that arrival. An input's figure is its budget plus",
-                    "# the arrival, and an output's its budget less it, rounded to the tighter 0.1 ps. The",
-                    "# committed constraints also give an output path clock reconvergence credit on the",
-                    "# register's clock path, which a figure cannot carry, so an output's slack may read lower",
-                    "# than theirs by up to the register's spread. Reference registers and their arrivals:"]
+            explanation = (f"Every port delay is a figure in ps. It counts from the clock arrival at the one of "
+                           f"{owner} nearest their mean arrival, which the committed constraints name as their "
+                           f"reference pin, at {late_corner} for -max and at {early_corner} for -min. "
+                           f"{OUTPUT_EDGES[arguments.outputs]} An input's figure is its budget plus the arrival, and "
+                           "an output's its budget less it, rounded to the tighter tenth of a ps.")
+            if any(late[clock]["spread"] for clock in port_clocks if clock in late):
+                explanation += (" On a generated clock the committed constraints also give an input clock "
+                                "reconvergence credit, up to the spread of that clock's arrival at its source pin, on "
+                                "the clock path that the reference register shares with the capturing one. A figure "
+                                "cannot carry it, so such an input's slack may read lower than theirs by up to that "
+                                "spread.")
+            explanation += " Reference registers and their arrivals:"
+            out += [f"# {line}" for line in textwrap.wrap(explanation, 96)]
             for clock in sorted(port_clocks):
                 for corner, arrivals in ((late_corner, late), (early_corner, early)):
                     if clock not in arrivals:
                         raise GenerateError(f"no arrival of {clock} at {corner}")
                     arrival = arrivals[clock]
                     out.append(f"#   {clock} at {corner}: {arrival['register']} {arrival['early']:.3f} ps early and "
-                               f"{arrival['late']:.3f} ps late, mean of the registers {arrival['mean']:.1f} ps")
+                               f"{arrival['late']:.3f} ps late, mean of the registers {arrival['mean']:.1f} ps"
+                               + (f", at the source {arrival['source'][0]:.3f} ps early and {arrival['source'][1]:.3f} "
+                                  "ps late" if arrival["spread"] else ""))
             out += ["", UNITS, ""]
             header_done = True
 
@@ -326,7 +355,7 @@ def generate(arguments):
             if clock not in arrivals:
                 raise GenerateError(f"no arrival of {clock} at {corner}")
 
-            edge = reference_edge(command, side)
+            edge = reference_edge(command, side, arguments.outputs)
             arrival = arrivals[clock][edge]
             figure = float(budget) + arrival if command == "set_input_delay" else float(budget) - arrival
             rest[rest.index(side) + 1] = f"{tighter(figure, side):.1f}"
@@ -339,7 +368,11 @@ def generate(arguments):
             else:
                 progress(f"{', '.join(sorted(names))} is free in the layout flow, so its case analysis is left out")
                 buffered.clear()
-                emit(exception_lines(flow))
+                lines = exception_lines(flow) or [f"# {line}" for name in sorted(names) for line in FREED.get(name, [])]
+                if not lines:
+                    raise GenerateError(f"{', '.join(sorted(names))} is free in the layout flow, and no reason for it "
+                                        "is written here")
+                emit(lines)
                 exceptions_placed = True
         elif command in EXCEPTIONS:
             raise GenerateError(f"{committed}: an exception of its own ('{text}'), which this script does not merge")
@@ -420,9 +453,11 @@ def selects(objects, port, direction, clock_ports):
 
 
 # Compare the port slacks of the committed constraints, as the layout flow reads them, with the
-# hand-off's. Both count from the same arrival at the reference register, so an input's slack
-# must be equal and an output's no higher, lower at most by that register's spread, which bounds
-# its clock reconvergence credit. The rounding of a figure may take another step off either.
+# hand-off's. Both count from the same arrival at the reference register, so a port's slack must
+# be equal, less one step of rounding, but for the clock reconvergence credit of the committed
+# constraints. An input on a generated clock may lose up to the clock's spread at its source, and
+# where the timer takes an output's reference clock as a capture clock, an output may lose up to
+# the register's spread.
 def compare(arguments):
     def read(path):
         slacks = {}
@@ -463,7 +498,7 @@ def compare(arguments):
         if len(clocks) != 1 or next(iter(clocks)) not in arrivals:
             faults.append(f"{port} (delays on {', '.join(sorted(clocks)) or 'no clock'})")
             continue
-        arrival = arrivals[next(iter(clocks))]
+        clock = arrivals[next(iter(clocks))]
         a = flow[port][column]
         b = handoff[port][column]
         if a == "INF" or b == "INF":
@@ -472,7 +507,10 @@ def compare(arguments):
             continue
         timed += 1
         change = float(b) - float(a)
-        low = -STEP if direction == "input" else arrival["early"] - arrival["late"] - STEP
+        if direction == "input":
+            low = -STEP - clock["spread"]
+        else:
+            low = -STEP - (clock["late"] - clock["early"] if arguments.outputs == "early" else 0.0)
         highest = max(highest, change)
         lowest[direction] = min(lowest[direction], change)
         if change > RESOLUTION or change < low - RESOLUTION:
@@ -495,6 +533,8 @@ def main():
     write.add_argument("--late", required=True, help="clock arrivals of the corner for -max delays")
     write.add_argument("--early", required=True, help="clock arrivals of the corner for -min delays")
     write.add_argument("--out", required=True)
+    write.add_argument("--outputs", choices=sorted(OUTPUT_EDGES), required=True, help="edge of the reference "
+                       "register's clock that the timer counts an output's -max delay from")
     check = commands.add_parser("compare", help="compare the port slacks of both sets of constraints")
     check.add_argument("flow_slack", help="port slacks of the committed constraints")
     check.add_argument("handoff_slack", help="port slacks of the hand-off constraints")
@@ -502,6 +542,7 @@ def main():
     check.add_argument("--arrivals", required=True, help="clock arrivals of the corner")
     check.add_argument("--check", choices=["setup", "hold"], required=True)
     check.add_argument("--label", required=True)
+    check.add_argument("--outputs", choices=sorted(OUTPUT_EDGES), required=True, help="as for write")
     arguments = parser.parse_args()
 
     try:

@@ -7,13 +7,15 @@ set work $::env(HANDOFF_WORK)/constraints
 set corner [dict get {ss SS tt TT ff FF} $view]
 file mkdir $work
 
-# Load one corner of the finished layout with its extracted wires
+# Load one corner of the finished layout with its delivered parasitics. The top is read from its
+# DEF, as the sign-off reads it, because its port budget helper picks the reference registers
+# from arrivals that agree to a hundredth of a ps, and only this reading picks the sign-off's.
 if {$level eq "top"} {
     source flow/bpu/settings.tcl
     set_thread_count 2
+    foreach lef $lef_files { read_lef $lef }
     foreach lib [corner_libraries $corner] { read_liberty $lib }
-    read_db $build/8_final.odb
-    source $platform/setRC.tcl
+    read_def $build/8_final.def
     read_spef $::env(HANDOFF_WORK)/bpu.spef
 } else {
     source flow/bpu_bank/config.tcl
@@ -32,13 +34,35 @@ if {[info exists ::env(HANDOFF_SDC)]} {
     read_constraints
 } else {
     set label flow
-    read_sdc constraints/${design}_$mode.sdc
+
+    # Read the mode with scan_en free from the start, since the budget helper measures the clock
+    # arrivals while the file is read. A constant 1 on the test enable of a kit clock gate makes
+    # OpenSTA drop the gate's unconditional clock arc, the only one with a rising edge.
+    set source [open constraints/${design}_$mode.sdc]
+    set copy [open $work/${design}_${mode}_free.sdc w]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line]} continue
+        puts $copy $line
+    }
+    close $source
+    close $copy
+    read_sdc $work/${design}_${mode}_free.sdc
 }
 set_propagated_clock [all_clocks]
 set stem $work/${design}_${mode}_${view}_$label
 
+# Early and late rising arrival of a clock at a pin
+proc rising_arrival {name pin} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp "\\($name \\^\\) r (\[^:\\s\]+):(\\S+)" $text -> early late]} {
+        error "constraints: cannot read the arrival of $name at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
 # Write, for each clock, the mean arrival at the level's own registers and the early and late
-# arrival at the register nearest it, which is where the committed budgets count from
+# arrival at the register nearest it, which is where the committed budgets count from. A
+# generated clock also gets its early and late arrival at its source pin.
 if {$label eq "flow"} {
     set file [open $stem.arrival w]
     puts $file "corner $corner"
@@ -46,11 +70,13 @@ if {$label eq "flow"} {
         set name [get_name $clock]
         set mean [mean_clock_arrival $name]
         set reference [lindex [at_mean_arrival $name] 3]
-        with_output_to_variable text [list report_arrival -digits 6 $reference]
-        if {![regexp "\\($name \\^\\) r (\[^:\\s\]+):(\\S+)" $text -> early late]} {
-            error "constraints: cannot read the arrival of $name at [get_full_name $reference]"
+        lassign [rising_arrival $name $reference] early late
+        set line "$name [format %.3f $mean] [format %.3f $early] [format %.3f $late] [get_full_name $reference]"
+        if {[get_property $clock is_generated]} {
+            lassign [rising_arrival $name [lindex [get_property $clock sources] 0]] source_early source_late
+            append line " [format %.3f $source_early] [format %.3f $source_late]"
         }
-        puts $file "$name [format %.3f $mean] [format %.3f $early] [format %.3f $late] [get_full_name $reference]"
+        puts $file $line
         puts [format "constraints: %s %s %s, %s arrives at %.1f ps on the mean, at %s %.1f early and %.1f late" \
             $design $mode $corner $name $mean [get_full_name $reference] $early $late]
     }
