@@ -11,13 +11,23 @@ HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # Environment of the stage scripts on the top
 HANDOFF_TOP_ENV := TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_WORK)
 
-# Top parasitics from the final database
-HANDOFF_EXTRACT_KEY := $(call content_key,$(TOP_COMMON) $(HANDOFF_FLOW)/extract.tcl,$(FINAL_TOP_KEY))
+# Top parasitics, the sign-off's own extraction of the final DEF, since laypnr's leaves out via
+# resistance. The run must be of this layout and give every corner the same parasitics, because
+# one file is delivered. No rule here starts a sign-off.
+HANDOFF_SIGNOFF ?= build/signoff-top
+HANDOFF_SIGNOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef)
+HANDOFF_EXTRACT_KEY := $(call content_key,$(HANDOFF_SIGNOFF)/report.json,$(FINAL_TOP_KEY))
 HANDOFF_EXTRACT := $(HANDOFF_STAMPS)/extract-$(HANDOFF_EXTRACT_KEY)
-$(HANDOFF_EXTRACT): $(FINAL_TOP)
+$(HANDOFF_EXTRACT): $(FINAL_TOP) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF_SPEF)
 	@rm -f $(HANDOFF_STAMPS)/extract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
-	$(call logged,$(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/extract.tcl,$(HANDOFF_WORK)/logs/extract.log)
+	python3 scripts/check_handoff.py --run-only --signoff $(HANDOFF_SIGNOFF) --def $(TOP)/8_final.def \
+		--bank-views $(BANK)/views
+	@for spef in $(wordlist 2,3,$(HANDOFF_SIGNOFF_SPEF)); do \
+		cmp -s $(firstword $(HANDOFF_SIGNOFF_SPEF)) $$spef || { echo "handoff: $$spef differs from the slow corner's"; exit 1; }; \
+	done
+	{ echo "// Copied from $(firstword $(HANDOFF_SIGNOFF_SPEF)), the sign-off's extraction of $(TOP)/8_final.def; do not edit."; \
+		cat $(firstword $(HANDOFF_SIGNOFF_SPEF)); } > $(HANDOFF_WORK)/bpu.spef
 	touch $@
 
 # Top abstract with its bump pins and open signal pins
@@ -54,8 +64,15 @@ $(HANDOFF_BANK_ABSTRACT): $(VIEWS_BANK)
 
 # Constraints of both levels with every port delay as a figure. Each mode is read as the layout
 # flow reads it, at SS for the -max delays and at FF for the -min ones, and the written
-# constraints are then timed again and compared port by port.
-HANDOFF_SDC_LEVELS := top:bpu:$(TOP)/8_final.odb bank:bpu_bank:$(BANK)/6_final.odb
+# constraints are then timed again and compared port by port. The top is read from its DEF in
+# OpenROAD, as the sign-off reads it, because in laypnr the port budget helper picks other
+# reference registers than the sign-off's and an output delay counts from the other edge of the
+# reference clock. The bank stays in laypnr, because in OpenROAD its read_constraints reads
+# nothing: with_output_to_variable runs the body outside the proc there, and swallows the error on
+# the unset variable. The last field is the edge that the timer counts an output's -max delay from.
+HANDOFF_SDC_LEVELS := top:bpu:$(TOP)/8_final.def:late bank:bpu_bank:$(BANK)/6_final.odb:early
+HANDOFF_TIMER_top := $(OPENROAD) -no_init -exit
+HANDOFF_TIMER_bank := $(LAYOUT)
 HANDOFF_CONSTRAINTS_KEY := $(call content_key,$(TOP_COMMON) $(BANK_COMMON) $(TOP_SDC_FILES) $(BANK_SDC) \
 	$(SENSOR_VIEWS) $(HANDOFF_FLOW)/constraints.tcl scripts/handoff_sdc.py,$(HANDOFF_EXTRACT_KEY) $(VIEWS_BANK_KEY))
 HANDOFF_CONSTRAINTS := $(HANDOFF_STAMPS)/constraints-$(HANDOFF_CONSTRAINTS_KEY)
@@ -64,30 +81,31 @@ $(HANDOFF_CONSTRAINTS): $(HANDOFF_EXTRACT) $(VIEWS_BANK)
 	@rm -rf $(HANDOFF_WORK)/constraints
 	@mkdir -p $(HANDOFF_WORK)/constraints $(HANDOFF_WORK)/logs
 	@for entry in $(HANDOFF_SDC_LEVELS); do \
-		IFS=: read -r level design layout <<< "$$entry"; \
+		IFS=: read -r level design layout outputs <<< "$$entry"; \
+		timer="$(HANDOFF_TIMER_top)"; test $$level = top || timer="$(HANDOFF_TIMER_bank)"; \
 		for mode in func shift; do \
 			stem=$(HANDOFF_WORK)/constraints/$${design}_$$mode; \
 			for view in ss ff; do \
 				echo "handoff: $$design $$mode at $$view, as the layout flow reads it"; \
-				LEVEL=$$level MODE=$$mode VIEW=$$view $(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/constraints.tcl \
+				LEVEL=$$level MODE=$$mode VIEW=$$view $(HANDOFF_TOP_ENV) $$timer $(HANDOFF_FLOW)/constraints.tcl \
 					> $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$$view.log 2>&1 || exit 1; \
 				grep '^constraints: .*arrives' $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$$view.log; \
 			done; \
 			python3 scripts/handoff_sdc.py write constraints/$${design}_$$mode.sdc --level $$level --layout $$layout \
 				--flow $${stem}_ss_flow.sdc --late $${stem}_ss_flow.arrival --early $${stem}_ff_flow.arrival \
-				--out $(HANDOFF_WORK)/$${design}_$$mode.sdc || exit 1; \
+				--outputs $$outputs --out $(HANDOFF_WORK)/$${design}_$$mode.sdc || exit 1; \
 			for view in ss ff; do \
 				echo "handoff: $$design $$mode at $$view, with the written constraints"; \
 				LEVEL=$$level MODE=$$mode VIEW=$$view HANDOFF_SDC=$(HANDOFF_WORK)/$${design}_$$mode.sdc $(HANDOFF_TOP_ENV) \
-					$(LAYOUT) $(HANDOFF_FLOW)/constraints.tcl > $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$${view}_handoff.log \
+					$$timer $(HANDOFF_FLOW)/constraints.tcl > $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$${view}_handoff.log \
 					2>&1 || exit 1; \
 			done; \
 			python3 scripts/handoff_sdc.py compare $${stem}_ss_flow.slack $${stem}_ss_handoff.slack --check setup \
-				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ss_flow.arrival --label "$$design/$$mode SS" \
-				|| exit 1; \
+				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ss_flow.arrival --outputs $$outputs \
+				--label "$$design/$$mode SS" || exit 1; \
 			python3 scripts/handoff_sdc.py compare $${stem}_ff_flow.slack $${stem}_ff_handoff.slack --check hold \
-				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ff_flow.arrival --label "$$design/$$mode FF" \
-				|| exit 1; \
+				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ff_flow.arrival --outputs $$outputs \
+				--label "$$design/$$mode FF" || exit 1; \
 		done; \
 	done 2>&1 | tee $(HANDOFF_WORK)/logs/constraints.log
 	touch $@
@@ -98,7 +116,7 @@ HANDOFF_FILES := \
 	bpu/bpu.lef:handoff-abstract:$(HANDOFF_WORK)/bpu.lef \
 	$(foreach view,ss tt ff,bpu/bpu_$(view).lib:handoff-timing:$(HANDOFF_WORK)/bpu_$(view).lib) \
 	bpu/bpu.v:final-top:$(TOP)/8_final.v \
-	bpu/bpu.spef:handoff-extract:$(HANDOFF_WORK)/bpu.spef \
+	bpu/bpu.spef:signoff-parasitics:$(HANDOFF_WORK)/bpu.spef \
 	$(foreach mode,func shift,bpu/bpu_$(mode).sdc:handoff-constraints:$(HANDOFF_WORK)/bpu_$(mode).sdc) \
 	bpu_bank/bpu_bank.gds:gds-bank:$(BANK)/6_final.gds \
 	bpu_bank/bpu_bank.lef:handoff-bank-abstract:$(HANDOFF_WORK)/bpu_bank.lef \
@@ -117,8 +135,9 @@ HANDOFF_TOP_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(TOP_RTL) $(TOP_SDC_FILES) 
 HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(wildcard $(HANDOFF_FLOW)/*) scripts/handoff_sdc.py tools/handoff.mk)
 HANDOFF_BANK_OWN_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(addprefix $(HANDOFF_FLOW)/,bank_abstract.tcl pin_access.tcl) \
 	tools/handoff.mk)
+HANDOFF_SIGNOFF_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) signoff/bpu.toml tools/handoff.mk)
 HANDOFF_STAGES := final-bank:BANK gds-bank:BANK views-bank:BANK final-top:TOP gds-top:TOP \
-	handoff-extract:OWN handoff-abstract:OWN handoff-timing:OWN handoff-constraints:OWN handoff-bank-abstract:BANK_OWN
+	signoff-parasitics:SIGNOFF handoff-abstract:OWN handoff-timing:OWN handoff-constraints:OWN handoff-bank-abstract:BANK_OWN
 
 # Assembly and manifest. The commit is part of the key, since the manifest records it.
 HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(GDS_TOP_KEY) \
@@ -145,6 +164,7 @@ $(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HAN
 			BANK) echo "$$stage $(HANDOFF_BANK_INPUTS)" ;; \
 			TOP) echo "$$stage $(HANDOFF_TOP_INPUTS)" ;; \
 			OWN) echo "$$stage $(HANDOFF_OWN_INPUTS)" ;; \
+			SIGNOFF) echo "$$stage $(HANDOFF_SIGNOFF_INPUTS)" ;; \
 			BANK_OWN) echo "$$stage $(HANDOFF_BANK_OWN_INPUTS)" ;; \
 		esac >> $(HANDOFF_WORK)/stages.txt; \
 	done
@@ -153,7 +173,6 @@ $(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HAN
 	touch $@
 
 # Read the views back and time the delivered constraints against the sign-off's port slacks
-HANDOFF_SIGNOFF ?= build/signoff-top
 HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(TOP)/8_final.def --config signoff/bpu.toml \
 	--tech $(HANDOFF_TECH_LEF) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_WORK)/slack
 handoff: $(HANDOFF_STAMP)
@@ -166,8 +185,9 @@ check-handoff:
 # The check on its bad cases: the delivered bank abstract with one pin moved to the west edge and
 # one output turned into an input in the fast view, release 1.0's bank abstract, whose
 # obstructions cover its pins, bank constraints that source the sign-off's port budget script
-# and lack a port's delays, and the top's functional constraints as release 1.1 wrote them,
-# with every budget counted from the mean clock arrival
+# and lack a port's delays, bank shift constraints that hold scan_en, and the top's constraints
+# as release 1.1 wrote them, with every budget counted from the mean clock arrival and scan_en
+# held in the shift mode
 HANDOFF_CASE := $(HANDOFF_WORK)/case
 HANDOFF_CASE_BANK = python3 scripts/check_handoff.py --level bank --netlist $(BANK)/6_final.v --tech $(HANDOFF_TECH_LEF)
 HANDOFF_CASE_V11 := $(HANDOFF_CASE)/v1.1
@@ -190,28 +210,40 @@ handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CON
 		--lib $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(BANK)/views/bpu_bank_ff.lib
 	sed -f tests/cases/handoff_bad/sourced_constraints.sed $(HANDOFF_WORK)/bpu_bank_func.sdc > $(HANDOFF_CASE)/bpu_bank_func.sdc
 	cmp -s $(HANDOFF_WORK)/bpu_bank_func.sdc $(HANDOFF_CASE)/bpu_bank_func.sdc && { echo "sourced_constraints.sed changed nothing"; exit 1; } || true
+	sed -f tests/cases/handoff_bad/held_scan_en.sed $(HANDOFF_WORK)/bpu_bank_shift.sdc > $(HANDOFF_CASE)/bpu_bank_shift.sdc
+	cmp -s $(HANDOFF_WORK)/bpu_bank_shift.sdc $(HANDOFF_CASE)/bpu_bank_shift.sdc && { echo "held_scan_en.sed changed nothing"; exit 1; } || true
 	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/constraints.log \
 		'FAIL  bank/func: stands alone, with no source line, variable or reference pin \(1 not, such as .source /opt/signoff/sdc.tcl' \
 		'FAIL  bank/func: every port but the clock has a -max and a -min delay \(2 missing, such as up_credit -max, up_credit -min' \
 		'PASS  bank/func: scan_en free and a two-cycle path' \
+		'FAIL  bank/shift: scan_en free, with the reason where its case analysis was \(held by case analysis\)' \
+		'PASS  bank/shift: every port but the clock has a -max and a -min delay' \
 		-- $(HANDOFF_CASE_BANK) --lef $(HANDOFF_WORK)/bpu_bank.lef \
 		--lib $(BANK)/views/bpu_bank_ss.lib $(BANK)/views/bpu_bank_tt.lib $(BANK)/views/bpu_bank_ff.lib \
-		--sdc func=$(HANDOFF_CASE)/bpu_bank_func.sdc
+		--sdc func=$(HANDOFF_CASE)/bpu_bank_func.sdc --sdc shift=$(HANDOFF_CASE)/bpu_bank_shift.sdc
 	@rm -rf $(HANDOFF_CASE_V11)
 	@mkdir -p $(HANDOFF_CASE_V11)
 	ln -s $(abspath $(HANDOFF_WORK))/bpu.spef $(HANDOFF_CASE_V11)/bpu.spef
-	for view in ss ff; do \
-		echo "case: release 1.1's arrivals of bpu func at $$view"; \
-		LEVEL=top MODE=func VIEW=$$view TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_CASE_V11) $(LAYOUT) \
-			tests/cases/handoff_bad/constraints_v1.1.tcl > $(HANDOFF_CASE_V11)/constraints_$$view.log 2>&1 || exit 1; \
+	for mode in func shift; do \
+		for view in ss ff; do \
+			echo "case: release 1.1's arrivals of bpu $$mode at $$view"; \
+			LEVEL=top MODE=$$mode VIEW=$$view TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_CASE_V11) $(LAYOUT) \
+				tests/cases/handoff_bad/constraints_v1.1.tcl > $(HANDOFF_CASE_V11)/constraints_$${mode}_$$view.log 2>&1 \
+				|| exit 1; \
+		done; \
+		python3 tests/cases/handoff_bad/handoff_sdc_v1.1.py write constraints/bpu_$$mode.sdc --level top \
+			--layout $(TOP)/8_final.odb --flow $(HANDOFF_CASE_V11)/constraints/bpu_$${mode}_ss_flow.sdc \
+			--late $(HANDOFF_CASE_V11)/constraints/bpu_$${mode}_ss_flow.arrival \
+			--early $(HANDOFF_CASE_V11)/constraints/bpu_$${mode}_ff_flow.arrival --out $(HANDOFF_CASE_V11)/bpu_$$mode.sdc \
+			|| exit 1; \
 	done
-	python3 tests/cases/handoff_bad/handoff_sdc_v1.1.py write constraints/bpu_func.sdc --level top \
-		--layout $(TOP)/8_final.odb --flow $(HANDOFF_CASE_V11)/constraints/bpu_func_ss_flow.sdc \
-		--late $(HANDOFF_CASE_V11)/constraints/bpu_func_ss_flow.arrival \
-		--early $(HANDOFF_CASE_V11)/constraints/bpu_func_ff_flow.arrival --out $(HANDOFF_CASE_V11)/bpu_func.sdc
 	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/slack.log \
 		'FAIL  top/func SS: setup slack with the delivered constraints no higher than the sign-off.s \([0-9]+ of [0-9]+ ports higher, worst: [^ ]+ [0-9.]+ against [0-9.]+ ps \(\+[1-9][0-9]\.' \
 		'FAIL  top/func FF: hold slack with the delivered constraints no higher than the sign-off.s' \
 		'PASS  top/func SS: every port is timed with the delivered constraints where the sign-off times it' \
+		'FAIL  top/shift SS: every generated clock has a source latency with the delivered constraints \(none at axi_clk rise\)' \
+		'FAIL  top/shift SS: every port is timed with the delivered constraints where the sign-off times it' \
+		'FAIL  top/shift SS: setup slack with the delivered constraints no higher than the sign-off.s \([0-9]+ of [0-9]+ ports higher, worst: axi_' \
+		'FAIL  top/shift FF: hold slack with the delivered constraints no higher than the sign-off.s' \
 		-- python3 scripts/check_handoff.py $(HANDOFF) --slack-only --sdc func=$(HANDOFF_CASE_V11)/bpu_func.sdc \
-		--signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_CASE_V11)/slack
+		--sdc shift=$(HANDOFF_CASE_V11)/bpu_shift.sdc --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_CASE_V11)/slack
