@@ -729,22 +729,28 @@ pins.
      - Clock network (mW)
      - Source
    * - bank (``bpu_bank``, one copy)
-     -
-     -
-     -
-     -
-     -
+     - 19.4
+     - 17.6
+     - 1.8
+     - 0.51
+     - bank run B2 sign-off
    * - block (``bpu``)
-     -
-     -
-     -
-     -
-     -
+     - 163.7
+     - 156.5
+     - 7.2
+     - 2.06
+     - top run T2 sign-off
 
 The block's macros are its eight banks and the sensor's 1 mW, and a bank's
-macros are its seven SRAMs. The block's current at the nominal 0.7 V and its
-power density over the outline follow from its total and carry its
-uncertainty.
+macros are its seven SRAMs, each with the specification's assumed power
+(13.8 mW a bank) on top of its Liberty power. Each SRAM is clocked only in the
+cycles in which it is enabled, so its clock pin draws in proportion to its
+enable's duty, 18.5% over the 56 SRAMs at the workload. A workload that
+accesses the tables more draws more, up to about 105 mW more for the block
+if every SRAM were enabled in every cycle. At the nominal 0.7 V the block
+draws about 234 mA, and its density is about 0.95 W/mm2 over the outline.
+Both are derived from the total above and carry its uncertainty. The clock
+network column counts the clock buffers and gates of each level's own cells.
 
 Port budgets
 ------------
