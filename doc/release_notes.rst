@@ -1,6 +1,154 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Jannu-BPU gates each SRAM's clock with its chip enable, on a
+new netlist of both levels with release 1.1's reset fix folded into the RTL.
+Both levels give ``SIGNOFF PASS`` in the work tree (bank run B2, top run T2),
+and the release run from a clean checkout is recorded in ``runs/release.rst``.
+
+The change
+~~~~~~~~~~
+
+Release 1.1 drew 269.1 mW at the workload, and 128.1 mW of it went to the 56
+SRAMs' clock pins: the SRAM Liberty charges 1.345 pJ on every clock edge
+whatever ``ce_in`` is. Each SRAM wrapper now contains a clock gate of the
+project's wrapper, with the chip enable as its enable and ``scan_en`` as its
+test enable, so an SRAM is clocked only in the cycles in which it is enabled,
+and on every edge in ``shift``. Nothing else in the function changed. The
+reset fix of release 1.1 is now part of ``rtl/``, and its bench, model and
+case of ``tb/``, ``model/`` and ``tests/cases/``; the ECO stage is gone from
+the flow.
+
+Both levels are implemented again from synthesis. The bank keeps release
+1.1's outline, pins and pin order (``make check-bank-pins`` compares its
+abstract with one built from release 1.1's commit), so the top's floorplan
+and the core's placement of the block stand. Each gate stands 2.4 to 4.5 um
+from its SRAM's clock pin. The clock tree counts the time behind each gate as
+its sink's insertion delay, so each SRAM pin lands within 6.3 ps of the
+registers' mean at SS and 4.3 ps at FF (review finding R11).
+
+A check bound into every SRAM counts the rising edges at its clock pin in
+``func`` and fails unless they fall exactly in the cycles with its chip
+enable high (review finding R10). It passes on the RTL and on the routed bank
+netlist, and fails on a gate that always passes the clock, in the RTL and in
+the netlist. The faults ``sram_gate_always_on`` and ``sram_gate_enable_stuck``
+plant the gate's test enable and enable stuck high, and the check catches
+both.
+
+Power
+~~~~~
+
+The chip enables are high in 18.5% of the workload's cycles over the 56
+SRAMs, 12.0% for the stores and 19.5% to 26.9% for the tagged tables. Each
+level's sign-off has a goal on its power of 5% either side of the duty's
+prediction.
+
+.. list-table:: Power at the workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - Bank, 1.1
+     - Bank, 1.2
+     - Block, 1.1
+     - Block, 1.2
+   * - SRAMs, Liberty
+     - 16.935
+     - 3.805
+     - 135.476
+     - 30.438
+   * - SRAMs and sensor, assumed
+     - 13.800
+     - 13.800
+     - 111.400
+     - 111.400
+   * - registers
+     - 0.951
+     - 0.960
+     - 10.864
+     - 10.925
+   * - clock tree and gates
+     - 0.581
+     - 0.507
+     - 6.763
+     - 6.118
+   * - logic and hold buffers
+     - 0.334
+     - 0.363
+     - 4.608
+     - 4.817
+   * - total
+     - 32.600
+     - 19.435
+     - 269.111
+     - 163.697
+   * - predicted from the duty
+     - 
+     - 19.457
+     - 
+     - 163.962
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - bank setup at SS, hold
+     - +183.5 ps, +7.6 ps
+     - +187.0 ps, +9.9 ps
+   * - top setup at SS, hold
+     - +52.6 ps, +8.7 ps
+     - +60.8 ps, +9.8 ps
+   * - flat timing, 48 path classes
+     - internal +100.9 ps, ports +19.6 ps, hold +8.7 ps
+     - internal +112.8 ps, ports +48.9 ps, hold +9.8 ps
+   * - static drop, bank and top
+     - 0.25%, 1.35%
+     - 0.12%, 0.80%
+   * - sensor drop at its pins, VDD and VSS
+     - 0.74 mV, 0.63 mV
+     - 0.73 mV, 0.62 mV
+   * - synthesized cells, bank and top
+     - 12,060, 14,558
+     - 12,089, 14,541
+   * - routed bank: cells, hold buffers, utilization
+     - 17,266, 2,647, 52.9% (release 1.1's commit rebuilt)
+     - 17,460, 2,625, 53.0%
+   * - routed top: cells, hold buffers
+     - 29,752, 1,705 (release 1.1's commit rebuilt)
+     - 29,744, 1,607
+   * - SLVT share, chip
+     - 2.1%
+     - 2.1%
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+* The bank's hold buffers are 2,625, above the 2,466 that the synthesis count
+  record gives for release 1.1, though below the 2,647 of release 1.1's commit
+  built again with the same tools.
+* The SRAM clock edge check runs in its own targets, not in the sign-off's
+  bench, gate-level or mutant runs, which may not bind into the design. The
+  bench never raises ``scan_en``, so the checker's shift skip is unexercised.
+* The bank's delivered constraints and SPEF against the bank's own sign-off.
+  The top's are read back against the top's sign-off, and 23 to 29 inputs a
+  check, which no listed sign-off path starts at, are not compared.
+* The DRC windows that no draw reached on release 1.2's GDS
+  (``runs/drc_coverage.rst``).
+* The sensor's drop on the sign-off's own maps, which hold no node on its M4
+  pins (``signoff/pending``). The project's own analysis stands in.
+* The sign-off's lock check prints N/A in a clean clone, since the locked
+  limits lie outside the project's folder.
+* R7's failing case as it stood, each rail fed every 100 um, passes at release
+  1.2's power (1.57% on VDD, 1.70% on VSS, against 2.0%), so its fault now
+  feeds every 150 um and fails at 3.02% and 3.52%.
+
 Release 1.1
 -----------
 

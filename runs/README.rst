@@ -4,7 +4,8 @@ Runs
 This table lists every layout and sign-off run that decided something, at
 both levels. Setup slack (WNS) and TNS are at the slow corner (SS) and hold at
 the fast corner (FF) unless the record says otherwise, in ps. Overflow is that
-of global route, DRC counts the router's violations or the sign-off deck's
+of global route (for release 1.2, the gcells over capacity in its congestion
+report after repair, which detailed routing then cleared), DRC counts the router's violations or the sign-off deck's
 markers beyond those of stock blocks (``top_runs.rst`` gives the router's and
 the sign-off routing check's counts instead), and area is the standard-cell area in um2. The
 records give the failing paths or report lines, the diagnosis, the fix and the
@@ -20,8 +21,12 @@ figures before and after:
   the DRC windows that the draws reached, and those that none did
 * ``eco.rst``: the functional ECO on the routed top (ECO E1) and its
   sign-off
-* ``release.rst``: the release runs and the clean checkouts of releases 1.0
-  and 1.1
+* ``sram_clock_gating.rst``: release 1.2, each SRAM's clock gated by its chip
+  enable: release 1.1's power by group, the enables' duty and the prediction,
+  the bank and top runs, and power measured against the prediction;
+  ``sram_duty.txt`` and ``sram_duty.tsv`` hold the duty
+* ``release.rst``: the release runs and the clean checkouts of releases 1.0,
+  1.1 and 1.2
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 
@@ -239,3 +244,43 @@ so it is an estimate.
      - 0
      - 0
      - 3512
+   * - bank B0, SRAM clock gates, pins placed by the tool, outline sized anew
+     - routed; pins and outline differ from release 1.1
+     - 88.0 (flow)
+     - 0
+     - 6.6 (flow)
+     -
+     - 0
+     - 
+   * - bank B1, release 1.1's pins and outline, gates moved to their pins
+     - routed, 2,932 hold buffers; not kept
+     - 170.9 (flow)
+     - 0
+     - 10.6 (flow)
+     -
+     - 0
+     -
+   * - top T1, on bank B1
+     - sign-off, levels and record failed (the bank's record)
+     - 63.0
+     - 0
+     - 8.6
+     -
+     - 0
+     - 3556
+   * - bank B2, gates where the placer puts them, sign-off with ``--record``
+     - sign-off, PASS
+     - 187.0
+     - 0
+     - 9.9
+     - 45
+     - 0
+     - 2187
+   * - top T2, on bank B2, sign-off with ``--record``
+     - sign-off, PASS
+     - 60.8
+     - 0
+     - 9.8
+     - 66
+     - 0
+     - 3516

@@ -83,3 +83,31 @@ wholly over a bank, 425 were drawn, so the draws do reach the windows over the
 banks; the other 535 and 355 more elsewhere, 890 in all, are unchecked on the
 ECO's GDS. Outside the ECO's windows the ECO's GDS equals release 1.0's,
 whose draws are listed above.
+
+Release 1.2
+-----------
+
+Release 1.2 lays out both levels again, so its GDS files were drawn anew: the
+bank's whole sign-off (bank run B2) and seeds 1 to 12, and the top's whole
+sign-off (top run T2) and seed 1, each seed at 2 to 4 cores beside other runs
+(a bank draw 6 to 9 minutes, a top draw 49 minutes). Every draw passed.
+``runs/drc_windows_bank_1_2.txt`` and ``runs/drc_windows_top_1_2.txt`` list
+what they reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows reached
+     - Never drawn
+   * - bank
+     - whole run B2 and seeds 1 to 12
+     - 93 of 156 (59.6%)
+     - 63
+   * - top
+     - whole run T2 and seed 1
+     - 563 of 1,770 (31.8%)
+     - 1,207
+
+The windows that no draw reached are unchecked on release 1.2's GDS.
