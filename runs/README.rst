@@ -284,3 +284,11 @@ so it is an estimate.
      - 66
      - 0
      - 3516
+   * - release 1.2 from a clean checkout (``make signoff``, release bars)
+     - sign-off, PASS at both; layouts equal to B2 and T2
+     - 60.8
+     - 0
+     - 9.8
+     - 66
+     - 0
+     - 3516

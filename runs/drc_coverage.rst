@@ -88,9 +88,9 @@ Release 1.2
 -----------
 
 Release 1.2 lays out both levels again, so its GDS files were drawn anew: the
-bank's whole sign-off (bank run B2) and seeds 1 to 12, and the top's whole
-sign-off (top run T2) and seed 1, each seed at 2 to 4 cores beside other runs
-(a bank draw 6 to 9 minutes, a top draw 49 minutes). Every draw passed.
+bank's whole sign-off (bank run B2) and seeds 1 to 22, and the top's whole
+sign-off (top run T2) and seeds 1 to 4, each seed at 2 to 4 cores beside other runs
+(a bank draw 6 to 17 minutes, a top draw 49 to 52 minutes). Every draw passed.
 ``runs/drc_windows_bank_1_2.txt`` and ``runs/drc_windows_top_1_2.txt`` list
 what they reached.
 
@@ -102,12 +102,12 @@ what they reached.
      - Windows reached
      - Never drawn
    * - bank
-     - whole run B2 and seeds 1 to 12
-     - 93 of 156 (59.6%)
-     - 63
+     - whole run B2 and seeds 1 to 22
+     - 113 of 156 (72.4%)
+     - 43
    * - top
-     - whole run T2 and seed 1
-     - 563 of 1,770 (31.8%)
-     - 1,207
+     - whole run T2 and seeds 1 to 4
+     - 992 of 1,770 (56.0%)
+     - 778
 
 The windows that no draw reached are unchecked on release 1.2's GDS.

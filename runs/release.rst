@@ -1,6 +1,133 @@
 Release sign-off
 ================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit b2d3736, tag ``v1.2``. ``make signoff
+SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an empty
+``build/``: it synthesized both levels, laid out the bank and the top to GDS,
+signed off each with the release bars, one at a time, and then ran ``make -k
+verify``, ``make -k verify-cases``, the SRAM clock edge check and its bad
+cases, and the comparison of the bank's pins with release 1.1's.
+It took 104 minutes, and its last line was ``7 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff-bank``
+     - ``SIGNOFF PASS bpu_bank: 29 passed``; N/A lock, frozen, antenna,
+       rebuilt, levels; goals 4 of 4, faults 8 of 8, record 17 of 17; mutants
+       28 of 30 and 19 of 20 control
+   * - ``make signoff-top``
+     - ``SIGNOFF PASS bpu: 31 passed``; N/A lock, frozen, antenna; goals 6 of
+       6 (power 163.7 mW within 155.76 to 172.16), faults 10 of 10 (R7's,
+       R8's and R9's among them; 35 minutes), record 17 of 17;
+       mutants 29 of 30 and 19 of 20 control
+   * - ``make -k verify``
+     - every check passed: equivalence of both levels, 2 + 16 scan chains,
+       reset, SLVT share (chip 2.1%), flat timing 48 of 48 (internal +112.8
+       ps, ``axi_rst_n`` in +48.9 ps, ``axi_phase`` out +52.0 ps, hold +9.8
+       ps), sensor 15 of 15 (0.73 mV VDD, 0.62 mV VSS)
+   * - ``make -k verify-cases``
+     - every check failed on its bad case, as it must
+   * - ``make sram-clock-check``
+     - the twelve runs on the RTL and workload, core_reset and fills on the
+       routed bank netlist in all eight banks pass; in the workload every one
+       of the 77,533 rising edges at the 56 SRAM clock pins falls in a cycle
+       with its ``ce_in`` high, on the RTL and on the netlist alike
+   * - ``make sram-clock-case``
+     - the check fails on the RTL and on the netlist with each gate's test
+       enable tied high, as it must (``SRAM clock
+       bpu_tb.dut.u_bank0.u_table1.u_ram cycle 155: 1 rising edges (0 in the
+       low phase) with ce_in 0, expected 0``)
+   * - ``make check-bank-pins``
+     - ``PASS  288 signal pins equal, each with its direction, layer and
+       shape; size 127.494 x 110.43 um`` against release 1.1's abstract, built
+       from commit 2e4bfb6
+
+Continuous integration (``.ci/run`` on a clean clone of b2d3736, with an
+empty ``HOME``) passed 18 steps of 18 in 14.4 minutes.
+
+Lines from the bank's release run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 398 s
+           note: survivor 7 (all): rtl/bpu_bank_row_block.sv:13: u_fill.g_lane[0].u_lane.fill_rows[32] inverted in 'row == fill_rows[r]', in the logic of u_update.u_provider_block.blocked (Yosys's $eq, pin B, bit 4 of 7)
+           note: survivor 19 (all): rtl/bpu_bank_lookup.sv:48: reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_lookup.read_valid
+           note: survivor 91 (control): rtl/bpu_bank_arbiter.sv:108: 'allocation_starved || !lane_starved' stuck at 1, in the logic of u_arbiter.update_grant
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 78 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu_bank: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Lines from the top's release run:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 2077 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu: 31 passed; not applicable: lock, frozen, antenna
+   power_mw/max | 163.7 (at most 172.16)
+   sparse_bump_feed | the command exited with 1 and printed 'FAIL  ir'
+   single_sensor_stack | the command exited with 2 and printed 'FAIL  drop/VSS'
+   reset_gate_reverted | caught by bench:run/test=core_reset: BENCH FAIL, after: ERROR core_reset cycle 1438: prediction without a request
+
+The top's survivors are those of release 1.1: the clock gate's test enable,
+which only the clock probe's extra bench catches, and the initialization's row
+order, which the specification leaves free.
+
+The final DEF and GDS files of the bank and the top are identical, byte for
+byte, to those of bank run B2 and top run T2 in the work tree, and the
+figures of both sign-offs equal the recorded ones.
+
+Survivor 19 is new at release 1.2. Since release 1.1 the top's prediction
+registers take a bank's result only while its request is in the top's last
+stage, so a bank lookup that stays valid through a core reset no longer
+reaches a port, and the top bench, which the release bars count alone, can
+no longer see the bank's own reset of ``read_valid``.
+
+The hand-off
+~~~~~~~~~~~~
+
+``make handoff`` in the work tree on the layouts of bank run B2 and top run T2,
+with the top's sign-off run beside them, passed its read-back check 109 of
+109, and ``make handoff-case`` failed on each bad case as it must. The
+delivered constraints against the sign-off, worst port (delivered less
+sign-off, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Release 1.2's constraints
+     - Release 1.1's constraints (bad case)
+   * - func, setup at SS
+     - -0.019 (``axi_wready``), none of 393 higher
+     - +33.656 (``upd_data[32]``), 138 of 393 higher
+   * - func, hold at FF
+     - -0.002 (``pred_meta[164]``), none of 395 higher
+     - +19.003 (``upd_data[68]``), 141 of 395 higher
+   * - shift, setup at SS
+     - -0.043 (``upd_data[22]``), none of 393 higher
+     - +375.6 (``axi_rdata[9]``), 54 of 268 higher, 125 untimed
+   * - shift, hold at FF
+     - -0.002 (``pred_meta[164]``), none of 399 higher
+     - +269.8 (``axi_wdata[3]``), 28 of 274 higher, 125 untimed
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+* The sign-off's lock check printed N/A in the clean clone, since the locked
+  limits lie outside the project's folder. It passed in the work tree.
+* The DRC windows of release 1.2's GDS that no draw reached
+  (``runs/drc_coverage.rst``).
+* The sensor's drop on the sign-off's own maps, which hold no node on its M4
+  pins (``signoff/pending``). The project's own analysis stands in.
+
 Release 1.1
 -----------
 

@@ -21,11 +21,18 @@ clock with its own chip enable, on a new netlist of both levels with release
 (`runs/sram_clock_gating.rst`). The bank keeps release 1.1's outline, pins and
 pin order, so the top's floorplan and the core's placement of the block stand
 as they were, and both levels are laid out again from synthesis. Every other
-target of release 1.1 holds.
+target of release 1.1 holds. The bank's hold buffers stay above the count
+recorded for release 1.1 (see Known weaknesses).
 
-Both levels give `SIGNOFF PASS` in the work tree (bank run B2, top run T2),
-with every project check passing on them. The release run from a clean
-checkout, with the release bars, is recorded in `runs/release.rst`.
+Release 1.2 is commit b2d3736 (tag `v1.2`). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt both
+levels, byte for byte as in the work tree (bank run B2, top run T2), and
+signed off each with the release bars (`SIGNOFF PASS` at both, every goal,
+fault and recorded figure met), then ran the project's own checks
+(`runs/release.rst`): equivalence, scan, reset, SLVT share, flat timing,
+the sensor, the SRAM clock edge check and its bad cases, and the bank's pins
+against release 1.1's, 7 steps of 7 in 104 minutes. The commits after
+b2d3736 change only documents and run records.
 
 Release 1.1 is commit 2e4bfb6 (tag `v1.1`), a functional ECO on release 1.0's
 routed top, and release 1.0 is commit 999f528 (tag `v1.0`). Each is built by
@@ -66,7 +73,7 @@ figures are estimates.
 | Sensor drop at its M4 pins | 1%: 0.7% mesh, 0.3% local stacks | 0.73 mV (0.10%) VDD, 0.62 mV VSS; mesh 0.23 mV, stack 0.62 mV (estimate, own analysis) | yes, open in the sign-off | `make sensor-check` |
 | Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +627 ps, alarm +526 ps at SS (estimate) | yes | `make sensor-check` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels; DRC on sampled windows (see below) | yes | bank B2, top T2 |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels in the work tree; the release run is in `runs/release.rst` | yes | `runs/release.rst` |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, release bars, from a clean checkout of b2d3736 | yes | `runs/release.rst` |
 | Size | about 206,000 cells, 56 SRAMs | 111,228 logic cells, 56 SRAMs (see Size in the specification) | no | bank B2, top T2 synthesis |
 
 The size is about half the estimate at the RTL's own `FILL_DEPTH` of 6, the
@@ -111,8 +118,8 @@ estimate, and the specification gives the corrected size.
   LEF's spacing table, not by a router.
 * DRC draws a sample of 10 um windows in each run (36 of the bank's 156, 354
   of the top's 1,770). Further draws with `--only drc --seed N` on release
-  1.2's GDS passed: with the whole run's, they reached 95 of 156 of the bank's
-  windows and 563 of 1,770 of the top's. The windows that no draw reached were not
+  1.2's GDS passed: with the whole run's, they reached 113 of 156 of the bank's
+  windows and 992 of 1,770 of the top's. The windows that no draw reached were not
   checked (`runs/drc_coverage.rst`).
 * The sign-off's drop maps hold one M1 node an instance and none on the
   sensor's M4 pins, so the sensor's 1% is judged on the project's own static
@@ -143,7 +150,10 @@ estimate, and the specification gives the corrected size.
   specification states no order. With the release bars the sign-off counts
   only what each level's own bench (the top bench) catches, so mutants that
   only the extra benches catch (the clock probe, the bank bench) survive
-  there (`tb/README.rst`).
+  there: top 29 of 30 and 19 of 20, bank 28 of 30 and 19 of 20
+  (`tb/README.rst`). The bank's new survivor is its lookup's reset of
+  `read_valid`, which the top bench cannot see since the top takes a bank's
+  result only while its request is in the top's last stage.
 * `scripts/power_sources.py` counts the feed points by their brackets, so it
   prints 1,787 for the 1,775 points that it writes. The points are right.
 * The global history stores 140 of the 256 bits, since no component reads
