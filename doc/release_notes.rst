@@ -6,8 +6,10 @@ Release 1.2
 
 Release 1.2 of Jannu-BPU gates each SRAM's clock with its chip enable, on a
 new netlist of both levels with release 1.1's reset fix folded into the RTL.
-Both levels give ``SIGNOFF PASS`` in the work tree (bank run B2, top run T2),
-and the release run from a clean checkout is recorded in ``runs/release.rst``.
+It is commit b2d3736, tag ``v1.2``. ``make signoff`` with the release bars
+from a clean checkout of that commit rebuilt both levels, byte for byte as
+bank run B2 and top run T2, and passed at each, with every project check
+(``runs/release.rst``).
 
 The change
 ~~~~~~~~~~
