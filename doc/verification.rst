@@ -271,6 +271,21 @@ checker counted one rising edge at each SRAM's clock in exactly the cycles
 with its chip enable high, over all 56 SRAMs. Continuous integration runs it
 on the RTL, and ``make signoff`` on both.
 
+Bank reset bench
+----------------
+
+The top takes a bank's result only while its request is in the top's own
+stages, so a bank that leaves a result after its own reset passes every top
+run. ``make bank-reset-bench`` runs the bank reset bench (see the testbench's
+README), which resets one bank for 1, 2 and 3 cycles among back-to-back
+lookups and checks ``rs_valid``, ``rs_taken``, ``rs_meta`` and ``init_done``
+in every cycle until the tables are initialized again and lookups return.
+``make bank-reset-case`` runs it on a copy of the RTL whose lookup read stage
+keeps its valid bit through a reset, and passes only when the bench fails
+with ``rs_valid high after the reset``. The bank's sign-off runs the bench as
+an extra bench, which counts for mutants but not at a release, and plants the
+same patch as its fault ``lookup_reset_lost``.
+
 Bad cases
 ---------
 

@@ -45,6 +45,14 @@ files = ["tb/bpu_bank_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=unmerged", "+test=starved", "+test=starved_fill"]
 
+# Bank-level reset among back-to-back lookups, with rs_valid checked in every cycle until the
+# tables are initialized again
+[[extra_bench]]
+top = "bpu_bank_reset_tb"
+files = ["tb/bpu_bank_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_mid_lookup"]
+
 # Budgets of the wire cycles on the top: 700 ps for the top, the rest of the period for the bank
 [[timing.port]]
 name = "*"
@@ -98,6 +106,14 @@ name = "starved_claim_dropped"
 patch = "tests/faults/starved_claim_dropped.patch"
 command = "make bank-bench BANK_TEST=starved_fill"
 says = "fill not done"
+
+# The read stage's valid bit kept through a reset. The top drops the stray result, so only the
+# bank reset bench sees it.
+[[fault]]
+name = "lookup_reset_lost"
+patch = "tests/faults/lookup_reset_lost.patch"
+command = "make -f tb/bank_reset.mk bank-reset-bench"
+says = "rs_valid high after the reset"
 
 # Review finding R10: each SRAM clocked in every cycle. The check of the SRAM clock edges is bound
 # into the macros only in its own runs, because the main bench must not reach inside the design.
