@@ -265,6 +265,15 @@ clean-bank:
 # The SRAM clock edge check on the RTL and the bank's netlist, and its bad cases
 -include tb/sram_clock.mk
 
+# The flop models of the gate-level runs against the kit's Liberty, and the kit's own models
+-include tests/cells/cells.mk
+
+# The bank reset bench and its bad case
+-include tb/bank_reset.mk
+
+# Hold buffers by the pin they protect and the check that needed them
+-include scripts/hold_classes.mk
+
 # One run of the bank-level bench, which drives a bank's own ports
 BANK_TEST ?= starved_fill
 .PHONY: bank-bench

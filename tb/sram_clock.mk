@@ -59,21 +59,40 @@ SRAM_CLOCK_NETLIST_COPY := $(SRAM_CLOCK_NETLIST_DIR)/netlist.v
 SRAM_CLOCK_RANDOM := --x-initial unique --x-assign unique
 SRAM_CLOCK_RANDOM_RUN := +verilator+rand+reset+2 +verilator+seed+$(SRAM_CLOCK_SEED)
 
-# Write the kit's cells again under the names of the other threshold voltages. The kit's Verilog
-# has regular-Vt names only, and the cells behave alike.
-$(SRAM_CLOCK)/cells/cells_%.v: $(wildcard $(SRAM_CLOCK_CELLS)/asap7sc7p5t_*.v)
+# Take the kit's cell models, but those of views/sim/cells/, which are written from the kit's
+# Liberty. The simulator updates the kit's DFFHQN flops at once rather than at the end of the time
+# step, so in a loop of flops one of them samples its neighbour's new value.
+SRAM_CLOCK_KIT := $(wildcard $(SRAM_CLOCK_CELLS)/asap7sc7p5t_*.v)
+SRAM_CLOCK_OWN_CELLS := $(wildcard views/sim/cells/*.v)
+
+$(SRAM_CLOCK)/cells/cells_R.v: $(SRAM_CLOCK_KIT) $(SRAM_CLOCK_OWN_CELLS)
 	@mkdir -p $(@D)
-	cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	@test -n "$(SRAM_CLOCK_KIT)" && test -n "$(SRAM_CLOCK_OWN_CELLS)" \
+		|| { echo "sram-clock: no kit cell models or none in views/sim/cells"; exit 1; }
+	awk -v own="$(basename $(notdir $(SRAM_CLOCK_OWN_CELLS)))" \
+		'BEGIN { count = split(own, names); for (i = 1; i <= count; i++) replaced[names[i] "_ASAP7_75t_R"] = 0 } \
+		/^module / { name = $$2; sub(/\(.*/, "", name); drop = name in replaced; if (drop) replaced[name]++ } \
+		!drop { print } /^endmodule/ { drop = 0 } \
+		END { for (name in replaced) if (replaced[name] != 1) { print "sram-clock: " name " found " \
+			replaced[name] " times in the kit" > "/dev/stderr"; failed = 1 } exit failed }' \
+		$(SRAM_CLOCK_KIT) > $@.tmp
+	cat $(SRAM_CLOCK_OWN_CELLS) >> $@.tmp && mv $@.tmp $@
+	@echo "sram-clock: kit models with $(basename $(notdir $(SRAM_CLOCK_OWN_CELLS))) from views/sim/cells"
+
+# Write the cells again under the names of the other threshold voltages. The kit's Verilog has
+# regular-Vt names only, and the cells behave alike.
+$(SRAM_CLOCK)/cells/cells_%.v: $(SRAM_CLOCK)/cells/cells_R.v
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 
 # Drop the fill and tap cells, which have no model
 $(SRAM_CLOCK_NETLIST_COPY): $(SRAM_CLOCK_NETLIST)
 	@mkdir -p $(@D)
 	sed -E '/^ *(FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/d' $< > $@
 
-SRAM_CLOCK_NETLIST_FILES = $(SRAM_CLOCK_TOP_RTL) $(SRAM_CLOCK_CELLS)/asap7sc7p5t_*.v $(SRAM_CLOCK)/cells/cells_L.v \
-	$(SRAM_CLOCK)/cells/cells_SL.v
+SRAM_CLOCK_MODELS := $(addprefix $(SRAM_CLOCK)/cells/cells_,R.v L.v SL.v)
+SRAM_CLOCK_NETLIST_FILES = $(SRAM_CLOCK_TOP_RTL) $(SRAM_CLOCK_MODELS)
 
-sram-clock-netlist: $(SRAM_CLOCK_NETLIST_COPY) $(SRAM_CLOCK)/cells/cells_L.v $(SRAM_CLOCK)/cells/cells_SL.v
+sram-clock-netlist: $(SRAM_CLOCK_NETLIST_COPY) $(SRAM_CLOCK_MODELS)
 	$(call sram_clock_build,$(SRAM_CLOCK_NETLIST_DIR),$(SRAM_CLOCK_NETLIST_FILES) $<,$(SRAM_CLOCK_RANDOM))
 	$(call sram_clock_runs,$(SRAM_CLOCK_NETLIST_DIR),$(SRAM_CLOCK_NETLIST_TESTS),$(sram_clock_good),$(SRAM_CLOCK_RANDOM_RUN))
 
@@ -90,9 +109,9 @@ sram-clock-rtl-case:
 # Bad case of the netlist: the SE pin of each SRAM's clock gate tied high. The gates keep the
 # wrapper's instance names, u_bimodal.u_clock_gate.u_cell and so on, in every netlist.
 SRAM_CLOCK_CASE_NETLIST := $(SRAM_CLOCK_NETLIST_DIR)-case
-sram-clock-netlist-case: $(SRAM_CLOCK_NETLIST_COPY) $(SRAM_CLOCK)/cells/cells_L.v $(SRAM_CLOCK)/cells/cells_SL.v
+sram-clock-netlist-case: $(SRAM_CLOCK_NETLIST_COPY) $(SRAM_CLOCK_MODELS)
 	@mkdir -p $(SRAM_CLOCK_CASE_NETLIST)
-	awk '/^ *ICGx1_ASAP7_75t_[A-Z]+ \\u_(bimodal|table[1-4]|store_[ab])\.u_clock_gate\.u_cell / { inside = 1 } \
+	awk '/^ *ICGx[0-9A-Za-z]+_ASAP7_75t_[A-Z]+ \\u_(bimodal|table[1-4]|store_[ab])\.u_clock_gate\.u_cell / { inside = 1 } \
 		inside && sub(/\.SE\([^()]*\)/, ".SE(1'"'"'b1)") { tied++ } \
 		{ print } /\);/ { inside = 0 } END { print tied > "/dev/stderr" }' $< \
 		> $(SRAM_CLOCK_CASE_NETLIST)/netlist.v 2> $(SRAM_CLOCK_CASE_NETLIST)/tied.txt
