@@ -32,13 +32,17 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the block into ``build/handoff/`` and
-reads them back. Release 1.2 delivers the top as the layout flow lays it out
-from synthesis (``build/bpu``), signed off by ``signoff/bpu.toml``. The top's
-parasitics are taken from that sign-off's run, so ``make handoff`` needs a run
-of the same layout in the folder named by ``HANDOFF_SIGNOFF``
-(``build/signoff-top`` by default). It checks that the run's DEF and bank
-views are the delivered ones, and it never starts a sign-off. The hand-offs of
-releases 1.0 and 1.1 are built from their own tags (``v1.0`` and ``v1.1``).
+reads them back. Release 1.3 delivers the top and the bank as the layout flow
+lays them out from synthesis (``build/bpu`` and ``build/bpu_bank``), signed
+off by ``signoff/bpu.toml`` and ``signoff/bpu_bank.toml``. The parasitics of
+each level, and the clock arrivals that its port delays count from, are taken
+from that level's sign-off run. ``make handoff`` therefore needs a sign-off run
+of each layout, in the folders named by ``HANDOFF_SIGNOFF``
+(``build/signoff-top`` by default) and ``HANDOFF_BANK_SIGNOFF``
+(``build/signoff-bank``). It checks that each run timed the delivered DEF and
+the committed constraints, and the top's run also the delivered bank views,
+and it never starts a sign-off. The hand-offs of releases 1.0 to 1.2 are built
+from their own tags (``v1.0``, ``v1.1`` and ``v1.2``).
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +57,10 @@ releases 1.0 and 1.1 are built from their own tags (``v1.0`` and ``v1.1``).
    * - Gate-level netlist
      - gate-level simulation, equivalence check and flat timing of the core
    * - SPEF
-     - parasitics of the block's own wires for flat timing, the sign-off's
+     - parasitics of the level's own wires for flat timing, the sign-off's
        own extraction with via resistance, for every corner
    * - Constraints
-     - the block's constraints of modes ``func`` and ``shift``, with the port
+     - the level's constraints of modes ``func`` and ``shift``, with the port
        budgets below as figures
    * - GDS
      - the block's layout with the banks merged in, for the core's GDS merge,
@@ -68,6 +72,10 @@ releases 1.0 and 1.1 are built from their own tags (``v1.0`` and ``v1.1``).
 The views of the block are in ``bpu/``. The bank's views (``bpu_bank/``) and
 the sensor's (``droop_sensor/``) come with them, with the partition budgets,
 for flat timing and for the merge of the banks and the sensor.
+
+Each sign-off run extracts its layout once and gives the same parasitics at
+SS, TT and FF, so each level comes with one SPEF for every corner, and the
+manifest says so. ``make handoff`` stops if a run's corners differ.
 
 The GDS holds the SRAMs and the sensor as empty cells, because the kit's
 SRAMs and the sensor are black boxes. The core's GDS merge must bring their
@@ -89,38 +97,48 @@ delay, so an input's figure is its budget plus the arrival and an output's its
 budget less it, rounded by 0.1 ps to the tighter side. The header of each file
 names the register and gives its arrivals.
 
-The top's arrivals are measured as the sign-off measures them, on the final DEF
-with the delivered parasitics, so the top's constraints count from the
+The arrivals of both levels are measured as the sign-off measures them, on the
+final DEF with the delivered parasitics, so the constraints count from the
 sign-off's own reference registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Level
+     - Clock
      - Corner
      - Reference register
      - Early, late (ps)
-   * - ``clk``
+   * - top
+     - ``clk``
      - SS
      - ``u_region_tracker.g_slot[26].region[14]``
      - 421.1, 488.3
-   * - ``clk``
+   * - top
+     - ``clk``
      - FF
      - ``u_region_tracker.g_slot[13].region[12]``
      - 257.0, 294.9
-   * - ``axi_clk``
+   * - top
+     - ``axi_clk``
      - SS
      - ``u_clock_divider.axi_logic_reset_n``
      - 413.3, 474.4
-   * - ``axi_clk``
+   * - top
+     - ``axi_clk``
      - FF
      - ``u_axi_slave.axi_rvalid``
      - 253.5, 288.9
-
-The bank's arrivals come from the layout flow's timing of the bank's database
-and parasitics. That timer takes an output's reference clock the other way
-round, early for a ``-max`` delay and late for a ``-min`` delay, with clock
-reconvergence credit on its path, and the bank's output figures follow it.
+   * - bank
+     - ``clk``
+     - SS
+     - ``u_fill.g_lane[1].u_lane.g_context[0].u_data.data_out[46]``
+     - 198.1, 231.9
+   * - bank
+     - ``clk``
+     - FF
+     - ``u_fill.g_lane[1].u_lane.g_place[2].u_place.data_out[105]``
+     - 114.8, 132.7
 
 The AXI4-Lite ports are constrained against ``virtual_axi_clk``, a virtual
 clock with the edges of ``axi_clk`` (2.352 ns, rising on core edges 1, 3 and
@@ -138,58 +156,105 @@ only lower a port's slack.
 
 ``make handoff`` times every port with both sets of constraints and fails
 where a delivered slack reads higher, or lower by more than the rounding and
-the clock reconvergence credit that a figure cannot carry. It then times the delivered constraints with the delivered
-views in OpenSTA, setup at SS and hold at FF in both modes, and fails where a
-port's slack reads higher than in the sign-off run, where a port that the
-sign-off times is untimed, where a generated clock has no source latency, or
-where the SPEF is not the run's own. On release 1.2 it reads:
+the clock reconvergence credit that a figure cannot carry. It then times the
+delivered constraints with the delivered views of each level in OpenSTA, setup
+at SS and hold at FF in both modes, and compares every port with the sign-off.
+
+The sign-off lists only the worst path of each endpoint, so an input whose
+paths all end where another path is worse has no path of its own in that
+list. ``make handoff`` therefore lists the worst path from every input and to
+every output again, in OpenROAD sessions that read each run's own layout,
+extraction, Liberty and constraints. It takes these figures only where they
+agree with the run's list to 0.001 ps. An output must read the slack of its
+own endpoint, and an input must lie between the run's worst path from it and
+the run's worst path into the pin where the input's own path ends. These
+sessions read the runs' files only and start no sign-off.
+
+The check fails where a port's slack reads higher than the sign-off's, where a
+port that the sign-off times is untimed, where a generated clock has no source
+latency, where a reference register or its arrival differs from the one that
+the sign-off picked, or where a SPEF is not the run's own. Every port that the
+sign-off times is compared, apart from ``scan_en``, which it holds constant in
+both modes. On release 1.2's layouts it reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - Level
+     - Mode
      - Check
-     - Ports compared
+     - Ports compared (inputs, outputs)
      - Closest port to the sign-off
      - Delivered less sign-off (ps)
-   * - ``func``
+   * - top
+     - ``func``
      - setup at SS
-     - 393
-     - ``axi_wready``
+     - 422 (176, 246)
+     - ``axi_rdata[14]``
      - -0.019
-   * - ``func``
+   * - top
+     - ``func``
      - hold at FF
-     - 395
-     - ``pred_meta[164]``
-     - -0.002
-   * - ``shift``
+     - 422 (176, 246)
+     - ``pred_meta[19]``
+     - -0.003
+   * - top
+     - ``shift``
      - setup at SS
-     - 393
-     - ``upd_data[22]``
+     - 422 (176, 246)
+     - ``axi_araddr[4]``
      - -0.043
-   * - ``shift``
+   * - top
+     - ``shift``
      - hold at FF
-     - 399
-     - ``pred_meta[164]``
-     - -0.002
+     - 422 (176, 246)
+     - ``pred_meta[19]``
+     - -0.003
+   * - bank
+     - ``func``
+     - setup at SS
+     - 286 (183, 103)
+     - ``rs_meta[32]``
+     - -0.010
+   * - bank
+     - ``func``
+     - hold at FF
+     - 286 (183, 103)
+     - ``lk_row[6]``
+     - -0.042
+   * - bank
+     - ``shift``
+     - setup at SS
+     - 286 (183, 103)
+     - ``init_done``
+     - -0.010
+   * - bank
+     - ``shift``
+     - hold at FF
+     - 286 (183, 103)
+     - ``lk_row[6]``
+     - -0.042
 
-Note these limits of the delivered constraints and of the check:
+Of the top's inputs, 23 to 29 per check start no path in the sign-off's list,
+and only the listing sessions give their figures. Every input of the bank
+starts a path in that list. The top's other 31 inputs (``axi_wdata[31:4]`` and
+``axi_wstrb[3:1]``) drive no register and are timed by neither.
+
+Note these limits of the delivered views and of the check:
 
 * An input on ``axi_clk`` reads up to 50.2 ps lower at SS and 29.7 ps lower at
   FF than with the committed constraints. Those earn clock reconvergence
   credit on the path from ``clk`` to the divider's clock gate, which the
   reference register shares with every AXI register, and a delay on a virtual
   clock cannot carry it.
-* The sign-off lists the worst path of each endpoint only. An input is
-  compared with the worst listed path that starts at it, which can have more
-  slack than its own worst path (the listed path of ``axi_awvalid`` has 199 ps
-  more than its worst path with the delivered constraints). The 23 to 29
-  inputs that start no listed path are not compared.
-* The bank's constraints are compared with the layout flow's timing only. Its
-  delivered SPEF is the layout flow's extraction, without via resistance, and
-  its reference registers differ from those of the bank's sign-off.
 * The top's Liberty views are built from the sign-off's parasitics, and they
   are not compared with the sign-off.
+* The bank's Liberty views are the ones that the top was laid out and signed
+  off with. The layout flow builds them from its own extraction, without via
+  resistance, and they are not compared with the bank's sign-off.
+* The listing sessions take each run's Liberty files and constraints from the
+  run's own timing script (``timing/<mode>/<corner>/sta.tcl`` in the run). A
+  sign-off version that writes that script differently stops the listing.
 
 Abstracts
 ~~~~~~~~~

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import pathlib
 import re
@@ -95,9 +96,21 @@ M6_FREE_SHARE = 1 / 3
 # figures at SS and their -min figures at FF
 SLACK_CHECKS = (("ss", "setup", "max"), ("ff", "hold", "min"))
 
-# Kit Liberty of the top's cells, in every flavor that the layout may use
+MODES = ("func", "shift")
+
+# Kit Liberty of the cells, in every flavor that a layout may use
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 CELL_FLAVORS = ("LVT", "RVT", "SLVT")
+
+# SRAM masters of the bank, whose kit Liberty serves every corner
+SRAM_MASTERS = ("fakeram_256x64", "fakeram7_128x64", "fakeram_256x128")
+
+# A reference register and its arrivals in the header of the delivered constraints
+REFERENCE_LINE = re.compile(r"#\s+(\S+) at (SS|FF): (\S+) (-?[\d.]+) ps early and (-?[\d.]+) ps late")
+
+# Agreement of a reference arrival with the sign-off's, in ps. The header gives early and late to
+# a thousandth of a ps and the sign-off their mean to a thousandth too.
+ARRIVAL_TOLERANCE = 0.002
 
 # Time allowed for one timing session, in seconds
 SESSION_LIMIT = 1800
@@ -863,7 +876,7 @@ def check_constraints(report, label, path, ports, mode, time_unit):
 SESSION = """\
 foreach lib $libs { read_liberty $lib }
 read_verilog $netlist
-link_design bpu
+link_design $design
 read_spef $spef
 read_sdc $sdc
 
@@ -913,10 +926,14 @@ def tcl_list(items):
     return "{" + " ".join(f"{{{item}}}" for item in items) + "}"
 
 
-def cell_libraries(corner):
+def kit_libraries():
     if "FLOW_HOME" not in os.environ:
         raise ParseError("no FLOW_HOME, so the kit's Liberty is unknown")
-    folder = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
+    return pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
+
+
+def cell_libraries(corner):
+    folder = kit_libraries()
     libs = []
     for flavor in CELL_FLAVORS:
         for group in CELL_GROUPS:
@@ -927,20 +944,28 @@ def cell_libraries(corner):
     return libs
 
 
-# Start one timing session of the delivered views at one corner
-def start_session(root, mode, sdc, corner, side, work):
-    stem = work / f"bpu_{mode}_{corner}"
-    libs = cell_libraries(corner) + [root / "bpu_bank" / f"bpu_bank_{corner}.lib",
-                                     root / "droop_sensor" / f"droop_sensor_{corner}.lib"]
-    absent = [str(path) for path in libs + [root / "bpu" / "bpu.v", root / "bpu" / "bpu.spef", sdc] if not path.is_file()]
+# Liberty of the views inside a level: the bank and the sensor in the top, the SRAMs in the bank
+def block_libraries(root, level, corner):
+    if level == "top":
+        return [root / "bpu_bank" / f"bpu_bank_{corner}.lib", root / "droop_sensor" / f"droop_sensor_{corner}.lib"]
+    return [kit_libraries() / f"{name}.lib" for name in SRAM_MASTERS]
+
+
+# Start one timing session of a level's delivered views at one corner
+def start_session(root, level, mode, sdc, corner, side, work):
+    design = LEVELS[level]["design"]
+    netlist = root / design / f"{design}.v"
+    spef = root / design / f"{design}.spef"
+    stem = work / f"{design}_{mode}_{corner}"
+    libs = cell_libraries(corner) + block_libraries(root, level, corner)
+    absent = [str(path) for path in libs + [netlist, spef, sdc] if not path.is_file()]
     if absent:
         raise ParseError(f"{', '.join(absent[:3])} missing")
-    settings = [f"set libs {tcl_list(libs)}", f"set netlist {{{root / 'bpu' / 'bpu.v'}}}",
-                f"set spef {{{root / 'bpu' / 'bpu.spef'}}}", f"set sdc {{{sdc}}}", f"set side {side}",
-                f"set out {{{stem}.slack}}"]
+    settings = [f"set libs {tcl_list(libs)}", f"set netlist {{{netlist}}}", f"set design {design}",
+                f"set spef {{{spef}}}", f"set sdc {{{sdc}}}", f"set side {side}", f"set out {{{stem}.slack}}"]
     pathlib.Path(f"{stem}.tcl").write_text("\n".join(settings) + "\n\n" + SESSION)
     pathlib.Path(f"{stem}.slack").unlink(missing_ok=True)
-    progress(f"top/{mode}: timing the delivered views at {corner.upper()}, log in {stem}.log")
+    progress(f"{level}/{mode}: timing the delivered views at {corner.upper()}, log in {stem}.log")
     log = open(f"{stem}.log", "w")
     process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", f"{stem}.tcl"], stdout=log,
                                stderr=subprocess.STDOUT)
@@ -992,34 +1017,62 @@ def sha256(path):
     return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
 
 
-# The sign-off run must be of the delivered layout: its DEF and the bank's Liberty as the hand-off's
-def check_signoff_run(report, bank_views, signoff, def_path):
-    path = pathlib.Path(signoff) / "report.json"
+# The sign-off run must be of the delivered layout and of the committed constraints, and the top's
+# run also of the delivered bank views
+def check_signoff_run(report, level, run, def_path, bank_views=None):
+    design = LEVELS[level]["design"]
+    path = pathlib.Path(run) / "report.json"
     try:
         inputs = json.loads(read_text(path)).get("inputs", {})
     except json.JSONDecodeError as error:
         raise ParseError(f"{path}: {error}") from None
+    committed = {f"constraints/{design}_{mode}.sdc" for mode in MODES}
     pairs = [(name, def_path) for name in inputs if name.endswith(".def")]
-    pairs += [(name, pathlib.Path(bank_views) / pathlib.Path(name).name) for name in inputs
-              if re.fullmatch(r"bpu_bank_(ss|tt|ff)\.lib", pathlib.Path(name).name)]
+    pairs += [(name, name) for name in inputs if name in committed]
+    expected = 1 + len(committed)
+    views = ""
+    if level == "top":
+        pairs += [(name, pathlib.Path(bank_views) / pathlib.Path(name).name) for name in inputs
+                  if re.fullmatch(r"bpu_bank_(ss|tt|ff)\.lib", pathlib.Path(name).name)]
+        expected += 3
+        views = " and bank views"
     differ = [name for name, ours in pairs if sha256(ours) != inputs[name]]
-    ok = len(pairs) == 4 and not differ
-    report.check(ok, f"top: the sign-off run {signoff} is of the delivered layout and bank views"
+    ok = len(pairs) == expected and not differ
+    report.check(ok, f"{level}: the sign-off run {run} is of the delivered layout{views} and the committed constraints"
                  + (f" (differs: {', '.join(differ)})" if differ else "" if ok else
-                    f" (it names {len(pairs)} of the DEF and the three bank Liberty files)"))
+                    f" (it names {len(pairs)} of the {expected} files)"))
     return ok
 
 
-# The sign-off's port slacks of one mode, corner and side, in ps, from its timing facts. The
-# sign-off lists the worst path of each endpoint, so an output's slack is that of its own
-# endpoint and an input's the worst of the listed paths that start at it. An input whose paths
-# all end where another start is worse has no figure there. Its audit tells which ports it
-# times. Clock ports, and the ports that it holds constant in the mode, are left out.
-def signoff_slacks(folder, mode, corner, side):
-    timing = pathlib.Path(folder) / "timing" / mode
+# The worst path of every port as the sign-off run times it, from the port listing: side, port,
+# direction, slack in ps and the pin where the path ends
+def read_ports(path, side):
+    listed = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 5 or fields[0] not in ("max", "min") or fields[2] not in ("input", "output"):
+            raise ParseError(f"{path}:{number}: cannot read '{line}'")
+        if fields[0] == side:
+            listed[fields[1]] = (fields[2], slack_value(fields[3], f"{path}:{number}"), fields[4])
+    if not listed:
+        raise ParseError(f"{path}: no port at {side}")
+    return listed
+
+
+# The sign-off's port slacks of one mode, corner and side, in ps. The run lists the worst path of
+# each endpoint only, so an input whose paths all end where another starts is worse has no path of
+# its own in its list. The port listing gives the worst path from every input and to every output,
+# timed as the run times them, and it is taken only where it agrees with the run's list: an
+# output's slack equals that of its endpoint, and an input's lies between the worst listed path
+# into the pin where its own path ends and the worst listed path from it. The run's audit tells
+# which ports it times. Clock ports, and the ports that it holds constant in the mode, are left out.
+def signoff_slacks(report, label, level, run, ports, mode, corner, side):
+    design = LEVELS[level]["design"]
+    timing = pathlib.Path(run) / "timing" / mode
     path = timing / corner.upper() / "sta.tsv"
-    figures = {}
-    ports = {}
+    ends = {}
+    starts = {}
+    roles = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         fields = line.split("\t")
         if fields[0] == "slack":
@@ -1028,27 +1081,63 @@ def signoff_slacks(folder, mode, corner, side):
             if fields[1] != side:
                 continue
             value = float(fields[4]) * 1000
-            name = fields[5] if fields[3] == "1" else fields[6]
-            figures[name] = min(value, figures.get(name, value))
+            for table, name in ((ends, fields[5]), (starts, fields[6])):
+                table[name] = min(value, table.get(name, value))
         elif fields[0] == "port":
             if len(fields) < 6:
                 raise ParseError(f"{path}:{number}: cannot read the port row '{line}'")
-            ports[fields[1]] = "held" if "1" in (fields[3], fields[4]) else "clock" if fields[5] == "1" else "data"
-    if not ports:
+            roles[fields[1]] = "held" if "1" in (fields[3], fields[4]) else "clock" if fields[5] == "1" else "data"
+    if not roles:
         raise ParseError(f"{path}: no port rows")
     audits = sorted(timing.glob("*/audit.tsv"))
     if not audits:
         raise ParseError(f"{timing} has no audit; run the sign-off with its sdc and slack checks")
     kind = "after-port" if side == "max" else "after-hold"
     timed = {line.split("\t")[1] for line in read_text(audits[0]).splitlines() if line.startswith(kind + "\t")}
-    held = {name for name, role in ports.items() if role == "held"}
-    return {name: figures.get(name) for name, role in ports.items() if role != "clock"}, timed, held
+    held = {name for name, role in roles.items() if role == "held"}
+
+    listing = pathlib.Path(ports) / f"{design}_{mode}_{corner.upper()}.ports"
+    listed = read_ports(listing, side)
+    figures = {}
+    faults = []
+    counts = {"input": 0, "output": 0}
+    own = 0
+    for name, role in sorted(roles.items()):
+        if role != "data":
+            continue
+        if name not in listed:
+            faults.append(f"{name} (not listed)")
+            continue
+        direction, value, end = listed[name]
+        figures[name] = value
+        if (value is not None) != (name in timed):
+            faults.append(f"{name} ({'untimed' if value is None else 'timed'} in the listing, not in the run)")
+            continue
+        if value is None:
+            continue
+        counts[direction] += 1
+        if direction == "output":
+            if name not in ends or abs(ends[name] - value) > handoff_sdc.RESOLUTION:
+                faults.append(f"{name} ({value:.3f} ps against {ends.get(name, math.nan):.3f} in the run)")
+            continue
+        low = ends.get(end, math.nan)
+        high = starts.get(name, math.inf)
+        own += name in starts
+        if not low - handoff_sdc.RESOLUTION <= value <= high + handoff_sdc.RESOLUTION:
+            faults.append(f"{name} ({value:.3f} ps to {end}, the run {low:.3f} there and {high:.3f} from it)")
+    report.check(not faults, f"{label}: the listing of the sign-off's worst path from every input and to every "
+                 "output agrees with the run's own list"
+                 + (f" ({len(faults)} not, such as {'; '.join(faults[:SHOWN])})" if faults else
+                    f" ({counts['output']} outputs, {counts['input']} inputs, of which {counts['input'] - own} start "
+                    "no path in the run's list)"))
+    return figures, held
 
 
 # The delivered parasitics must be the sign-off's own extraction at the corners that are compared,
 # less the header lines that the hand-off adds
-def check_parasitics(report, root, signoff):
-    path = root / "bpu" / "bpu.spef"
+def check_parasitics(report, level, root, run):
+    design = LEVELS[level]["design"]
+    path = root / design / f"{design}.spef"
     digest = hashlib.sha256()
     with open(path, "rb") as file:
         line = file.readline()
@@ -1059,100 +1148,151 @@ def check_parasitics(report, root, signoff):
             digest.update(block)
     corners = [corner.upper() for corner, _, _ in SLACK_CHECKS]
     differ = [corner for corner in corners
-              if sha256(pathlib.Path(signoff) / "parasitics" / f"{corner}.spef") != digest.hexdigest()]
-    report.check(not differ, f"top: bpu.spef is the sign-off's own extraction at {' and '.join(corners)}"
+              if sha256(pathlib.Path(run) / "parasitics" / f"{corner}.spef") != digest.hexdigest()]
+    report.check(not differ, f"{level}: {design}.spef is the sign-off's own extraction at {' and '.join(corners)}"
                  + (f" (differs at {', '.join(differ)})" if differ else ""))
 
 
-def check_port_slacks(report, root, signoff, def_path, sdc_paths, work):
+# The reference registers in the header of the delivered constraints must be those that the
+# sign-off's port budget helper picks at each corner, with the same arrival
+def check_references(report, label, sdc, run, mode):
+    written = {}
+    for line in read_text(sdc).splitlines():
+        match = REFERENCE_LINE.match(line)
+        if match:
+            clock, corner, register, early, late = match.groups()
+            written[clock, corner] = (register, (float(early) + float(late)) / 2)
+    picked = {}
+    for corner in (corner.upper() for corner, _, _ in SLACK_CHECKS):
+        path = pathlib.Path(run) / "timing" / mode / corner / "sta.tsv"
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            fields = line.split("\t")
+            if fields[0] != "reference":
+                continue
+            if len(fields) != 4:
+                raise ParseError(f"{path}:{number}: cannot read the reference row '{line}'")
+            picked[fields[1], corner] = (fields[2], float(fields[3]) * 1000)
+    faults = []
+    for key in sorted(set(written) | set(picked)):
+        clock, corner = key
+        if key not in picked:
+            faults.append(f"{clock} at {corner} has no reference register in the run")
+        elif key not in written:
+            faults.append(f"{clock} at {corner} is not in the header")
+        elif written[key][0] != picked[key][0]:
+            faults.append(f"{clock} at {corner}: {written[key][0]} against {picked[key][0]}")
+        elif abs(written[key][1] - picked[key][1]) > ARRIVAL_TOLERANCE:
+            faults.append(f"{clock} at {corner}: {written[key][1]:.3f} ps against {picked[key][1]:.3f} ps")
+    report.check(bool(picked) and not faults, f"{label}: port delays count from the sign-off's reference registers"
+                 + (f" ({'; '.join(faults[:SHOWN])})" if faults else
+                    f" ({', '.join(f'{clock} at {corner}' for clock, corner in sorted(picked))})"))
+
+
+def check_port_slacks(report, root, levels, ports, work):
     root = pathlib.Path(root)
-    if signoff is None or not (pathlib.Path(signoff) / "timing").is_dir():
-        report.check(False, f"top: port slacks against the sign-off (no sign-off run folder with timing at "
-                     f"{signoff or 'none given'})")
-        return
-    try:
-        check_signoff_run(report, root / "bpu_bank", signoff, def_path)
-    except (ParseError, OSError) as error:
-        report.check(False, f"top: the sign-off run {signoff} is of the delivered layout ({error})")
-    try:
-        check_parasitics(report, root, signoff)
-    except OSError as error:
-        report.check(False, f"top: bpu.spef is the sign-off's own extraction ({error})")
     with tempfile.TemporaryDirectory(prefix="handoff-slack-") as scratch:
         folder = pathlib.Path(work or scratch)
         folder.mkdir(parents=True, exist_ok=True)
-        sessions = {}
+        for level, (run, def_path, sdc_paths) in levels.items():
+            check_level_slacks(report, root, level, run, def_path, sdc_paths, ports, folder)
+
+
+def check_level_slacks(report, root, level, run, def_path, sdc_paths, ports, folder):
+    if run is None or not (pathlib.Path(run) / "timing").is_dir():
+        report.check(False, f"{level}: port slacks against the sign-off (no sign-off run folder with timing at "
+                     f"{run or 'none given'})")
+        return
+    if ports is None or not pathlib.Path(ports).is_dir():
+        report.check(False, f"{level}: port slacks against the sign-off (no port listing at {ports or 'none given'})")
+        return
+    try:
+        check_signoff_run(report, level, run, def_path, root / "bpu_bank")
+    except (ParseError, OSError) as error:
+        report.check(False, f"{level}: the sign-off run {run} is of the delivered layout ({error})")
+    try:
+        check_parasitics(report, level, root, run)
+    except OSError as error:
+        report.check(False, f"{level}: the SPEF is the sign-off's own extraction ({error})")
+
+    # Time the delivered views of each mode at both corners at once
+    sessions = {}
+    try:
+        for mode, sdc in sdc_paths.items():
+            for corner, _, side in SLACK_CHECKS:
+                sessions[mode, corner] = start_session(root, level, mode, pathlib.Path(sdc), corner, side, folder)
+    except (ParseError, OSError) as error:
+        for process, log, _ in sessions.values():
+            process.kill()
+            process.wait()
+            log.close()
+        report.check(False, f"{level}: port slacks against the sign-off ({error})")
+        return
+    results = {}
+    for key, session in sessions.items():
         try:
-            for mode, sdc in sdc_paths.items():
-                for corner, _, side in SLACK_CHECKS:
-                    sessions[mode, corner] = start_session(root, mode, pathlib.Path(sdc), corner, side, folder)
-        except (ParseError, OSError) as error:
-            for process, log, _ in sessions.values():
-                process.kill()
-                process.wait()
-                log.close()
-            report.check(False, f"top: port slacks against the sign-off ({error})")
-            return
-        results = {}
-        for key, session in sessions.items():
+            results[key] = finish_session(session)
+        except ParseError as error:
+            results[key] = error
+
+    for mode, sdc in sdc_paths.items():
+        try:
+            check_references(report, f"{level}/{mode}", sdc, run, mode)
+        except (ParseError, ValueError, OSError) as error:
+            report.check(False, f"{level}/{mode}: port delays count from the sign-off's reference registers ({error})")
+        for corner, check, side in SLACK_CHECKS:
+            label = f"{level}/{mode} {corner.upper()}"
             try:
-                results[key] = finish_session(session)
-            except ParseError as error:
-                results[key] = error
-        for mode in sdc_paths:
-            for corner, check, side in SLACK_CHECKS:
-                label = f"top/{mode} {corner.upper()}"
-                try:
-                    if isinstance(results[mode, corner], ParseError):
-                        raise results[mode, corner]
-                    slacks, latencies = results[mode, corner]
-                    lost = [f"{clock} {edge}" for clock, values in sorted(latencies.items())
-                            for edge, value in zip(("rise", "fall"), values) if not value or value <= 0]
-                    report.check(not lost, f"{label}: every generated clock has a source latency with the delivered "
-                                 "constraints" + (f" (none at {', '.join(lost)})" if lost
-                                                  else f" ({', '.join(sorted(latencies)) or 'no such clock'})"))
-                    compare_slacks(report, label, check, slacks, *signoff_slacks(signoff, mode, corner, side))
-                except (ParseError, ValueError, OSError) as error:
-                    report.check(False, f"{label}: {check} slack against the sign-off ({error})")
+                if isinstance(results[mode, corner], ParseError):
+                    raise results[mode, corner]
+                slacks, latencies = results[mode, corner]
+                lost = [f"{clock} {edge}" for clock, values in sorted(latencies.items())
+                        for edge, value in zip(("rise", "fall"), values) if not value or value <= 0]
+                report.check(not lost, f"{label}: every generated clock has a source latency with the delivered "
+                             "constraints" + (f" (none at {', '.join(lost)})" if lost
+                                              else f" ({', '.join(sorted(latencies)) or 'no such clock'})"))
+                compare_slacks(report, label, check, slacks,
+                               *signoff_slacks(report, label, level, run, ports, mode, corner, side))
+            except (ParseError, ValueError, OSError) as error:
+                report.check(False, f"{label}: {check} slack against the sign-off ({error})")
 
 
-def compare_slacks(report, label, check, delivered, figures, timed, held):
+def compare_slacks(report, label, check, delivered, figures, held):
     missing = []
     higher = []
     closest = None
-    untimed = unlisted = compared = 0
+    untimed = 0
+    counts = {"input": 0, "output": 0}
     for port in sorted(set(delivered) | set(figures)):
         if port in held:
             continue
         if port not in delivered or port not in figures:
             missing.append(f"{port} ({'not in the delivered netlist' if port not in delivered else 'no sign-off port'})")
             continue
-        ours = delivered[port][1]
-        if ours is None and port not in timed:
+        direction, ours = delivered[port]
+        theirs = figures[port]
+        if ours is None and theirs is None:
             untimed += 1
-        elif ours is None or port not in timed:
+        elif ours is None or theirs is None:
             missing.append(f"{port} ({'untimed with the delivered constraints' if ours is None else 'untimed by the sign-off'})")
-        elif figures[port] is None:
-            unlisted += 1
         else:
-            compared += 1
-            excess = ours - figures[port]
+            counts[direction] += 1
+            excess = ours - theirs
             if closest is None or excess > closest[0]:
                 closest = (excess, port)
             if excess > handoff_sdc.RESOLUTION:
-                higher.append((excess, port, ours, figures[port]))
+                higher.append((excess, port, ours, theirs))
+    compared = sum(counts.values())
     report.check(not missing, f"{label}: every port is timed with the delivered constraints where the sign-off times it"
                  + (f" ({len(missing)} not, such as {'; '.join(missing[:SHOWN])})" if missing
-                    else f" ({compared + unlisted} timed, {untimed} untimed in both, {len(held)} held constant by "
-                         "the sign-off)"))
+                    else f" ({compared} timed, {untimed} untimed in both, {len(held)} held constant by the sign-off)"))
     worst = sorted(higher, reverse=True)[:SHOWN]
     report.check(not higher and compared > 0,
                  f"{label}: {check} slack with the delivered constraints no higher than the sign-off's"
                  + (f" ({len(higher)} of {compared} ports higher, worst: "
                     + "; ".join(f"{port} {ours:.3f} against {theirs:.3f} ps ({excess:+.3f})"
                                 for excess, port, ours, theirs in worst) + ")" if higher
-                    else f" ({compared} ports, closest {closest[1]} at {closest[0]:+.3f} ps, {unlisted} inputs "
-                         "without a path of their own in the sign-off's list)" if closest else " (no port compared)"))
+                    else f" ({compared} ports compared, {counts['input']} inputs and {counts['output']} outputs, "
+                         f"closest {closest[1]} at {closest[0]:+.3f} ps)" if closest else " (no port compared)"))
 
 
 def check_manifest(report, root):
@@ -1180,21 +1320,32 @@ def check_manifest(report, root):
     report.check(not wrong, "manifest: every sha256 matches" + (f" (not: {', '.join(wrong)})" if wrong else ""))
 
 
-def check_handoff(report, root, def_path, config_path, tech, signoff, work):
-    root = pathlib.Path(root)
+# The port slack comparison of each level: its sign-off run, its final DEF and its constraints
+def slack_levels(root, arguments, names, sdc=None):
+    runs = {"top": (arguments.signoff, arguments.def_path), "bank": (arguments.bank_signoff, arguments.bank_def)}
+    levels = {}
+    for level in names:
+        design = LEVELS[level]["design"]
+        paths = {mode: pathlib.Path((sdc or {}).get(mode, root / design / f"{design}_{mode}.sdc")) for mode in MODES}
+        levels[level] = (*runs[level], paths)
+    return levels
+
+
+def check_handoff(report, arguments, tech):
+    root = pathlib.Path(arguments.handoff)
     views = {}
     for level, folder in (("bank", "bpu_bank"), ("top", "bpu"), ("sensor", "droop_sensor")):
         design = LEVELS[level]["design"]
         base = root / folder
         netlist = base / (f"{design}.v")
         libs = {corner: base / f"{design}_{corner}.lib" for corner in CORNERS}
-        sdc = {} if level == "sensor" else {mode: base / f"{design}_{mode}.sdc" for mode in ("func", "shift")}
+        sdc = {} if level == "sensor" else {mode: base / f"{design}_{mode}.sdc" for mode in MODES}
         views[level] = check_level(report, level, netlist, base / f"{design}.lef", libs, tech, sdc)
 
     top_ports, top = views["top"]
     bank_ports, bank = views["bank"]
-    check_bumps(report, top, config_path)
-    check_free_m6(report, top, bank, bank_placements(def_path), tech)
+    check_bumps(report, top, arguments.config)
+    check_free_m6(report, top, bank, bank_placements(arguments.def_path), tech)
 
     # Netlist hierarchy of the top
     text = read_text(root / "bpu" / "bpu.v")
@@ -1207,8 +1358,7 @@ def check_handoff(report, root, def_path, config_path, tech, signoff, work):
     check_spef(report, root / "bpu_bank" / "bpu_bank.spef", "bpu_bank", bank_ports)
     check_gds(report, root / "bpu" / "bpu.gds", "bpu", top["size"], ["bpu_bank"])
     check_gds(report, root / "bpu_bank" / "bpu_bank.gds", "bpu_bank", bank["size"], [])
-    check_port_slacks(report, root, signoff, def_path,
-                      {mode: root / "bpu" / f"bpu_{mode}.sdc" for mode in ("func", "shift")}, work)
+    check_port_slacks(report, root, slack_levels(root, arguments, ("top", "bank")), arguments.ports, arguments.work)
     read_text(root / "partition_budgets.rst")
     report.check(True, "partition_budgets.rst is present")
     check_manifest(report, root)
@@ -1218,49 +1368,61 @@ def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and check their pins.")
     parser.add_argument("handoff", nargs="?", help="hand-off folder, checked whole")
     parser.add_argument("--def", dest="def_path", default="build/bpu/8_final.def", help="final DEF of the top")
+    parser.add_argument("--bank-def", default="build/bpu_bank/6_final.def", help="final DEF of the bank")
     parser.add_argument("--config", default="signoff/bpu.toml", help="sign-off configuration with the feed points")
     parser.add_argument("--tech", default=None, help="technology LEF with the spacing rules (default: the platform's "
                         "asap7_tech_1x_201209.lef under $FLOW_HOME)")
     parser.add_argument("--signoff", help="sign-off run folder of the top, whose port slacks the delivered "
                         "constraints may not exceed")
+    parser.add_argument("--bank-signoff", help="sign-off run folder of the bank, likewise")
+    parser.add_argument("--ports", help="folder of the port listings, the worst path of every port as each sign-off "
+                        "run times it")
     parser.add_argument("--work", help="folder for the timing sessions (default: a temporary one)")
-    parser.add_argument("--slack-only", action="store_true", help="compare the top's port slacks with the sign-off's "
-                        "and nothing else")
-    parser.add_argument("--run-only", action="store_true", help="check only that the sign-off run is of the layout "
-                        "given by --def and of the bank views in --bank-views")
+    parser.add_argument("--slack-only", action="store_true", help="compare the port slacks with the sign-off's and "
+                        "nothing else, of both levels or of the one given by --level")
+    parser.add_argument("--run-only", action="store_true", help="check only that the sign-off runs given are of the "
+                        "layouts given by --def and --bank-def, and the top's of the bank views in --bank-views")
     parser.add_argument("--bank-views", help="folder of the bank's Liberty views, with --run-only")
     parser.add_argument("--level", choices=sorted(LEVELS), help="check one level's views only")
     parser.add_argument("--netlist", help="netlist of the level")
     parser.add_argument("--lef", help="LEF abstract of the level")
     parser.add_argument("--lib", nargs=3, metavar=("SS", "TT", "FF"), help="Liberty of the three corners")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of one mode; "
-                        "with --slack-only, they take the place of the top's delivered constraints")
+                        "with --slack-only, they take the place of the level's delivered constraints")
     arguments = parser.parse_args()
 
     sdc = {}
     for entry in arguments.sdc:
         mode, _, path = entry.partition("=")
-        if mode not in ("func", "shift") or not path:
+        if mode not in MODES or not path:
             parser.error(f"--sdc takes func=FILE or shift=FILE, not '{entry}'")
         sdc[mode] = path
     if arguments.slack_only and not arguments.handoff:
         parser.error("--slack-only needs a hand-off folder")
-    if arguments.run_only and not (arguments.signoff and arguments.bank_views):
-        parser.error("--run-only needs --signoff and --bank-views")
-    if sdc and not (arguments.level or arguments.slack_only):
-        parser.error("--sdc goes with --level or --slack-only")
+    if arguments.slack_only and arguments.level not in (None, "top", "bank"):
+        parser.error("--slack-only compares the top or the bank")
+    if arguments.run_only and not (arguments.signoff or arguments.bank_signoff):
+        parser.error("--run-only needs --signoff or --bank-signoff")
+    if arguments.run_only and arguments.signoff and not arguments.bank_views:
+        parser.error("--run-only with --signoff needs --bank-views")
+    if sdc and not (arguments.level or arguments.slack_only) or sdc and arguments.slack_only and not arguments.level:
+        parser.error("--sdc goes with --level, with or without --slack-only")
 
     report = Report()
     try:
         if arguments.run_only:
-            try:
-                check_signoff_run(report, arguments.bank_views, arguments.signoff, arguments.def_path)
-            except OSError as error:
-                raise ParseError(f"the sign-off run {arguments.signoff} is of the layout ({error})") from None
+            for level, run, def_path in (("top", arguments.signoff, arguments.def_path),
+                                         ("bank", arguments.bank_signoff, arguments.bank_def)):
+                if run is None:
+                    continue
+                try:
+                    check_signoff_run(report, level, run, def_path, arguments.bank_views)
+                except OSError as error:
+                    report.check(False, f"{level}: the sign-off run {run} is of the layout ({error})")
         elif arguments.slack_only:
             root = pathlib.Path(arguments.handoff)
-            check_port_slacks(report, root, arguments.signoff, arguments.def_path,
-                              sdc or {mode: root / "bpu" / f"bpu_{mode}.sdc" for mode in ("func", "shift")},
+            names = (arguments.level,) if arguments.level else ("top", "bank")
+            check_port_slacks(report, root, slack_levels(root, arguments, names, sdc), arguments.ports,
                               arguments.work)
         else:
             tech_path = arguments.tech
@@ -1276,8 +1438,7 @@ def main():
                 check_level(report, arguments.level, arguments.netlist, arguments.lef,
                             dict(zip(("ss", "tt", "ff"), arguments.lib)), tech, sdc)
             elif arguments.handoff:
-                check_handoff(report, arguments.handoff, arguments.def_path, arguments.config, tech,
-                              arguments.signoff, arguments.work)
+                check_handoff(report, arguments, tech)
             else:
                 parser.error("give a hand-off folder or --level")
     except ParseError as error:

@@ -196,25 +196,6 @@ def exception_lines(flow):
     return lines
 
 
-# How the timer that read the committed constraints takes the reference register's clock for an
-# output, by the edge that an output's -max delay counts from. OpenSTA takes it as for an input.
-# The other timer takes it as a capture clock, with clock reconvergence credit on its path.
-OUTPUT_EDGES = {
-    "late": "The timer takes that register's clock late for a -max delay and early for a -min delay.",
-    "early": "The timer takes that register's clock late for an input's -max and an output's -min delay, and "
-             "early for the other two. It also gives an output path clock reconvergence credit on that register's "
-             "clock path, which a figure cannot carry, so an output's slack may read lower than theirs by up to the "
-             "register's spread.",
-}
-
-
-# The arrival at the reference register that a port delay counts from
-def reference_edge(command, side, outputs):
-    if command == "set_input_delay" or outputs == "late":
-        return "late" if side == "-max" else "early"
-    return "early" if side == "-max" else "late"
-
-
 # Round a figure to the tighter side, up for -max and down for -min, so that no slack reads higher
 def tighter(figure, side):
     steps = round(figure / STEP, 6)
@@ -282,8 +263,9 @@ def generate(arguments):
             explanation = (f"Every port delay is a figure in ps. It counts from the clock arrival at the one of "
                            f"{owner} nearest their mean arrival, which the committed constraints name as their "
                            f"reference pin, at {late_corner} for -max and at {early_corner} for -min. "
-                           f"{OUTPUT_EDGES[arguments.outputs]} An input's figure is its budget plus the arrival, and "
-                           "an output's its budget less it, rounded to the tighter tenth of a ps.")
+                           "The timer takes that register's clock late for a -max delay and early for a -min delay. "
+                           "An input's figure is its budget plus the arrival, and an output's its budget less it, "
+                           "rounded to the tighter tenth of a ps.")
             if any(late[clock]["spread"] for clock in port_clocks if clock in late):
                 explanation += (" On a generated clock the committed constraints also give an input clock "
                                 "reconvergence credit, up to the spread of that clock's arrival at its source pin, on "
@@ -355,7 +337,7 @@ def generate(arguments):
             if clock not in arrivals:
                 raise GenerateError(f"no arrival of {clock} at {corner}")
 
-            edge = reference_edge(command, side, arguments.outputs)
+            edge = "late" if side == "-max" else "early"
             arrival = arrivals[clock][edge]
             figure = float(budget) + arrival if command == "set_input_delay" else float(budget) - arrival
             rest[rest.index(side) + 1] = f"{tighter(figure, side):.1f}"
@@ -455,9 +437,7 @@ def selects(objects, port, direction, clock_ports):
 # Compare the port slacks of the committed constraints, as the layout flow reads them, with the
 # hand-off's. Both count from the same arrival at the reference register, so a port's slack must
 # be equal, less one step of rounding, but for the clock reconvergence credit of the committed
-# constraints. An input on a generated clock may lose up to the clock's spread at its source, and
-# where the timer takes an output's reference clock as a capture clock, an output may lose up to
-# the register's spread.
+# constraints. An input on a generated clock may lose up to the clock's spread at its source.
 def compare(arguments):
     def read(path):
         slacks = {}
@@ -507,10 +487,7 @@ def compare(arguments):
             continue
         timed += 1
         change = float(b) - float(a)
-        if direction == "input":
-            low = -STEP - clock["spread"]
-        else:
-            low = -STEP - (clock["late"] - clock["early"] if arguments.outputs == "early" else 0.0)
+        low = -STEP - (clock["spread"] if direction == "input" else 0.0)
         highest = max(highest, change)
         lowest[direction] = min(lowest[direction], change)
         if change > RESOLUTION or change < low - RESOLUTION:
@@ -533,8 +510,6 @@ def main():
     write.add_argument("--late", required=True, help="clock arrivals of the corner for -max delays")
     write.add_argument("--early", required=True, help="clock arrivals of the corner for -min delays")
     write.add_argument("--out", required=True)
-    write.add_argument("--outputs", choices=sorted(OUTPUT_EDGES), required=True, help="edge of the reference "
-                       "register's clock that the timer counts an output's -max delay from")
     check = commands.add_parser("compare", help="compare the port slacks of both sets of constraints")
     check.add_argument("flow_slack", help="port slacks of the committed constraints")
     check.add_argument("handoff_slack", help="port slacks of the hand-off constraints")
@@ -542,7 +517,6 @@ def main():
     check.add_argument("--arrivals", required=True, help="clock arrivals of the corner")
     check.add_argument("--check", choices=["setup", "hold"], required=True)
     check.add_argument("--label", required=True)
-    check.add_argument("--outputs", choices=sorted(OUTPUT_EDGES), required=True, help="as for write")
     arguments = parser.parse_args()
 
     try:

@@ -7,22 +7,22 @@ set work $::env(HANDOFF_WORK)/constraints
 set corner [dict get {ss SS tt TT ff FF} $view]
 file mkdir $work
 
-# Load one corner of the finished layout with its delivered parasitics. The top is read from its
-# DEF, as the sign-off reads it, because its port budget helper picks the reference registers
-# from arrivals that agree to a hundredth of a ps, and only this reading picks the sign-off's.
+# Load one corner of the finished layout with its delivered parasitics, the sign-off's own
+# extraction. Each level is read from its DEF, as the sign-off reads it, because the port budget
+# helper picks the reference registers from arrivals that agree to a hundredth of a ps, and only
+# this reading picks the sign-off's.
 if {$level eq "top"} {
     source flow/bpu/settings.tcl
-    set_thread_count 2
-    foreach lef $lef_files { read_lef $lef }
-    foreach lib [corner_libraries $corner] { read_liberty $lib }
-    read_def $build/8_final.def
-    read_spef $::env(HANDOFF_WORK)/bpu.spef
+    set layout $build/8_final.def
 } else {
     source flow/bpu_bank/config.tcl
-    set_thread_count 2
-    load_design $build/6_final.odb $corner
-    read_spef $build/6_final.spef
+    set layout $build/6_final.def
 }
+set_thread_count 2
+foreach lef $lef_files { read_lef $lef }
+foreach lib [corner_libraries $corner] { read_liberty $lib }
+read_def $layout
+read_spef $::env(HANDOFF_WORK)/$design.spef
 set ::clock_tree_built 1
 
 # Read either the hand-off constraints, or the committed ones as the layout flow applies them
@@ -31,6 +31,18 @@ if {[info exists ::env(HANDOFF_SDC)]} {
     read_sdc $::env(HANDOFF_SDC)
 } elseif {$mode eq "func"} {
     set label flow
+
+    # Run the body of with_output_to_variable in the caller's frame. OpenROAD runs it in a frame
+    # of its own, where the bank's read_constraints loses its variables and reads nothing, with
+    # the error swallowed.
+    rename with_output_to_variable {}
+    proc with_output_to_variable {name body} {
+        upvar 1 $name text
+        sta::redirect_string_begin
+        set status [catch {uplevel 1 $body} result]
+        set text [sta::redirect_string_end]
+        return -code $status $result
+    }
     read_constraints
 } else {
     set label flow
