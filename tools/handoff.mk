@@ -11,9 +11,18 @@ HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # Environment of the stage scripts on the top
 HANDOFF_TOP_ENV := TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_WORK)
 
+# Copy a sign-off run's extraction with a header line. The run must give every corner the same
+# parasitics, because one file is delivered.
+define copy_parasitics
+	@for spef in $(wordlist 2,3,$(1)); do \
+		cmp -s $(firstword $(1)) $$spef || { echo "handoff: $$spef differs from the slow corner's"; exit 1; }; \
+	done
+	{ echo "// Copied from $(firstword $(1)), the sign-off's extraction of $(2); do not edit."; \
+		cat $(firstword $(1)); } > $(3)
+endef
+
 # Top parasitics, the sign-off's own extraction of the final DEF, since laypnr's leaves out via
-# resistance. The run must be of this layout and give every corner the same parasitics, because
-# one file is delivered. No rule here starts a sign-off.
+# resistance. The run must be of this layout. No rule here starts a sign-off.
 HANDOFF_SIGNOFF ?= build/signoff-top
 HANDOFF_SIGNOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef)
 HANDOFF_EXTRACT_KEY := $(call content_key,$(HANDOFF_SIGNOFF)/report.json,$(FINAL_TOP_KEY))
@@ -23,11 +32,48 @@ $(HANDOFF_EXTRACT): $(FINAL_TOP) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOF
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
 	python3 scripts/check_handoff.py --run-only --signoff $(HANDOFF_SIGNOFF) --def $(TOP)/8_final.def \
 		--bank-views $(BANK)/views
-	@for spef in $(wordlist 2,3,$(HANDOFF_SIGNOFF_SPEF)); do \
-		cmp -s $(firstword $(HANDOFF_SIGNOFF_SPEF)) $$spef || { echo "handoff: $$spef differs from the slow corner's"; exit 1; }; \
+	$(call copy_parasitics,$(HANDOFF_SIGNOFF_SPEF),$(TOP)/8_final.def,$(HANDOFF_WORK)/bpu.spef)
+	touch $@
+
+# Bank parasitics, likewise from the bank's own sign-off run of its final DEF
+HANDOFF_BANK_SIGNOFF ?= build/signoff-bank
+HANDOFF_BANK_SIGNOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_BANK_SIGNOFF)/parasitics/$(corner).spef)
+HANDOFF_BANK_EXTRACT_KEY := $(call content_key,$(HANDOFF_BANK_SIGNOFF)/report.json,$(FINAL_BANK_KEY))
+HANDOFF_BANK_EXTRACT := $(HANDOFF_STAMPS)/bank-extract-$(HANDOFF_BANK_EXTRACT_KEY)
+$(HANDOFF_BANK_EXTRACT): $(FINAL_BANK) $(HANDOFF_BANK_SIGNOFF)/report.json $(HANDOFF_BANK_SIGNOFF_SPEF)
+	@rm -f $(HANDOFF_STAMPS)/bank-extract-*
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
+	python3 scripts/check_handoff.py --run-only --bank-signoff $(HANDOFF_BANK_SIGNOFF) --bank-def $(BANK)/6_final.def
+	$(call copy_parasitics,$(HANDOFF_BANK_SIGNOFF_SPEF),$(BANK)/6_final.def,$(HANDOFF_WORK)/bpu_bank.spef)
+	touch $@
+
+# Every port's worst path as each sign-off run times it, from the run's own layout, extraction
+# and Liberty. The runs list the worst path of each endpoint only, which leaves some inputs
+# without a path of their own, and the read-back check compares every port with these listings
+# once they agree with the run's list. Four sessions run at a time.
+HANDOFF_PORTS_KEY := $(call content_key,$(HANDOFF_FLOW)/signoff_ports.tcl $(TOP_SDC_FILES) $(BANK_SDC) \
+	$(HANDOFF_SIGNOFF)/report.json $(HANDOFF_BANK_SIGNOFF)/report.json,$(HANDOFF_EXTRACT_KEY) $(HANDOFF_BANK_EXTRACT_KEY))
+HANDOFF_PORTS := $(HANDOFF_STAMPS)/ports-$(HANDOFF_PORTS_KEY)
+$(HANDOFF_PORTS): $(HANDOFF_EXTRACT) $(HANDOFF_BANK_EXTRACT)
+	@rm -f $(HANDOFF_STAMPS)/ports-*
+	@rm -rf $(HANDOFF_WORK)/ports
+	@mkdir -p $(HANDOFF_WORK)/ports
+	@for entry in bpu:$(HANDOFF_SIGNOFF) bpu_bank:$(HANDOFF_BANK_SIGNOFF); do \
+		IFS=: read -r design run <<< "$$entry"; \
+		sessions=(); \
+		for mode in func shift; do \
+			for corner in SS FF; do \
+				stem=$(HANDOFF_WORK)/ports/$${design}_$${mode}_$$corner; \
+				echo "handoff: every port of $$design $$mode at $$corner, as $$run times it"; \
+				MODE=$$mode CORNER=$$corner SIGNOFF_RUN=$$run PORTS_OUT=$$stem.ports \
+					$(OPENROAD) -no_init -exit $(HANDOFF_FLOW)/signoff_ports.tcl > $$stem.log 2>&1 & \
+				sessions+=($$!); \
+			done; \
+		done; \
+		failed=0; \
+		for session in $${sessions[@]}; do wait $$session || failed=1; done; \
+		test $$failed = 0 || { echo "handoff: a port listing of $$design failed, see $(HANDOFF_WORK)/ports"; exit 1; }; \
 	done
-	{ echo "// Copied from $(firstword $(HANDOFF_SIGNOFF_SPEF)), the sign-off's extraction of $(TOP)/8_final.def; do not edit."; \
-		cat $(firstword $(HANDOFF_SIGNOFF_SPEF)); } > $(HANDOFF_WORK)/bpu.spef
 	touch $@
 
 # Top abstract with its bump pins and open signal pins
@@ -64,47 +110,44 @@ $(HANDOFF_BANK_ABSTRACT): $(VIEWS_BANK)
 
 # Constraints of both levels with every port delay as a figure. Each mode is read as the layout
 # flow reads it, at SS for the -max delays and at FF for the -min ones, and the written
-# constraints are then timed again and compared port by port. The top is read from its DEF in
-# OpenROAD, as the sign-off reads it, because in laypnr the port budget helper picks other
-# reference registers than the sign-off's and an output delay counts from the other edge of the
-# reference clock. The bank stays in laypnr, because in OpenROAD its read_constraints reads
-# nothing: with_output_to_variable runs the body outside the proc there, and swallows the error on
-# the unset variable. The last field is the edge that the timer counts an output's -max delay from.
-HANDOFF_SDC_LEVELS := top:bpu:$(TOP)/8_final.def:late bank:bpu_bank:$(BANK)/6_final.odb:early
-HANDOFF_TIMER_top := $(OPENROAD) -no_init -exit
-HANDOFF_TIMER_bank := $(LAYOUT)
+# constraints are then timed again and compared port by port. Both levels are read from their
+# DEF with the sign-off's parasitics in OpenROAD, as the sign-off reads them, because in laypnr
+# the port budget helper picks other reference registers than the sign-off's and an output delay
+# counts from the other edge of the reference clock.
+HANDOFF_SDC_LEVELS := top:bpu:$(TOP)/8_final.def bank:bpu_bank:$(BANK)/6_final.def
+HANDOFF_TIMER := $(OPENROAD) -no_init -exit
 HANDOFF_CONSTRAINTS_KEY := $(call content_key,$(TOP_COMMON) $(BANK_COMMON) $(TOP_SDC_FILES) $(BANK_SDC) \
-	$(SENSOR_VIEWS) $(HANDOFF_FLOW)/constraints.tcl scripts/handoff_sdc.py,$(HANDOFF_EXTRACT_KEY) $(VIEWS_BANK_KEY))
+	$(SENSOR_VIEWS) $(HANDOFF_FLOW)/constraints.tcl scripts/handoff_sdc.py,$(HANDOFF_EXTRACT_KEY) \
+	$(HANDOFF_BANK_EXTRACT_KEY) $(VIEWS_BANK_KEY))
 HANDOFF_CONSTRAINTS := $(HANDOFF_STAMPS)/constraints-$(HANDOFF_CONSTRAINTS_KEY)
-$(HANDOFF_CONSTRAINTS): $(HANDOFF_EXTRACT) $(VIEWS_BANK)
+$(HANDOFF_CONSTRAINTS): $(HANDOFF_EXTRACT) $(HANDOFF_BANK_EXTRACT) $(VIEWS_BANK)
 	@rm -f $(HANDOFF_STAMPS)/constraints-*
 	@rm -rf $(HANDOFF_WORK)/constraints
 	@mkdir -p $(HANDOFF_WORK)/constraints $(HANDOFF_WORK)/logs
 	@for entry in $(HANDOFF_SDC_LEVELS); do \
-		IFS=: read -r level design layout outputs <<< "$$entry"; \
-		timer="$(HANDOFF_TIMER_top)"; test $$level = top || timer="$(HANDOFF_TIMER_bank)"; \
+		IFS=: read -r level design layout <<< "$$entry"; \
 		for mode in func shift; do \
 			stem=$(HANDOFF_WORK)/constraints/$${design}_$$mode; \
 			for view in ss ff; do \
 				echo "handoff: $$design $$mode at $$view, as the layout flow reads it"; \
-				LEVEL=$$level MODE=$$mode VIEW=$$view $(HANDOFF_TOP_ENV) $$timer $(HANDOFF_FLOW)/constraints.tcl \
+				LEVEL=$$level MODE=$$mode VIEW=$$view $(HANDOFF_TOP_ENV) $(HANDOFF_TIMER) $(HANDOFF_FLOW)/constraints.tcl \
 					> $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$$view.log 2>&1 || exit 1; \
 				grep '^constraints: .*arrives' $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$$view.log; \
 			done; \
 			python3 scripts/handoff_sdc.py write constraints/$${design}_$$mode.sdc --level $$level --layout $$layout \
 				--flow $${stem}_ss_flow.sdc --late $${stem}_ss_flow.arrival --early $${stem}_ff_flow.arrival \
-				--outputs $$outputs --out $(HANDOFF_WORK)/$${design}_$$mode.sdc || exit 1; \
+				--out $(HANDOFF_WORK)/$${design}_$$mode.sdc || exit 1; \
 			for view in ss ff; do \
 				echo "handoff: $$design $$mode at $$view, with the written constraints"; \
 				LEVEL=$$level MODE=$$mode VIEW=$$view HANDOFF_SDC=$(HANDOFF_WORK)/$${design}_$$mode.sdc $(HANDOFF_TOP_ENV) \
-					$$timer $(HANDOFF_FLOW)/constraints.tcl > $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$${view}_handoff.log \
+					$(HANDOFF_TIMER) $(HANDOFF_FLOW)/constraints.tcl > $(HANDOFF_WORK)/logs/constraints_$${design}_$${mode}_$${view}_handoff.log \
 					2>&1 || exit 1; \
 			done; \
 			python3 scripts/handoff_sdc.py compare $${stem}_ss_flow.slack $${stem}_ss_handoff.slack --check setup \
-				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ss_flow.arrival --outputs $$outputs \
+				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ss_flow.arrival \
 				--label "$$design/$$mode SS" || exit 1; \
 			python3 scripts/handoff_sdc.py compare $${stem}_ff_flow.slack $${stem}_ff_handoff.slack --check hold \
-				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ff_flow.arrival --outputs $$outputs \
+				--sdc $(HANDOFF_WORK)/$${design}_$$mode.sdc --arrivals $${stem}_ff_flow.arrival \
 				--label "$$design/$$mode FF" || exit 1; \
 		done; \
 	done 2>&1 | tee $(HANDOFF_WORK)/logs/constraints.log
@@ -122,7 +165,7 @@ HANDOFF_FILES := \
 	bpu_bank/bpu_bank.lef:handoff-bank-abstract:$(HANDOFF_WORK)/bpu_bank.lef \
 	$(foreach view,ss tt ff,bpu_bank/bpu_bank_$(view).lib:views-bank:$(BANK)/views/bpu_bank_$(view).lib) \
 	bpu_bank/bpu_bank.v:final-bank:$(BANK)/6_final.v \
-	bpu_bank/bpu_bank.spef:final-bank:$(BANK)/6_final.spef \
+	bpu_bank/bpu_bank.spef:signoff-parasitics-bank:$(HANDOFF_WORK)/bpu_bank.spef \
 	$(foreach mode,func shift,bpu_bank/bpu_bank_$(mode).sdc:handoff-constraints:$(HANDOFF_WORK)/bpu_bank_$(mode).sdc) \
 	$(foreach view,$(SENSOR_VIEWS),droop_sensor/$(notdir $(view)):committed:$(view)) \
 	droop_sensor/droop_sensor.v:committed:views/sim/droop_sensor.v \
@@ -136,16 +179,18 @@ HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(wildcard $(HANDOFF_FLOW)/*)
 HANDOFF_BANK_OWN_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(addprefix $(HANDOFF_FLOW)/,bank_abstract.tcl pin_access.tcl) \
 	tools/handoff.mk)
 HANDOFF_SIGNOFF_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) signoff/bpu.toml tools/handoff.mk)
+HANDOFF_BANK_SIGNOFF_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) signoff/bpu_bank.toml tools/handoff.mk)
 HANDOFF_STAGES := final-bank:BANK gds-bank:BANK views-bank:BANK final-top:TOP gds-top:TOP \
-	signoff-parasitics:SIGNOFF handoff-abstract:OWN handoff-timing:OWN handoff-constraints:OWN handoff-bank-abstract:BANK_OWN
+	signoff-parasitics:SIGNOFF signoff-parasitics-bank:BANK_SIGNOFF handoff-abstract:OWN handoff-timing:OWN \
+	handoff-constraints:OWN handoff-bank-abstract:BANK_OWN
 
 # Assembly and manifest. The commit is part of the key, since the manifest records it.
 HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(GDS_TOP_KEY) \
 	$(GDS_BANK_KEY) $(VIEWS_BANK_KEY) $(HANDOFF_ABSTRACT_KEY) $(HANDOFF_TIMING_KEY) $(HANDOFF_BANK_ABSTRACT_KEY) \
-	$(HANDOFF_CONSTRAINTS_KEY) $(shell git rev-parse HEAD 2>/dev/null))
+	$(HANDOFF_BANK_EXTRACT_KEY) $(HANDOFF_CONSTRAINTS_KEY) $(shell git rev-parse HEAD 2>/dev/null))
 HANDOFF_STAMP := $(HANDOFF_STAMPS)/handoff-$(HANDOFF_KEY)
 $(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_BANK_ABSTRACT) \
-		$(HANDOFF_CONSTRAINTS)
+		$(HANDOFF_BANK_EXTRACT) $(HANDOFF_CONSTRAINTS)
 	@test -z "$(BANK_VIEWS)" || { echo "handoff: the hand-off takes the bank's own views, not BANK_VIEWS"; exit 1; }
 	@rm -f $(HANDOFF_STAMPS)/handoff-*
 	rm -rf $(HANDOFF)
@@ -165,17 +210,19 @@ $(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HAN
 			TOP) echo "$$stage $(HANDOFF_TOP_INPUTS)" ;; \
 			OWN) echo "$$stage $(HANDOFF_OWN_INPUTS)" ;; \
 			SIGNOFF) echo "$$stage $(HANDOFF_SIGNOFF_INPUTS)" ;; \
+			BANK_SIGNOFF) echo "$$stage $(HANDOFF_BANK_SIGNOFF_INPUTS)" ;; \
 			BANK_OWN) echo "$$stage $(HANDOFF_BANK_OWN_INPUTS)" ;; \
 		esac >> $(HANDOFF_WORK)/stages.txt; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF) --stages $(HANDOFF_WORK)/stages.txt --files $(HANDOFF_WORK)/files.txt \
-		--release 1.2 --top $(TOP)
+		--release 1.3 --top $(TOP) --bank $(BANK) --signoff $(HANDOFF_SIGNOFF) --bank-signoff $(HANDOFF_BANK_SIGNOFF)
 	touch $@
 
 # Read the views back and time the delivered constraints against the sign-off's port slacks
-HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(TOP)/8_final.def --config signoff/bpu.toml \
-	--tech $(HANDOFF_TECH_LEF) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_WORK)/slack
-handoff: $(HANDOFF_STAMP)
+HANDOFF_RUNS = --signoff $(HANDOFF_SIGNOFF) --bank-signoff $(HANDOFF_BANK_SIGNOFF) --ports $(HANDOFF_WORK)/ports
+HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(TOP)/8_final.def --bank-def $(BANK)/6_final.def \
+	--config signoff/bpu.toml --tech $(HANDOFF_TECH_LEF) $(HANDOFF_RUNS) --work $(HANDOFF_WORK)/slack
+handoff: $(HANDOFF_STAMP) $(HANDOFF_PORTS)
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
 
 check-handoff:
@@ -185,13 +232,13 @@ check-handoff:
 # The check on its bad cases: the delivered bank abstract with one pin moved to the west edge and
 # one output turned into an input in the fast view, release 1.0's bank abstract, whose
 # obstructions cover its pins, bank constraints that source the sign-off's port budget script
-# and lack a port's delays, bank shift constraints that hold scan_en, and the top's constraints
-# as release 1.1 wrote them, with every budget counted from the mean clock arrival and scan_en
-# held in the shift mode
+# and lack a port's delays, bank shift constraints that hold scan_en, the top's constraints as
+# release 1.1 wrote them, with every budget counted from the mean clock arrival and scan_en held
+# in the shift mode, and bank constraints with the -max input delay of rst_n 30 ps smaller
 HANDOFF_CASE := $(HANDOFF_WORK)/case
 HANDOFF_CASE_BANK = python3 scripts/check_handoff.py --level bank --netlist $(BANK)/6_final.v --tech $(HANDOFF_TECH_LEF)
 HANDOFF_CASE_V11 := $(HANDOFF_CASE)/v1.1
-handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS) $(HANDOFF_STAMP)
+handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CONSTRAINTS) $(HANDOFF_STAMP) $(HANDOFF_PORTS)
 	@mkdir -p $(HANDOFF_CASE)
 	sed -f tests/cases/handoff_bad/move_pin.sed $(HANDOFF_WORK)/bpu_bank.lef > $(HANDOFF_CASE)/bpu_bank.lef
 	cmp -s $(HANDOFF_WORK)/bpu_bank.lef $(HANDOFF_CASE)/bpu_bank.lef && { echo "move_pin.sed changed nothing"; exit 1; } || true
@@ -245,5 +292,18 @@ handoff-case: $(VIEWS_BANK) $(FINAL_BANK) $(HANDOFF_BANK_ABSTRACT) $(HANDOFF_CON
 		'FAIL  top/shift SS: every port is timed with the delivered constraints where the sign-off times it' \
 		'FAIL  top/shift SS: setup slack with the delivered constraints no higher than the sign-off.s \([0-9]+ of [0-9]+ ports higher, worst: axi_' \
 		'FAIL  top/shift FF: hold slack with the delivered constraints no higher than the sign-off.s' \
-		-- python3 scripts/check_handoff.py $(HANDOFF) --slack-only --sdc func=$(HANDOFF_CASE_V11)/bpu_func.sdc \
-		--sdc shift=$(HANDOFF_CASE_V11)/bpu_shift.sdc --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_CASE_V11)/slack
+		-- python3 scripts/check_handoff.py $(HANDOFF) --slack-only --level top --sdc func=$(HANDOFF_CASE_V11)/bpu_func.sdc \
+		--sdc shift=$(HANDOFF_CASE_V11)/bpu_shift.sdc $(HANDOFF_RUNS) --work $(HANDOFF_CASE_V11)/slack
+	@rm -rf $(HANDOFF_CASE)/bank_slack
+	@mkdir -p $(HANDOFF_CASE)/bank_slack
+	awk -f tests/cases/handoff_bad/smaller_input_delay.awk $(HANDOFF_WORK)/bpu_bank_func.sdc \
+		> $(HANDOFF_CASE)/bank_slack/bpu_bank_func.sdc
+	cmp -s $(HANDOFF_WORK)/bpu_bank_func.sdc $(HANDOFF_CASE)/bank_slack/bpu_bank_func.sdc \
+		&& { echo "smaller_input_delay.awk changed nothing"; exit 1; } || true
+	bash tools/verify/expect_failure.sh $(HANDOFF_CASE)/bank_slack.log \
+		'FAIL  bank/func SS: setup slack with the delivered constraints no higher than the sign-off.s \(1 of [0-9]+ ports higher, worst: rst_n [-0-9.]+ against [-0-9.]+ ps \(\+(29|30)\.' \
+		'PASS  bank/func: port delays count from the sign-off.s reference registers' \
+		'PASS  bank/func FF: hold slack with the delivered constraints no higher than the sign-off.s' \
+		'PASS  bank/shift SS: setup slack with the delivered constraints no higher than the sign-off.s' \
+		-- python3 scripts/check_handoff.py $(HANDOFF) --slack-only --level bank \
+		--sdc func=$(HANDOFF_CASE)/bank_slack/bpu_bank_func.sdc $(HANDOFF_RUNS) --work $(HANDOFF_CASE)/bank_slack
