@@ -137,7 +137,7 @@ synth-count: $(foreach depth,$(COUNT_DEPTHS),$(COUNT_$(depth)))
 	@for depth in $(COUNT_DEPTHS); do echo "FILL_DEPTH $$depth"; cat $(BANK)/count/depth_$$depth/counts.txt; done
 
 # Bank floorplan
-FLOORPLAN_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pdn.tcl scan.tcl pins.tcl),$(SYNTH_BANK_KEY))
+FLOORPLAN_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pdn.tcl scan.tcl spares.tcl pins.tcl),$(SYNTH_BANK_KEY))
 FLOORPLAN_BANK := $(STAMPS)/floorplan-bank-$(FLOORPLAN_BANK_KEY)
 floorplan-bank: $(FLOORPLAN_BANK)
 $(FLOORPLAN_BANK): $(SYNTH_BANK)
@@ -161,7 +161,7 @@ check-floorplan-bank: $(PLACE_BANK)
 	$(OPENROAD) -exit -no_init -python scripts/check_floorplan.py --level bank --def $(BANK)/3_detail_place.def
 
 # Bank clock tree and the repairs after it
-CTS_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,cts.tcl report.tcl),$(PLACE_BANK_KEY))
+CTS_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,cts.tcl report.tcl scan.tcl spares.tcl),$(PLACE_BANK_KEY))
 CTS_BANK := $(STAMPS)/cts-bank-$(CTS_BANK_KEY)
 cts-bank: $(CTS_BANK)
 $(CTS_BANK): $(PLACE_BANK)

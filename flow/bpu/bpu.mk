@@ -39,7 +39,7 @@ top_stage = $(call logged,$(TOP_BANK_ENV) $(LAYOUT) $(TOP_FLOW)/$(1),$(TOP)/logs
 
 # Top floorplan: outline, banks, sensor, blockages, taps, pins and scan flops
 FLOORPLAN_TOP_KEY := $(call content_key,$(TOP_COMMON) $(TOP_SDC_FILES) $(SENSOR_VIEWS) \
-	$(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl) $(BANK_FLOW)/scan.tcl,$(SYNTH_TOP_KEY) $(TOP_BANK_KEY))
+	$(addprefix $(TOP_FLOW)/,floorplan.tcl pins.tcl) $(BANK_FLOW)/scan.tcl $(BANK_FLOW)/spares.tcl,$(SYNTH_TOP_KEY) $(TOP_BANK_KEY))
 FLOORPLAN_TOP := $(STAMPS)/floorplan-top-$(FLOORPLAN_TOP_KEY)
 floorplan-top: $(FLOORPLAN_TOP)
 $(FLOORPLAN_TOP): $(SYNTH_TOP) $(TOP_BANK_STEP)
@@ -70,7 +70,7 @@ $(PLACE_TOP): $(POWER_GRID_TOP)
 	touch $@
 
 # Clock tree, timing repair after it and hold repair
-CLOCK_TREE_TOP_KEY := $(call content_key,$(TOP_COMMON) $(TOP_FLOW)/clock_tree.tcl,$(PLACE_TOP_KEY))
+CLOCK_TREE_TOP_KEY := $(call content_key,$(TOP_COMMON) $(TOP_FLOW)/clock_tree.tcl $(BANK_FLOW)/scan.tcl $(BANK_FLOW)/spares.tcl,$(PLACE_TOP_KEY))
 CLOCK_TREE_TOP := $(STAMPS)/clock-tree-top-$(CLOCK_TREE_TOP_KEY)
 clock-tree-top: $(CLOCK_TREE_TOP)
 $(CLOCK_TREE_TOP): $(PLACE_TOP)

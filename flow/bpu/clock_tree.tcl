@@ -2,13 +2,17 @@
 
 source flow/bpu/settings.tcl
 source flow/bpu/report.tcl
+source flow/bpu_bank/scan.tcl
+source flow/bpu_bank/spares.tcl
 load_design $build/4_detail_place.odb $timing_corners
 bar_cells
 estimate_parasitics -placement
 
 # Build the tree from the south pin. The banks' clock pins count with the
 # insertion delay that their timing views give, so the tree reaches them early.
+set spare_flops [detach_spare_clocks]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+attach_spare_clocks $spare_flops
 set_propagated_clock [all_clocks]
 
 # Move the root buffer to the foot of the center channel and the buffer that it
@@ -31,6 +35,9 @@ foreach level {foot head} y [list [expr {[$west yMin] - [ord::microns_to_dbu $tr
 }
 puts "clock tree: trunk [join $trunk { and }] in the center channel"
 detailed_placement
+
+# Stitch the top's share of each chain again by clock leaf
+for {set chain 0} {$chain < $scan_chains} {incr chain} { restitch_chain "scan_in\[$chain\]" }
 estimate_parasitics -placement
 
 # Read the constraints again, so the port budgets count from the tree's mean arrival

@@ -197,6 +197,11 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Scan flops
 swap_scan_flops
 
+# Spare cells, fixed on their grid over the spine, the west strip and the south margin before any
+# logic is placed
+source flow/bpu_bank/spares.tcl
+place_spare_cells $spare_pitch $spare_reach $clock_port
+
 report_design_area
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

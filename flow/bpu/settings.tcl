@@ -190,6 +190,11 @@ set trunk_foot_clearance 12.0
 set trunk_head_clearance 4.5
 set hold_margin 10
 
+# Spare cells: a module within this reach of every row of the core
+set spare_pitch 28.0
+set spare_reach 20.0
+set spare_clock_buffer BUFx4_ASAP7_75t_L
+
 # Timing corners of the flow after placement
 set timing_corners {SS FF}
 

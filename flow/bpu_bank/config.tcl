@@ -94,6 +94,11 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # clock gate adds one cell, and the floorplan reports the utilization that the netlist now reaches.
 set outline_core_width 125.334
 
+# Spare cells: a module within this reach of every row of the core
+set spare_pitch 28.0
+set spare_reach 20.0
+set spare_clock_buffer BUFx4_ASAP7_75t_L
+
 # Power grid. The M5 straps stand 2.88 um apart, because at 4.32 um the estimated static drop on
 # VSS reached 0.45% against the bank's share of 0.5%.
 set m5_strap_width 0.216
@@ -116,11 +121,29 @@ set gate_distance 6.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
+
+# Clock gate of each SRAM after the tree: it drives the SRAM clock pin with no buffer between
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set cts_setup_margin 20
 
 # Hold repair keeps 10 ps at both corners: 6 ps for the top's flat timing, which reads hold inside
 # the bank 4 to 6 ps worse, and 4 ps for the step from estimated to extracted wires.
 set hold_margin 10
+
+# Paths from the input ports keep 6 ps: 4 ps for the step to extracted wires and 2 ps for the
+# typical corner, which the repair does not see. The top's flat timing reads them from the top's
+# own registers, not against the 20 ps input budget, so the 6 ps for it does not apply.
+set port_hold_margin 6
+
+# Repair hold inside the bank at the full margin, then from the input ports at theirs
+proc repair_hold {} {
+    global hold_margin port_hold_margin
+    set inputs [lmap port [all_inputs -no_clocks] { if {[get_name $port] ne "scan_en"} { set port } else continue }]
+    set_false_path -hold -from $inputs
+    repair_timing -hold -hold_margin $hold_margin
+    unset_path_exceptions -hold -from $inputs
+    repair_timing -hold -hold_margin $port_hold_margin
+}
 
 # Routing
 set lower_layer_adjustment 0.3

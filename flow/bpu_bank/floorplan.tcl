@@ -75,6 +75,11 @@ foreach bterm [$block getBTerms] {
 # Scan flops
 swap_scan_flops
 
+# Spare cells, fixed on their grid before any logic is placed. The flops are scan flops from the
+# start, so the swap above leaves them alone.
+source flow/bpu_bank/spares.tcl
+place_spare_cells $spare_pitch $spare_reach clk
+
 # Power grid and the free M6 tracks
 source flow/bpu_bank/pdn.tcl
 

@@ -125,3 +125,141 @@ proc stitch_scan_chains {chains} {
         puts "scan: chain $chain has [llength $order] flops"
     }
 }
+
+# Scan inputs, ports and partition pins reached from a net through buffers and inverters
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                lappend found [list flop $iterm]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+                lappend found [list block $iterm]
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Flops of the chain that starts at a scan input port, in shift order, and the pin or port it ends at
+proc trace_chain {port} {
+    set block [ord::get_db_block]
+    set links [scan_loads [[$block findBTerm $port] getNet]]
+    set flops {}
+    while {1} {
+        if {[llength $links] != 1} { error "scan: a link of the chain from $port reaches [llength $links] scan inputs" }
+        lassign [lindex $links 0] kind target
+        if {$kind ne "flop"} { return [list $flops $target] }
+        set flop [$target getInst]
+        lappend flops $flop
+        set links [scan_loads [[$flop findITerm QN] getNet]]
+    }
+}
+
+# Order flops to follow the clock leaves: the leaves in a nearest-neighbour walk from the chain's
+# start, and the flops of each leaf likewise, so that most shift hops stay within one leaf
+proc leaf_order {flops start_x start_y} {
+    set leaves {}
+    foreach flop $flops {
+        set box [$flop getBBox]
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] \
+            [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+        set x 0.0
+        set y 0.0
+        foreach member $members { set x [expr {$x + [lindex $member 1]}]; set y [expr {$y + [lindex $member 2]}] }
+        lappend groups [list $members [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    }
+    set order {}
+    set x $start_x
+    set y $start_y
+    foreach group [nearest_walk $groups $x $y] {
+        foreach member [nearest_walk [lindex $group 0] $x $y] {
+            lappend order [lindex $member 0]
+            lassign [lrange $member 1 2] x y
+        }
+    }
+    return $order
+}
+
+# Visit points {item x y} from a start, each time going to the nearest one left
+proc nearest_walk {points x y} {
+    set order {}
+    while {[llength $points]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$distance < $best_distance} { set best $index; set best_distance $distance }
+            incr index
+        }
+        set point [lindex $points $best]
+        set points [lreplace $points $best $best]
+        lappend order $point
+        lassign [lrange $point 1 2] x y
+    }
+    return $order
+}
+
+# Stitch a chain again in leaf order, from the scan input port to the pin or port it ended at.
+# Buffers and inverters left on the old links with no load are removed.
+proc restitch_chain {port} {
+    set block [ord::get_db_block]
+    lassign [trace_chain $port] flops tail
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    set port_box [[$block findBTerm $port] getBBox]
+    set order [leaf_order $flops [$port_box xCenter] [$port_box yCenter]]
+
+    # Keep spare flops off the chain's ends, which are port paths held to the register mean
+    set ends [lmap flop $order { if {[string match spare_* [$flop getName]]} continue else { set flop } }]
+    if {[llength $ends] >= 2} {
+        set first [lindex $ends 0]
+        set last [lindex $ends end]
+        set order [concat [list $first] [lmap flop $order { if {$flop eq $first || $flop eq $last} continue else { set flop } }] [list $last]]
+    }
+
+    # Cut the old links
+    set old {}
+    foreach flop $flops {
+        set input [$flop findITerm SI]
+        lappend old [$input getNet]
+        $input disconnect
+    }
+    lappend old [$tail getNet]
+    $tail disconnect
+
+    # Link the new order
+    [[lindex $order 0] findITerm SI] connect $head
+    set hops 0
+    foreach from $order to [concat [lrange $order 1 end] [list ""]] {
+        set output [$from findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_link_[$from getId]"]
+            $output connect $net
+        }
+        if {$to eq ""} {
+            $tail connect $net
+        } else {
+            [$to findITerm SI] connect $net
+            if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} { incr hops }
+        }
+    }
+    foreach net $old { if {$net ne "NULL" && $net ne $head} { remove_unread $net } }
+    puts "scan: chain from $port restitched, [llength $order] flops, $hops hops between clock leaves"
+}
