@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 import argparse
+import math
 import os
 import pathlib
 import re
@@ -35,6 +36,14 @@ SENSOR_MASTER = "droop_sensor"
 STORE_MASTER = "fakeram_256x128"
 TABLE_MASTER = "fakeram7_128x64"
 SRAM_MASTERS = ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"]
+
+# One spare module, by cell name, and the Vt flavours that its cells may take. The flow places
+# every spare as an L cell, and the repairs leave fixed cells alone.
+SPARE_MODULE = {"tie": "TIELOx1", "nand0": "NAND2x1", "nand1": "NAND2x1", "nor0": "NOR2x1", "nor1": "NOR2x1",
+                "inv0": "INVx1", "inv1": "INVx1", "aoi": "AOI22x1", "oai": "OAI22x1", "buf": "BUFx2",
+                "flop": "SDFHx1"}
+SPARE_FLAVOURS = ["L"]
+SPARE_NAME = re.compile(r"spare_(\d+)_(" + "|".join(SPARE_MODULE) + r")(_\d+)?")
 
 # Where the views and the flow's settings lie
 LEVELS = {
@@ -309,6 +318,214 @@ def check_scan(report, block, level):
     report.check("flops on chains", bool(flops) and not missing,
                  f"{len(on_chain)} of {len(flops)} flops lie on a chain"
                  + ("" if not missing else f", not {missing[0]}"))
+    return on_chain
+
+
+def driven_from(net, port):
+    """Whether a net is driven from a port, directly or through buffers and inverters."""
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(term.getName() == port for term in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not re.match(r"^(BUF|INV|HB)", drivers[0].getInst().getMaster().getName()):
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1:
+            return False
+        net = inputs[0].getNet()
+    return False
+
+
+def spare_cells(block):
+    """The spare modules by number, and the tie cells that the repair split off their tie net."""
+    modules = {}
+    split_ties = {}
+    strays = []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match and not match.group(3):
+            modules.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+        elif match and inst.getMaster().getType() == "CORE_TIELOW":
+            split_ties.setdefault(int(match.group(1)), set()).add(name)
+        else:
+            strays.append(name)
+    return modules, split_ties, strays
+
+
+def check_spare_connections(module, number, split_ties, scan_enable, clock):
+    """Problems with one module's tie-offs, open outputs, scan enable and clock."""
+    problems = []
+    own_ties = {f"spare_{number}_tie"} | split_ties.get(number, set())
+    members = {inst.getName() for inst in module.values()}
+    for role, inst in module.items():
+        if role == "tie":
+            continue
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            where = f"{inst.getName()}/{pin}"
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if iterm.isOutputSignal():
+                if role != "flop" and net is not None and (net.getITermCount() > 1 or net.getBTermCount()):
+                    problems.append(f"{where} drives {net.getName()}")
+                continue
+            if pin == "SI":
+                continue
+            if pin == "SE":
+                if not driven_from(net, scan_enable):
+                    problems.append(f"{where} is not on {scan_enable}")
+                continue
+            if pin == "CLK":
+                if not driven_from(net, clock):
+                    problems.append(f"{where} is {'open' if net is None else 'not on the clock tree of ' + clock}")
+                continue
+            if net is None:
+                problems.append(f"{where} is open")
+                continue
+            drivers = [term.getInst().getName() for term in net.getITerms() if term.isOutputSignal()]
+            loads = {term.getInst().getName() for term in net.getITerms() if not term.isOutputSignal()}
+            if len(drivers) != 1 or drivers[0] not in own_ties or net.getBTermCount():
+                problems.append(f"{where} is on {net.getName()}, not tied low by spare_{number}")
+            elif not loads <= members:
+                problems.append(f"{net.getName()} also feeds {sorted(loads - members)[0]}")
+    return problems
+
+
+def check_spares(report, block, dbu, settings, on_chain):
+    modules, split_ties, strays = spare_cells(block)
+    numbers = sorted(modules)
+    if not numbers:
+        for item in ("spare cells", "spare mix", "spare tie-offs", "spare placement", "spare reach",
+                     "spare flops on chains"):
+            report.check(item, False, "no spare module" + (f", only {strays[0]}" if strays else ""))
+        return
+
+    # Count the modules, numbered from 0 without a gap and each complete
+    problems = []
+    gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+    if gaps:
+        problems.append("numbers skip " + ", ".join(str(number) for number in gaps[:6]))
+    for number in numbers:
+        missing = [role for role in SPARE_MODULE if role not in modules[number]]
+        if missing:
+            problems.append(f"spare_{number} lacks {', '.join(missing)}")
+    report.check("spare cells", not problems,
+                 f"{len(numbers)} modules, spare_0 to spare_{len(numbers) - 1}, each complete" if not problems
+                 else f"{len(numbers)} modules, " + "; ".join(problems[:4]))
+
+    # Check the masters, and that every split tie cell has its module
+    wrong = [f"{name} (no module)" for number, names in split_ties.items() if number not in modules
+             for name in sorted(names)][:4]
+    wrong += [f"{name} (not a spare cell)" for name in strays[:4]]
+    for number in numbers:
+        for role, inst in sorted(modules[number].items()):
+            master = inst.getMaster().getName()
+            allowed = [f"{SPARE_MODULE[role]}_ASAP7_75t_{flavour}" for flavour in SPARE_FLAVOURS]
+            if master not in allowed:
+                wrong.append(f"{inst.getName()} is {master}")
+    cells = " ".join(f"{list(SPARE_MODULE.values()).count(master)} {master}"
+                     for master in dict.fromkeys(SPARE_MODULE.values()))
+    report.check("spare mix", not wrong,
+                 f"every module holds {cells}, as {' or '.join(SPARE_FLAVOURS)} cells" if not wrong
+                 else f"{len(wrong)} wrong, such as " + ", ".join(wrong[:4]))
+
+    # Check the tie-offs, open outputs, scan enable and clock
+    clock = settings.get("clock_port", "clk")
+    problems = []
+    for number in numbers:
+        problems += check_spare_connections(modules[number], number, split_ties, "scan_en", clock)
+    split = sum(len(names) for number, names in split_ties.items() if number in modules)
+    report.check("spare tie-offs", not problems,
+                 f"every input tied low by its own module ({split} by tie cells split off the module's net), "
+                 f"outputs open, flops on scan_en and the {clock} tree" if not problems
+                 else f"{len(problems)} wrong, such as " + ", ".join(problems[:4]))
+
+    # Check the placement. The database reads a DEF's FIXED as FIRM.
+    loose = [inst.getName() for number in numbers for inst in modules[number].values()
+             if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    report.check("spare placement", not loose,
+                 f"{sum(len(module) for module in modules.values())} spare cells FIXED" if not loose
+                 else f"{len(loose)} spare cells not FIXED, such as {loose[0]}")
+
+    check_spare_reach(report, block, dbu, settings, modules)
+
+    # Find every spare flop on a chain
+    flops = [modules[number]["flop"].getName() for number in numbers if "flop" in modules[number]]
+    off = [name for name in flops if name not in on_chain]
+    report.check("spare flops on chains", bool(flops) and not off,
+                 f"{len(flops) - len(off)} of {len(flops)} spare flops lie on a chain"
+                 + ("" if not off else f", not {', '.join(off[:4])}"))
+
+
+def check_spare_reach(report, block, dbu, settings, modules):
+    if "spare_reach" not in settings:
+        report.check("spare reach", False, "the settings give no spare_reach")
+        return
+    reach_um = float(settings["spare_reach"])
+    reach = reach_um * dbu
+
+    # Bucket the spare cells on a grid as wide as the reach, and search it ring by ring
+    bins = {}
+    for module in modules.values():
+        for inst in module.values():
+            box = box_of(inst)
+            for column in range(int(box[0] // reach), int(box[2] // reach) + 1):
+                for row in range(int(box[1] // reach), int(box[3] // reach) + 1):
+                    bins.setdefault((column, row), []).append(box)
+    die = block.getDieArea()
+    rings = int(max(die.dx(), die.dy()) // reach) + 2
+
+    def nearest(x, y):
+        column = int(x // reach)
+        row = int(y // reach)
+        best = math.inf
+        for ring in range(rings + 1):
+            # Stop once the ring lies farther out than the nearest spare found
+            if (ring - 1) * reach > best:
+                break
+            for near_column in range(column - ring, column + ring + 1):
+                edge = ring == 0 or near_column in (column - ring, column + ring)
+                for near_row in range(row - ring, row + ring + 1) if edge else (row - ring, row + ring):
+                    for x0, y0, x1, y1 in bins.get((near_column, near_row), ()):
+                        distance = math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1))
+                        best = min(best, distance)
+        return best
+
+    # Measure from every logic cell's centre to the outline of the nearest spare cell
+    kinds = {}
+    checked = 0
+    farthest = (-1.0, None, 0, 0)
+    beyond = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        kind = kinds.get(master.getName())
+        if kind is None:
+            kind = kinds[master.getName()] = master.getType()
+        if kind != "CORE" or not inst.isPlaced() or inst.getName().startswith("spare_"):
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        distance = nearest(x, y)
+        checked += 1
+        if distance > reach:
+            beyond += 1
+        if distance > farthest[0]:
+            farthest = (distance, inst.getName(), x, y)
+    if not checked:
+        report.check("spare reach", False, "no placed logic cell")
+        return
+    distance, name, x, y = farthest
+    where = f"the farthest {distance / dbu:.1f} um from a spare cell ({name} at {x / dbu:.1f} {y / dbu:.1f} um)"
+    report.check("spare reach", not beyond,
+                 f"{checked} logic cells within {reach_um} um, {where}" if not beyond
+                 else f"{beyond} of {checked} logic cells lie beyond {reach_um} um, {where}")
 
 
 def check_routing(report, def_path, level, settings, limits, block):
@@ -550,7 +767,8 @@ def main():
         top_layer = limits.get("routing", {}).get("top_layer", "M0")
         check_pins(report, block, dbu, level, top_layer)
         check_routing(report, arguments.def_path, level, settings, limits, block)
-        check_scan(report, block, level)
+        on_chain = check_scan(report, block, level)
+        check_spares(report, block, dbu, settings, on_chain)
     except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  input: {error}", flush=True)
         report.failed += 1
