@@ -235,7 +235,7 @@ proc attach_spare_clocks {flops} {
         }
         set name "clkbuf_[$flop getName]"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "clknet_[$flop getName]"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [[$best findITerm A] getNet]
         [$buffer findITerm Y] connect $net
