@@ -202,10 +202,26 @@ proc detach_spare_clocks {} {
     return $detached
 }
 
+# Whether a clock buffer's input comes from the clock port through buffers alone, with no clock
+# gate on the way
+proc ungated {buffer} {
+    set seen 0
+    while {[incr seen] < 64} {
+        set net [[$buffer findITerm A] getNet]
+        if {[llength [$net getBTerms]]} { return 1 }
+        set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }]
+        if {[llength $drivers] != 1} { return 0 }
+        set buffer [lindex $drivers 0]
+        if {![string match BUF* [[$buffer getMaster] getName]]} { return 0 }
+    }
+    return 0
+}
+
 # Clock each spare flop from the nearest leaf of the built tree, a net whose driver is a clock
 # buffer and which clocks registers. A buffer of its own beside the leaf's driver, on the same
 # input, drives the spare's wire, so that a spare far from any register does not load the leaf
-# and delay the registers on it.
+# and delay the registers on it. Leaves behind a clock gate are passed over, since a spare flop
+# there would hold its value while the gate is shut and would not load its tie-off every cycle.
 proc attach_spare_clocks {flops} {
     set block [ord::get_db_block]
     set leaves {}
@@ -221,6 +237,7 @@ proc attach_spare_clocks {flops} {
             }
         }
         if {$driver eq "" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} continue
+        if {![ungated $driver]} continue
         set box [$driver getBBox]
         lappend leaves [list $driver [$box xCenter] [$box yCenter]]
     }
