@@ -288,13 +288,18 @@ bank-bench:
 # Continuous integration
 #
 # Every landing runs the testbench, coverage and mutants at both levels, the SRAM clock edge check
-# on the RTL, the bank's flow through placement with its equivalence, scan and floorplan checks,
-# the early sign-off of both levels and the checks' own bad cases. Each step is run even after a failure, and the last line counts them.
+# on the RTL, the flop models and the bank reset bench with their bad cases, the bank's flow through
+# placement with its equivalence, scan and floorplan checks, the early sign-off of both levels and
+# the checks' own bad cases. Each step is run even after a failure, and the last line counts them.
 CI_STEPS := \
 	"$(SIGNOFF) run signoff/bpu_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/bank" \
 	"$(SIGNOFF) run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top" \
 	"$(MAKE) sram-clock-rtl" \
 	"$(MAKE) sram-clock-rtl-case" \
+	"$(MAKE) cell-models-check" \
+	"$(MAKE) cell-models-case" \
+	"$(MAKE) bank-reset-bench" \
+	"$(MAKE) bank-reset-case" \
 	"$(MAKE) place-bank" \
 	"$(MAKE) check-floorplan-bank" \
 	"$(MAKE) equiv-bank BANK_DB=$(BANK)/2_global_place.odb" \

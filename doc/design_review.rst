@@ -6,7 +6,8 @@ work. Each finding is a concrete case that failed on the reviewed
 text, and the specification was changed for every one. R1 to R9 come from the
 first read. C1 to C6 come from a second read of the same kind. R10 and R11
 come from the review of release 1.2, which gates each SRAM's clock with its
-chip enable. The testbench
+chip enable, and R12 to R14 from the review of release 1.3, which schedules
+the clocks against the hold buffers and adds spare cells. The testbench
 runs are described in ``tb/README.rst``.
 
 .. list-table::
@@ -162,6 +163,44 @@ runs are described in ``tb/README.rst``.
      - the bank's SRAM clock report at the clock tree and after routing
        (``reports/cts_sram_clock.rpt``, ``reports/final_sram_clock.rpt``),
        and the bank's hold buffers against release 1.1's.
+   * - R12
+     - Spare flops that are plain flops, or that sit on no chain, break full
+       scan and turn the scan and floorplan checks of both levels red. Placed
+       in the floorplan ahead of the scan swap, a plain spare flop would also
+       be replaced by an unplaced scan twin and lose its place on the grid.
+     - high
+     - Each spare flop is a scan flop, added after the swap with its data
+       input tied low and its scan enable on ``scan_en``, and is stitched into
+       a chain like every other flop.
+     - ``make check-floorplan-bank check-floorplan-top`` (spare items),
+       ``make scan-bank scan-top``, and ``make check-floorplan-cases``, where
+       a layout without one module and one with an input open both fail.
+   * - R13
+     - The tree builder balances the branch behind each SRAM's clock gate, so
+       the SRAM pin lands at the register mean however large its sink's
+       insertion delay. A lead resting on that handle would not appear, and
+       the hold buffers and the setup cost would rest on a mechanism that the
+       project's own earlier runs saw fail.
+     - high
+     - After the tree is built, each gate's clock input is moved above the
+       buffers that the tree built for it alone, and the buffers between the
+       gate and its SRAM are removed, the gate being sized up to drive the
+       SRAM pin. The mechanism was proved on one bank run before the rest was
+       built on it, and an SRAM input for which the lead falls short keeps its
+       hold buffers.
+     - the bank's SRAM clock report (each pin's lead at SS and FF and its
+       slew), the hold buffers by class (``make hold-classes``), the setup at
+       SS of the SRAM inputs and the gate enables, and the SRAM clock edge
+       check on the RTL and the routed bank (``runs/hold_buffers_1_3.rst``).
+   * - R14
+     - About 1% of the top's cells, 27 to 30 modules, cannot put every logic
+       cell within 20 um of a spare, since the spine and the strips are long
+       and narrow.
+     - low
+     - Each level's count comes from its grid, which must reach every row of
+       its core within 20 um.
+     - the spare reach item of each level's floorplan check, which measures
+       every placed logic cell.
    * - C1
      - Groups went only to predicted successor regions. A program that stays
        in one region never gets a group, and it is predicted from the bimodal

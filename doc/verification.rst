@@ -269,7 +269,11 @@ SRAM clock edges
 eight banks, and passes when every run ends with ``BENCH PASS`` and the
 checker counted one rising edge at each SRAM's clock in exactly the cycles
 with its chip enable high, over all 56 SRAMs. Continuous integration runs it
-on the RTL, and ``make signoff`` on both.
+on the RTL, and ``make signoff`` on both. The netlist runs use flop models
+written from the kit's Liberty, since the kit's own ``DFFHQN`` models race in
+the simulator (``runs/cell_models.rst``). With them the synthesized and the
+routed bank enable their SRAMs in exactly the RTL's 77,533 SRAM-cycles of the
+workload.
 
 Bank reset bench
 ----------------

@@ -62,3 +62,10 @@ enable tree and the repair buffers of placement come on top: the placed bank
 at the default depth holds 14,428 cells, of which 1,822 are taps and end caps,
 and the routed bank 17,085, of which 2,466 are hold buffers. The top was
 counted at a depth of 4, and its count does not depend on the bank's depth.
+
+The placed and routed counts above are those of the bank laid out at commit
+2e97584, during release 1.0's development, with the synthesis and layout tool
+versions that ``tools/README.rst`` lists, which every later release kept. No
+release was built from that commit. Release 1.1's commit 2e4bfb6, built with
+the same tools, gives 2,647 hold buffers, release 1.2's b2d3736 gives 2,625
+and release 1.3's 684 (``runs/hold_buffers_1_3.rst``).
