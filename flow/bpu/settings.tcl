@@ -194,6 +194,7 @@ set hold_margin 10
 set spare_pitch 28.0
 set spare_reach 20.0
 set spare_clock_buffer BUFx4_ASAP7_75t_L
+set spare_clock_reach 60.0
 
 # Timing corners of the flow after placement
 set timing_corners {SS FF}

@@ -98,6 +98,7 @@ set outline_core_width 125.334
 set spare_pitch 28.0
 set spare_reach 20.0
 set spare_clock_buffer BUFx4_ASAP7_75t_L
+set spare_clock_reach 60.0
 
 # Power grid. The M5 straps stand 2.88 um apart, because at 4.32 um the estimated static drop on
 # VSS reached 0.45% against the bank's share of 0.5%.

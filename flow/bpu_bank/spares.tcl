@@ -220,7 +220,8 @@ proc ungated {buffer} {
 # Clock each spare flop from the nearest leaf of the built tree, a net whose driver is a clock
 # buffer and which clocks registers. A buffer of its own beside the leaf's driver, on the same
 # input, drives the spare's wire, so that a spare far from any register does not load the leaf
-# and delay the registers on it. Leaves behind a clock gate are passed over, since a spare flop
+# and delay the registers on it, and further buffers repeat the clock every spare_clock_reach
+# along the way to a spare far from its leaf. Leaves behind a clock gate are passed over, since a spare flop
 # there would hold its value while the gate is shut and would not load its tie-off every cycle.
 proc attach_spare_clocks {flops} {
     set block [ord::get_db_block]
@@ -250,16 +251,23 @@ proc attach_spare_clocks {flops} {
             set distance [expr {abs([lindex $leaf 1] - [$box xCenter]) + abs([lindex $leaf 2] - [$box yCenter])}]
             if {$distance < $best_distance} { set best [lindex $leaf 0]; set best_distance $distance }
         }
-        set name "clkbuf_[$flop getName]"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "clknet_[$flop getName]"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        [$flop findITerm CLK] connect $net
+        # Repeat the clock along the way to a spare far from its leaf, to keep its clock slew
         set leaf_box [$best getBBox]
-        $buffer setLocation [$leaf_box xMin] [$leaf_box yMin]
-        $buffer setPlacementStatus PLACED
+        set steps [expr {max(1, int(ceil(double($best_distance) / [ord::microns_to_dbu $::spare_clock_reach])))}]
+        set net [[$best findITerm A] getNet]
+        for {set step 0} {$step < $steps} {incr step} {
+            set name "clkbuf_[$flop getName]_$step"
+            set buffer [odb::dbInst_create $block $master $name]
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "clknet_[$flop getName]_$step"]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            set x [expr {[$leaf_box xMin] + ([$box xMin] - [$leaf_box xMin]) * $step / $steps}]
+            set y [expr {[$leaf_box yMin] + ([$box yMin] - [$leaf_box yMin]) * $step / $steps}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        [$flop findITerm CLK] connect $net
     }
     puts "spares: [llength $flops] spare flops clocked beside the nearest clock leaves"
 }
