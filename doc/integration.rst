@@ -14,13 +14,13 @@ are given in the specification and in the interface guide
 
 The figures come from the layouts of top run 16 and bank run R7, whose sign-off
 runs are recorded in ``runs/top_runs.rst`` and ``runs/bank_runs.rst`` (bank run
-S7 is the sign-off of R7). ``make signoff`` from a clean checkout rebuilt both
-layouts byte for byte and passed at both levels (``runs/clean_run.rst``), so
-its figures are the same, and this guide calls it the clean run. Sign-off
-figures are read from the sign-off's reports (``report.json`` and the timing
-reports beside it), and the release runs of both levels on the same layouts
-gave the same figures (``runs/release.rst``). Every figure that is an
-estimate is listed at the end.
+S7 is the sign-off of R7), unless a section names a later run. Release 1.3
+laid both levels out again (bank run B3, top run T3), and the sections on the
+hand-off views, scan, spare cells and power at the workload give its figures.
+The README's table of targets gives release 1.3's figures for every target.
+Sign-off figures are read from the sign-off's reports (``report.json`` and the
+timing reports beside it). Every figure that is an estimate is listed at the
+end.
 
 .. figure:: images/bpu.png
    :width: 100%
@@ -42,7 +42,7 @@ of each layout, in the folders named by ``HANDOFF_SIGNOFF``
 (``build/signoff-bank``). It checks that each run timed the delivered DEF and
 the committed constraints, and the top's run also the delivered bank views,
 and it never starts a sign-off. The hand-offs of releases 1.0 to 1.2 are built
-from their own tags (``v1.0``, ``v1.1`` and ``v1.2``).
+from their own commits (999f528, 2e4bfb6 and b2d3736).
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +667,11 @@ Scan
 ----
 
 The block has full scan with 16 chains. Chain ``n`` runs from ``scan_in[n]``
-through 264 of the top's 4,224 scan flops into chain ``n mod 2`` of bank
-``n / 2``, and from there to ``scan_out[n]``. Each bank holds 2,511 scan flops
-in two chains. Scan does not reach inside the SRAMs or the sensor.
+through 270 of the top's 4,314 scan flops (264 for chain 15) into chain
+``n mod 2`` of bank ``n / 2``, and from there to ``scan_out[n]``. Each bank
+holds 2,526 scan flops in two chains of 1,263. The counts include the spare
+flops, 90 at the top and 15 in each bank (see Spare cells). Scan does not
+reach inside the SRAMs or the sensor.
 
 .. list-table::
    :header-rows: 1
@@ -677,18 +679,20 @@ in two chains. Scan does not reach inside the SRAMs or the sensor.
    * - Chains
      - Length (flops)
      - Polarity
-   * - even ``n``
-     - 1,520 (264 + 1,256)
-     - not inverting
-   * - odd ``n``
-     - 1,519 (264 + 1,255)
+   * - ``n`` from 0 to 14
+     - 1,533 (270 + 1,263)
+     - inverting
+   * - 15
+     - 1,527 (264 + 1,263)
      - inverting
 
-The lengths come from ``make scan-top`` and ``make scan-bank`` (clean run),
-which trace every chain in the netlists and shift a pattern through them in
-the simulator. Every ASAP7 scan flop drives only ``QN``, so a chain of odd
-length inverts. A full load takes 1,520 shift cycles, 15.2 us at the 100 MHz
-shift clock.
+The lengths come from ``make scan-top`` and ``make scan-bank`` on release
+1.3's layouts (bank run B3, top run T3), which trace every chain in the
+netlists and shift a pattern through them in the simulator. Every ASAP7 scan
+flop drives only ``QN``, so a chain of odd length inverts. After the clock
+tree each chain is stitched in the order of the clock leaves that clock its
+flops, so that most shift hops stay within one leaf. A full load takes 1,533
+shift cycles, 15.3 us at the 100 MHz shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -701,9 +705,9 @@ shift clock.
    * - port budgets in ``shift``
      - 4.0 ns in and out, 20 ps minimum in, 0 minimum out, on every port
    * - shift setup, SS
-     - +5,491 ps (top run 16 sign-off)
+     - +5,486 ps (top run T3 sign-off)
    * - hold, ``shift``
-     - +14.8 ps at SS, +8.7 ps at FF (top run 16 sign-off)
+     - +15.4 ps at SS, +10.0 ps at FF (top run T3 sign-off)
 
 ``scan_en`` is the shift enable of every flop and the test enable of every
 clock gate. The sign-off holds it at 0 in ``func`` and at 1 in ``shift``. Its
@@ -718,6 +722,101 @@ so give the block's ``scan_en`` pin the same two-cycle path in your own
 constraints. Change ``scan_en`` at least two core periods (2.352 ns) before
 the first clock edge that must see the new value. A 10 ns shift period covers
 that.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. They come in modules of
+eleven cells laid side by side in one row, placed and fixed in the floorplan
+before any logic is placed. The cells of module ``k`` are named
+``spare_<k>_<cell>``, with ``k`` counted from 0 at each level, and every one is
+an LVT cell (``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Connections
+   * - ``tie``
+     - TIELOx1
+     - ``L`` drives ``spare_<k>_low``
+   * - ``nand0``, ``nand1``
+     - NAND2x1
+     - ``A`` and ``B`` tied low, ``Y`` open
+   * - ``nor0``, ``nor1``
+     - NOR2x1
+     - ``A`` and ``B`` tied low, ``Y`` open
+   * - ``inv0``, ``inv1``
+     - INVx1
+     - ``A`` tied low, ``Y`` open
+   * - ``aoi``
+     - AOI22x1
+     - ``A1``, ``A2``, ``B1`` and ``B2`` tied low, ``Y`` open
+   * - ``oai``
+     - OAI22x1
+     - ``A1``, ``A2``, ``B1`` and ``B2`` tied low, ``Y`` open
+   * - ``buf``
+     - BUFx2
+     - ``A`` tied low, ``Y`` open
+   * - ``flop``
+     - SDFHx1
+     - ``D`` tied low, ``SE`` on the ``scan_en`` tree, ``CLK`` from a buffer of
+       its own beside the nearest ungated leaf of the ``clk`` tree, ``SI`` and
+       ``QN`` in a scan chain
+
+The tie net and the gates are marked so that no repair touches them, and every
+input stays on its module's tie cell. The flop is left free, since the clock
+tree must reach it. The floorplan lays a grid of 28 um pitch over the core,
+moves each point to the nearest row, and adds or drops modules until every row
+lies within 20 um of one (``spare_pitch`` and ``spare_reach`` in each level's
+settings). A bank holds 15 modules spread over its core, and each of the
+eight copies carries its own. The top holds 90: 21 in the south margin, 8
+in the west strip, 39 in two lines along the spine and 22 in the north
+margin. The exact places are in each level's DEF.
+
+The spares are left out of the design's size. Each level's outline was sized
+before they were added, and the cell counts of the specification do not
+include them.
+
+``make check-floorplan-bank`` and ``make check-floorplan-top`` hold each level
+to its spares: modules numbered from 0 without a gap and complete, their
+masters, the tie-offs, open outputs, the scan enable and clock, the fixed
+placement, every spare flop on a scan chain, and every placed logic cell within
+``spare_reach`` of a spare cell. ``make check-floorplan-cases`` shows the check
+failing on a bank without one module and on one with a NAND input left open.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change keeps the base layers and M1, which hold the cells and
+their pins, and changes only the via and metal masks that its new and cut
+wires touch, V1 to V5 and M2 to M6 in a bank and V1 to V6 and M2 to M7 at the
+top. A change inside the bank applies to all eight copies, because they share
+one layout.
+
+To take a spare gate, choose a module near the logic that it joins. Cut each
+input that the new function needs from the tie net and route it to its
+driver, and route the open output to the pins that it must drive. Leave an
+unused input tied low only where low does not decide the output, which is an
+input of a NOR2, one input of each OAI22 pair, or both inputs of an AOI22
+pair. Join any other unused input to a used one, or drive it high from one of
+the module's inverters with its input left on the tie net, since a module
+has no tie-high cell.
+
+The spare flop is already on a scan chain, with its clock and scan enable, so
+a change that needs a register takes only its data path. Cut ``D`` from the
+tie net and route it to the new logic, and take the register's value from
+``QN``, which is inverted and keeps driving the next flop's ``SI``. The
+chain's length and polarity do not change. Its clock comes from its own
+buffer, so its latency differs from the registers' around it: time the new
+paths at every corner.
+
+After the change, run the checks again on the changed layout: the floorplan
+check, which reports every spare that the change took under ``spare
+tie-offs`` (compare that list with the change), the scan shift through every
+chain (``make scan-bank`` or ``make scan-top``), equivalence of the changed
+netlist with the changed RTL, and the whole sign-off.
 
 Sensor
 ------
@@ -794,17 +893,17 @@ pins.
      - Clock network (mW)
      - Source
    * - bank (``bpu_bank``, one copy)
-     - 19.4
+     - 19.5
      - 17.6
-     - 1.8
-     - 0.51
-     - bank run B2 sign-off
+     - 1.9
+     - 0.61
+     - bank run B3 sign-off
    * - block (``bpu``)
-     - 163.7
-     - 156.5
-     - 7.2
-     - 2.06
-     - top run T2 sign-off
+     - 165.4
+     - 157.2
+     - 8.2
+     - 2.77
+     - top run T3 sign-off
 
 The block's macros are its eight banks and the sensor's 1 mW, and a bank's
 macros are its seven SRAMs, each with the specification's assumed power
@@ -813,7 +912,7 @@ cycles in which it is enabled, so its clock pin draws in proportion to its
 enable's duty, 18.5% over the 56 SRAMs at the workload. A workload that
 accesses the tables more draws more, up to about 105 mW more for the block
 if every SRAM were enabled in every cycle. At the nominal 0.7 V the block
-draws about 234 mA, and its density is about 0.95 W/mm2 over the outline.
+draws about 236 mA, and its density is about 0.96 W/mm2 over the outline.
 Both are derived from the total above and carry its uncertainty. The clock
 network column counts the clock buffers and gates of each level's own cells.
 

@@ -68,4 +68,4 @@ The placed and routed counts above are those of the bank laid out at commit
 versions that ``tools/README.rst`` lists, which every later release kept. No
 release was built from that commit. Release 1.1's commit 2e4bfb6, built with
 the same tools, gives 2,647 hold buffers, release 1.2's b2d3736 gives 2,625
-and release 1.3's 684 (``runs/hold_buffers_1_3.rst``).
+and release 1.3's 718 (``runs/hold_buffers_1_3.rst``).
