@@ -1,5 +1,5 @@
 Hold buffers and spare cells of release 1.3
-==========================================
+===========================================
 
 Release 1.2's routed bank carried 2,625 hold buffers and its top 1,607. The
 hold-buffers report of bank run B2 read::
