@@ -1,12 +1,182 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Jannu-BPU changes the layout of both levels and nothing else:
+it schedules the clocks against the hold buffers and adds spare cells for
+metal-only changes. The RTL, the bank's outline, pins and pin order, the
+top's floorplan and every target of release 1.2 stay. Its commit, named v1.3
+in the release records, is given in ``runs/release.rst``, with ``make
+signoff`` and the release bars from a clean checkout of that commit and a copy
+of the locked files where the sign-off's lock check reads them.
+
+The change
+~~~~~~~~~~
+
+Release 1.2's bank carried 2,625 hold buffers and its top 1,607. In the
+sign-off's timing of release 1.2, 1,045 of the bank's were needed, 790 of
+them on SRAM write data at FF and 220 on port registers, and 858 more sat on
+scan inputs where shift hops crossed clock leaves (``runs/hold_buffers_1_2.rst``).
+
+* SRAM clock lead: after the tree, the buffer between each SRAM's clock gate
+  and its SRAM goes, the gate is sized up to ICGx8DC to drive the SRAM pin
+  itself, and its clock input moves above the buffers that the tree built
+  for it alone. Each SRAM pin leads the register mean by 23 to 31 ps at FF
+  and 46 to 56 ps at SS, with a slew under 34 ps. Trials on one placed bank
+  showed that a larger lead from the root's net or from a branch of its own
+  slowed the root or lost the reconvergence credit, and needed more buffers
+  (review finding R13).
+* Scan chains: after the tree, each chain is stitched again in the order of
+  the clock leaves that clock its flops.
+* Port registers: the bank's port registers stay at the register mean, and
+  hold from the input ports is repaired to 6 ps instead of 10.
+* Spare cells: modules of two NAND2, two NOR2, two inverters, an AOI22, an
+  OAI22, a buffer and a scan flop, inputs tied low, fixed on a 28 um grid so
+  that every row lies within 20 um of one: 15 in the bank and 90 at the top.
+  Each spare flop is a scan flop on a chain, clocked after the tree from a
+  buffer of its own beside the nearest ungated leaf (review findings R12 and
+  R14). The floorplan check holds each level to them. They are left out of
+  the design's size.
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - Bank, 1.2
+     - Bank, 1.3
+     - Top, 1.2
+     - Top, 1.3
+   * - SRAM inputs
+     - 1,403
+     - 388
+     - 
+     - 
+   * - port registers
+     - 351
+     - 210
+     - 344
+     - 549
+   * - other register inputs
+     - 13
+     - 11
+     - 56
+     - 257
+   * - scan inputs
+     - 858
+     - 109
+     - 1,193
+     - 495
+   * - output ports and other
+     - 
+     - 
+     - 14
+     - 28
+   * - total
+     - 2,625
+     - 718
+     - 1,607
+     - 1,329
+
+The bank's SRAM inputs meet hold at FF without any of their buffers in the
+sign-off's timing. The flow repairs on estimated wires, and 390 of the bank's
+718 buffers could go with 10 ps still left. The top's port registers need
+more buffers than before: the 20 ps minimum input delay against a tree of
+about 505 ps at SS with 5% derate on both paths leaves a gap that no clock
+placement closes, and this tree spreads the port registers' clocks 24 ps at
+SS against 15 (``runs/hold_buffers_1_3.rst``).
+
+The lead costs setup on the SRAM inputs (up to 31 ps) and the gate enables
+(up to 50 ps) against more than 210 ps left, and the read paths gain 39 to
+82 ps at SS.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - bank setup at SS, hold
+     - +187.0 ps, +9.9 ps
+     - +215.6 ps, +10.3 ps
+   * - top setup at SS, hold
+     - +60.8 ps, +9.8 ps
+     - +51.2 ps, +10.0 ps
+   * - top ports, tightest
+     - ``axi_rst_n`` in +60.8 ps, ``axi_phase`` out +85.6 ps
+     - ``axi_rst_n`` in +51.2 ps, ``axi_phase`` out +81.0 ps
+   * - flat timing, 48 path classes
+     - internal +112.8 ps, ports +48.9 ps, hold +9.8 ps
+     - internal +97.7 ps, ports +37.3 ps, hold +10.0 ps
+   * - power at the workload, bank and block
+     - 19.435 mW, 163.70 mW
+     - 19.525 mW, 165.36 mW
+   * - static drop, bank and top
+     - 0.12%, 0.80%
+     - 0.27%, 0.81%
+   * - sensor drop at its pins, VDD and VSS
+     - 0.73 mV, 0.62 mV
+     - 0.73 mV, 0.62 mV
+   * - clock slew at TT, bank and top
+     - 
+     - 24.2 ps, 52.1 ps
+   * - routed bank: cells, utilization
+     - 17,460, 53.0%
+     - 15,739, 52.1% (51.3% placed)
+   * - routed top: cells
+     - 29,744
+     - 30,933, of which 990 spare cells
+   * - SLVT share, chip
+     - 2.1%
+     - 2.0%
+
+Findings on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Earlier releases are named by commit wherever the README and these notes
+  say what to run, since a clone of the repository holds no tags. The names
+  v1.0 to v1.3 are those of the release records.
+* The gate-level mismatch of release 1.2 was the simulator running the kit's
+  ``DFFHQNx1`` and ``DFFHQNx2`` models: their state updates at once on the
+  clock edge, so in a loop of flops one samples its neighbour's new value. On
+  the synthesized bank it raised ``ce_in`` in 902 extra SRAM-cycles and failed
+  8 of 12 bench runs. The project's netlist runs now use both flops written
+  from Liberty, and match the RTL (``runs/cell_models.rst``).
+* The bank reset bench resets a bank among back-to-back lookups and checks
+  its result valid in every cycle, and catches survivor 19. It is an extra
+  bench, so it counts for mutants but not at a release.
+* The bank's delivered SPEF and reference arrivals come from its sign-off
+  run, its constraints are compared with its sign-off, and a listing of a
+  path from every port lets the read-back compare all ports at both levels.
+* The synthesis count record says which commit and tools its 2,466 hold
+  buffers came from.
+* The release run compares the lock.
+
+Not checked in 1.3
+~~~~~~~~~~~~~~~~~~
+
+* The SRAM lead is 23 to 31 ps at FF, less than the plan's 40 ps, since the
+  tree sets it (``runs/hold_buffers_1_3.rst``).
+* The top counts 90 spare modules, over the plan's 40 to 57, because its
+  grid reaches the north margin and the whole spine.
+* No hold buffer was removed to confirm the sign-off's slack without it, and
+  no metal-only change was tried on the spares.
+* The DRC windows that no draw reached on release 1.3's GDS
+  (``runs/drc_coverage.rst``).
+* The sensor's drop on the sign-off's own maps (``signoff/pending``).
+* The bank reset bench and the SRAM clock edge check count for the sign-off's
+  mutants without the release bars only, or not at all.
+
 Release 1.2
 -----------
 
 Release 1.2 of Jannu-BPU gates each SRAM's clock with its chip enable, on a
 new netlist of both levels with release 1.1's reset fix folded into the RTL.
-It is commit b2d3736, tag ``v1.2``. ``make signoff`` with the release bars
+It is commit b2d3736 (named v1.2 in the release records). ``make signoff`` with the release bars
 from a clean checkout of that commit rebuilt both levels, byte for byte as
 bank run B2 and top run T2, and passed at each, with every project check
 (``runs/release.rst``).
@@ -155,7 +325,7 @@ Release 1.1
 -----------
 
 Release 1.1 of Jannu-BPU is release 1.0's bank and top with one functional
-ECO on the routed top. It is commit 2e4bfb6, tag ``v1.1``. ``make signoff``
+ECO on the routed top. It is commit 2e4bfb6 (named v1.1 in the release records). ``make signoff``
 with the release bars from a clean checkout of that commit rebuilt all three
 layouts and passed at each (``runs/release.rst``).
 
@@ -257,7 +427,7 @@ Release 1.0
 
 Release 1.0 of Jannu-BPU is the TAGE branch predictor ``bpu`` with its bank
 partition ``bpu_bank``, signed off at both levels in ASAP7 at 850 MHz. It is
-commit 999f528, tag ``v1.0``. The layouts are those of bank run R7 and top
+commit 999f528 (named v1.0 in the release records). The layouts are those of bank run R7 and top
 run 16, and the whole sign-off of each level passed with the release bars.
 ``make signoff`` from a clean checkout of the release rebuilt both layouts
 from the committed files and passed (``runs/release.rst``).
