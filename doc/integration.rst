@@ -25,7 +25,7 @@ end.
 .. figure:: images/bpu.png
    :width: 100%
 
-   Top run 16 after routing: eight banks around the spine, the sensor at its
+   Top run T3 after routing: eight banks around the spine, the sensor at its
    center.
 
 Hand-off views

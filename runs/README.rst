@@ -25,8 +25,15 @@ figures before and after:
   enable: release 1.1's power by group, the enables' duty and the prediction,
   the bank and top runs, and power measured against the prediction;
   ``sram_duty.txt`` and ``sram_duty.tsv`` hold the duty
+* ``hold_buffers_1_2.rst``: release 1.2's hold buffers by the pin they
+  protect and the check that needs them
+* ``hold_buffers_1_3.rst``: release 1.3, the SRAM clock lead and its trials,
+  the scan chains by clock leaf, the port registers, the spare cells, and the
+  hold buffers by class before and after
+* ``cell_models.rst``: the kit's flop models that race in the simulator, and
+  the models written from Liberty
 * ``release.rst``: the release runs and the clean checkouts of releases 1.0,
-  1.1 and 1.2
+  1.1, 1.2 and 1.3
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 
@@ -292,3 +299,51 @@ so it is an estimate.
      - 66
      - 0
      - 3516
+   * - bank L0 to L5, SRAM lead trials on B3's placement (``hold_buffers_1_3.rst``)
+     - clock tree; not kept
+     - 68.9 to 161.8 (flow)
+     - 0
+     -
+     -
+     -
+     -
+   * - bank B3, first try: a spare flop's clock net named as its buffer
+     - sign-off, gate-level build stopped (net and cell of one name)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bank B3, second try: spare flops on gated leaves
+     - ``--only equiv``: 8 of 15 spare flops undecided
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top T3, first try: spare flops far from their leaf on one buffer
+     - sign-off, clocks failed (182 ps clock slew at TT on ``spare_86_flop``)
+     - 63.4
+     - 0
+     - 9.8
+     -
+     - 0
+     - 3608
+   * - bank B3, spare clocks repeated every 60 um, sign-off with ``--record``
+     - sign-off, PASS; 718 hold buffers
+     - 215.6
+     - 0
+     - 10.3
+     - 21
+     - 0
+     - 2058
+   * - top T3, on bank B3, sign-off with ``--record``
+     - sign-off, PASS; 1,329 hold buffers
+     - 51.2
+     - 0
+     - 10.0
+     - 182
+     - 0
+     - 3644
