@@ -112,33 +112,37 @@ sign-off's own reference registers:
    * - top
      - ``clk``
      - SS
-     - ``u_region_tracker.g_slot[26].region[14]``
-     - 421.1, 488.3
+     - ``spare_28_flop``
+     - 439.3, 500.1
    * - top
      - ``clk``
      - FF
-     - ``u_region_tracker.g_slot[13].region[12]``
-     - 257.0, 294.9
+     - ``u_region_tracker.handover_count[1]``
+     - 270.6, 307.6
    * - top
      - ``axi_clk``
      - SS
-     - ``u_clock_divider.axi_logic_reset_n``
-     - 413.3, 474.4
+     - ``u_axi_slave.write_ready``
+     - 426.2, 491.7
    * - top
      - ``axi_clk``
      - FF
-     - ``u_axi_slave.axi_rvalid``
-     - 253.5, 288.9
+     - ``u_registers.handover_count[20]``
+     - 263.4, 301.3
    * - bank
      - ``clk``
      - SS
-     - ``u_fill.g_lane[1].u_lane.g_context[0].u_data.data_out[46]``
-     - 198.1, 231.9
+     - ``u_fill.g_lane[1].u_lane.g_place[0].u_place.data_out[40]``
+     - 191.4, 225.4
    * - bank
      - ``clk``
      - FF
-     - ``u_fill.g_lane[1].u_lane.g_place[2].u_place.data_out[105]``
-     - 114.8, 132.7
+     - ``u_fill.g_lane[1].u_lane.g_place[0].u_place.data_out[102]``
+     - 109.5, 127.4
+
+The top's reference at SS is a spare flop, since the sign-off's helper takes
+whichever register lies nearest the mean. A metal-only change that takes that
+flop leaves its clock as it is.
 
 The AXI4-Lite ports are constrained against ``virtual_axi_clk``, a virtual
 clock with the edges of ``axi_clk`` (2.352 ns, rising on core edges 1, 3 and
@@ -175,7 +179,7 @@ port that the sign-off times is untimed, where a generated clock has no source
 latency, where a reference register or its arrival differs from the one that
 the sign-off picked, or where a SPEF is not the run's own. Every port that the
 sign-off times is compared, apart from ``scan_en``, which it holds constant in
-both modes. On release 1.2's layouts it reads:
+both modes. On release 1.3's layouts (bank run B3, top run T3) it reads:
 
 .. list-table::
    :header-rows: 1
@@ -190,59 +194,59 @@ both modes. On release 1.2's layouts it reads:
      - ``func``
      - setup at SS
      - 422 (176, 246)
-     - ``axi_rdata[14]``
-     - -0.019
+     - ``pred_meta[105]``
+     - -0.016
    * - top
      - ``func``
      - hold at FF
      - 422 (176, 246)
-     - ``pred_meta[19]``
-     - -0.003
+     - ``scan_out[2]``
+     - -0.049
    * - top
      - ``shift``
      - setup at SS
      - 422 (176, 246)
-     - ``axi_araddr[4]``
-     - -0.043
+     - ``pred_meta[8]``
+     - -0.016
    * - top
      - ``shift``
      - hold at FF
      - 422 (176, 246)
-     - ``pred_meta[19]``
-     - -0.003
+     - ``scan_out[2]``
+     - -0.049
    * - bank
      - ``func``
      - setup at SS
      - 286 (183, 103)
-     - ``rs_meta[32]``
-     - -0.010
+     - ``rs_meta[23]``
+     - -0.030
    * - bank
      - ``func``
      - hold at FF
      - 286 (183, 103)
-     - ``lk_row[6]``
-     - -0.042
+     - ``lk_bim_index[0]``
+     - -0.005
    * - bank
      - ``shift``
      - setup at SS
      - 286 (183, 103)
-     - ``init_done``
-     - -0.010
+     - ``rs_meta[64]``
+     - -0.030
    * - bank
      - ``shift``
      - hold at FF
      - 286 (183, 103)
-     - ``lk_row[6]``
-     - -0.042
+     - ``lk_bim_index[0]``
+     - -0.005
 
-Of the top's inputs, 23 to 29 per check start no path in the sign-off's list,
+Of the top's inputs, 23 to 30 per check start no path in the sign-off's list,
 and only the listing sessions give their figures. Every input of the bank
 starts a path in that list. The top's other 31 inputs (``axi_wdata[31:4]`` and
 ``axi_wstrb[3:1]``) drive no register and are timed by neither.
 
 Note these limits of the delivered views and of the check:
 
-* An input on ``axi_clk`` reads up to 50.2 ps lower at SS and 29.7 ps lower at
+* An input on ``axi_clk`` reads up to 54.5 ps lower at SS and 32.3 ps lower at
   FF than with the committed constraints. Those earn clock reconvergence
   credit on the path from ``clk`` to the divider's clock gate, which the
   reference register shares with every AXI register, and a delay on a virtual
@@ -260,7 +264,7 @@ Abstracts
 ~~~~~~~~~
 
 Reach the block's signal pins on their own layer from outside the outline.
-Its own wires run over 147 of the 455 on the layer above. In the abstract no
+Its own wires run over some of the 455 on the layer above. In the abstract no
 obstruction on a pin's layer lies within the spacing that the technology LEF
 asks there, and inside a window of 72 nm around each pin the obstructions are
 the block's metal of other nets.
