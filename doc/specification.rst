@@ -157,11 +157,15 @@ meet setup at the SRAM, so the gate adds no logic on its path, and the enable
 now has to meet setup at the gate's clock pin, which is one gate delay
 earlier than the SRAM's.
 
-The SRAM clock pin's latency target is the mean clock arrival at its bank's
-registers, as it was without the gate. The clock tree counts the gate's own
-delay as the insertion delay of the sink behind it, so the gate's clock pin
-is reached one gate delay earlier and the SRAM pin lands at the registers'
-mean. Each SRAM pin's latency is reported against that mean at SS and FF.
+Each SRAM clock pin leads the mean clock arrival at its bank's registers, so
+that the SRAM's inputs, launched at the mean, meet its 50 ps hold time at FF
+with few delay buffers. The gate drives the SRAM pin with no buffer between,
+and its own clock input is taken from the tree net above any buffer that
+serves the gate alone, which gives a lead of 20 to 30 ps at FF and about
+twice that at SS. The SRAM inputs and the gate's enable must meet setup
+against the earlier edge, and the SRAM's read paths gain it. Each SRAM pin's
+latency is reported against the register mean at SS and FF, with its slew,
+which must stay within 60 ps at TT.
 
 A bimodal row holds four quarters of eight counters. The counter of slot ``s``
 in quarter ``q`` is at bits ``[2c+1:2c]``, with ``c = 8q + s``. A counter
@@ -876,4 +880,17 @@ depth of 2, 11,100 at 4 and 12,100 at 6, and 14,600 at the top (the table in
 the estimate. The design is still about half the estimate: the corrected size
 is about 12,100 logic cells per bank and 111,000 in all, with 56 SRAMs. The
 logic was neither padded nor cut to meet the estimate, and scan, clock tree,
-tap and repair cells come on top of these counts.
+tap and repair cells come on top of these counts, as do the spare cells.
+
+Spare cells
+-----------
+
+Each level carries spare modules for metal-only changes, placed and fixed in
+the floorplan before its logic. A module holds two 2-input NAND gates, two
+2-input NOR gates, two inverters, an AOI22, an OAI22, a buffer and a scan
+flop, with every input tied low through the module's tie cell and every gate
+output open. The flop's data input is tied low, its scan enable is
+``scan_en``, its clock comes from the clock tree, and it lies on a scan chain.
+The modules stand on a grid over each level's rows so that every logic cell is
+within 20 um of a spare cell, and the grid sets their count. The modules are
+named ``spare_<k>_<cell>`` and are left out of the design's size.
