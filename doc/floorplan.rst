@@ -304,7 +304,7 @@ Every stage writes its database and its DEF to ``build/bpu``, its log to
      - Stage
      - Time
    * - ``floorplan-top``
-     - outline, banks, sensor, blockages, taps, pins, scan flops
+     - outline, banks, sensor, blockages, taps, pins, scan flops, spare cells
      - 1 s
    * - ``power-grid-top``
      - grid and bump feed points
@@ -313,8 +313,9 @@ Every stage writes its database and its DEF to ``build/bpu``, its log to
      - placement, scan stitching, input buffers, setup repair, pictures
      - 10 s and 40 s for the pictures
    * - ``clock-tree-top``
-     - tree, trunk, port budgets, setup and hold repair
-     - 11 s
+     - tree, trunk, spare flop clocks, scan chains stitched again by clock
+       leaf, port budgets, setup and hold repair
+     - 15 s
    * - ``global-route-top``
      - global route and repair on its wires
      - 14 s
