@@ -7,10 +7,12 @@ Release 1.3
 Release 1.3 of Jannu-BPU changes the layout of both levels and nothing else:
 it schedules the clocks against the hold buffers and adds spare cells for
 metal-only changes. The RTL, the bank's outline, pins and pin order, the
-top's floorplan and every target of release 1.2 stay. Its commit, named v1.3
-in the release records, is given in ``runs/release.rst``, with ``make
-signoff`` and the release bars from a clean checkout of that commit and a copy
-of the locked files where the sign-off's lock check reads them.
+top's floorplan and every target of release 1.2 stay. It is commit d29f4ea
+(named v1.3 in the release records). ``make signoff`` with the release bars
+from a clean checkout of that commit, with a copy of the locked files where
+the sign-off's lock check reads them, rebuilt both levels byte for byte as
+bank run B3 and top run T3 and passed at each, lock included, with every
+project check (``runs/release.rst``).
 
 The change
 ~~~~~~~~~~
@@ -154,7 +156,8 @@ Findings on release 1.2
   path from every port lets the read-back compare all ports at both levels.
 * The synthesis count record says which commit and tools its 2,466 hold
   buffers came from.
-* The release run compares the lock.
+* The release run compares the lock: a copy of the locked files lay where the
+  sign-off's lock check reads them, and it passed at both levels.
 
 Not checked in 1.3
 ~~~~~~~~~~~~~~~~~~

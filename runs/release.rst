@@ -1,10 +1,88 @@
 Release sign-off
 ================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit d29f4ea (named v1.3 in the release records). ``make
+signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an
+empty ``build/``, and with a copy of the locked files where the sign-off's
+lock check reads them, so the lock was compared at both levels. It
+synthesized both levels, laid out the bank and the top to GDS, signed off each
+with the release bars, one at a time, and then ran ``make -k verify``, ``make
+-k verify-cases``, the SRAM clock edge check and its bad cases, and the
+comparison of the bank's pins with release 1.1's. It took 69 minutes beside
+DRC draws of the same GDS, and its last line was ``7 passed, 0 failed``. The
+layouts are byte for byte those of bank run B3 and top run T3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff-bank``
+     - ``SIGNOFF PASS bpu_bank: 30 passed``; lock 3 of 3; N/A frozen,
+       antenna, rebuilt, levels; goals 4 of 4, faults 9 of 9 (the new
+       ``lookup_reset_lost`` among them), record 17 of 17; mutants 28 of 30
+       and 19 of 20 control
+   * - ``make signoff-top``
+     - ``SIGNOFF PASS bpu: 32 passed``; lock 3 of 3; N/A frozen, antenna;
+       goals 6 of 6 (power 165.36 mW within 155.76 to 172.16), faults 10 of
+       10 (R7's, R8's and R9's among them; 23 minutes), record 17 of 17;
+       mutants 29 of 30 and 19 of 20 control
+   * - ``make -k verify``
+     - every check passed: equivalence of both levels, 2 + 16 scan chains,
+       reset, SLVT share (chip 2.0%), flat timing 48 of 48 (internal +97.7
+       ps, ``axi_rst_n`` in +37.3 ps, ``axi_phase`` out +50.6 ps, hold +10.0
+       ps), sensor 15 of 15 (0.73 mV VDD, 0.62 mV VSS)
+   * - ``make -k verify-cases``
+     - every check failed on its bad case, as it must
+   * - ``make sram-clock-check``
+     - the twelve runs on the RTL and workload, core_reset and fills on the
+       routed bank netlist in all eight banks pass; in the workload every one
+       of the 77,533 rising edges at the 56 SRAM clock pins falls in a cycle
+       with its ``ce_in`` high, on the RTL and on the netlist alike
+   * - ``make sram-clock-case``
+     - the check fails on the RTL and on the netlist with each gate's test
+       enable tied high, as it must
+   * - ``make check-bank-pins``
+     - ``PASS  288 signal pins equal, each with its direction, layer and
+       shape; size 127.494 x 110.43 um`` against release 1.1's abstract, built
+       from commit 2e4bfb6
+
+Lines from the bank's release run:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 265 s
+           note: survivor 7 (all): rtl/bpu_bank_row_block.sv:13: u_fill.g_lane[0].u_lane.fill_rows[32] inverted in 'row == fill_rows[r]', in the logic of u_update.u_provider_block.blocked (Yosys's $eq, pin B, bit 4 of 7)
+           note: survivor 19 (all): rtl/bpu_bank_lookup.sv:48: reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_lookup.read_valid
+           note: survivor 91 (control): rtl/bpu_bank_arbiter.sv:108: 'allocation_starved || !lane_starved' stuck at 1, in the logic of u_arbiter.update_grant
+   PASS  faults       9 of 9 items passed, 49 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Lines from the top's release run:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 787 s
+           note: survivor 8 (all): rtl/bpu_clock_gate.sv:10: u_bank0.u_fill.g_lane[0].u_lane.g_context[0].u_data.u_clock_gate.test_enable inverted at pin SE of u_bank7.g_table_data[0].u_data.u_clock_gate.u_cell
+           note: survivor 97 (control): rtl/bpu_bank_arbiter.sv:112: '!init_row[7]' inverted, in the logic of u_bank0.u_arbiter.table_enable
+   PASS  faults       10 of 10 items passed, 1406 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu: 32 passed; not applicable: frozen, antenna
+
+The survivors are those of release 1.2. Bank survivor 19 is caught by the bank
+reset bench, which the sign-off counts only without the release bars, where
+the bank's mutants are 30 of 30 and 20 of 20 (``tb/README.rst``).
+
 Release 1.2
 -----------
 
-Release 1.2 is commit b2d3736, tag ``v1.2``. ``make signoff
+Release 1.2 is commit b2d3736 (named v1.2 in the release records). ``make signoff
 SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an empty
 ``build/``: it synthesized both levels, laid out the bank and the top to GDS,
 signed off each with the release bars, one at a time, and then ran ``make -k
@@ -131,7 +209,7 @@ Not checked in 1.2
 Release 1.1
 -----------
 
-Release 1.1 is commit 2e4bfb6, tag ``v1.1``. ``make signoff
+Release 1.1 is commit 2e4bfb6 (named v1.1 in the release records). ``make signoff
 SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an empty
 ``build/``: it synthesized both levels and the patched top, ran the bank's and
 the top's layouts to GDS and the ECO on the routed top, signed off the bank,

@@ -22,8 +22,14 @@ fall from 2,625 to 718 and the top's from 1,607 to 1,329
 order, and the top's floorplan are those of release 1.2, and every target of
 release 1.2 holds.
 
-Release 1.3 is the commit named in `runs/release.rst`, where `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of it is recorded. The figures
+Release 1.3 is commit d29f4ea. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of that commit, with a copy of the locked files where the
+sign-off's lock check reads them, rebuilt both levels byte for byte as bank
+run B3 and top run T3 and signed off each with the release bars (`SIGNOFF
+PASS` at both, the lock compared, every goal, fault and recorded figure met),
+then ran the project's own checks: 7 steps of 7 in 69 minutes
+(`runs/release.rst`). The commits after d29f4ea change only documents and run
+records. The figures
 below come from the sign-off runs of bank run B3 and top run T3 (`make
 signoff-bank signoff-top SIGNOFF_ARGS=--record`, recorded in
 `runs/signoff.csv`, on the layouts of commit cd3ae6d, whose flow the release
@@ -70,7 +76,7 @@ of the sensor, so those figures are estimates.
 | Sensor drop at its M4 pins | 1%: 0.7% mesh, 0.3% local stacks | 0.73 mV (0.10%) VDD, 0.62 mV VSS; mesh 0.23 mV, stack 0.62 mV (estimate, own analysis) | yes, open in the sign-off | `make sensor-check` |
 | Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +624 ps, alarm +633 ps at SS (estimate) | yes | `make sensor-check` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels; DRC on sampled windows (see below) | yes | bank B3, top T3 |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels | yes | bank B3, top T3; release run in `runs/release.rst` |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, release bars and lock, from a clean checkout of d29f4ea | yes | `runs/release.rst` |
 | Size | about 206,000 cells, 56 SRAMs | 111,228 logic cells, 56 SRAMs, spare cells left out (see Size in the specification) | no | bank B3, top T3 synthesis |
 
 The size is about half the estimate at the RTL's own `FILL_DEPTH` of 6, the
