@@ -168,8 +168,8 @@ Not checked in 1.3
   grid reaches the north margin and the whole spine.
 * No hold buffer was removed to confirm the sign-off's slack without it, and
   no metal-only change was tried on the spares.
-* The DRC windows that no draw reached on release 1.3's GDS
-  (``runs/drc_coverage.rst``).
+* The DRC windows that no draw reached on release 1.3's GDS, 40 of the bank's
+  156 and 894 of the top's 1,770 (``runs/drc_coverage.rst``).
 * The sensor's drop on the sign-off's own maps (``signoff/pending``).
 * The bank reset bench and the SRAM clock edge check count for the sign-off's
   mutants without the release bars only, or not at all.

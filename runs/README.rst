@@ -17,8 +17,9 @@ figures before and after:
 * ``clean_run.rst``: ``make signoff`` from a clean checkout, both levels
 * ``closure_runs.rst``: the outline goals, flat timing of every path, the
   sensor's drop at its M4 pins, the mutants' tests and the review's faults
-* ``drc_coverage.rst``, ``drc_windows_bank.txt``, ``drc_windows_top.txt``:
-  the DRC windows that the draws reached, and those that none did
+* ``drc_coverage.rst``, ``drc_windows_bank.txt``, ``drc_windows_top.txt``,
+  and the ``_1_2`` and ``_1_3`` lists of releases 1.2 and 1.3: the DRC windows
+  that the draws reached, and those that none did
 * ``eco.rst``: the functional ECO on the routed top (ECO E1) and its
   sign-off
 * ``sram_clock_gating.rst``: release 1.2, each SRAM's clock gated by its chip

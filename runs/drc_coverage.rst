@@ -111,3 +111,33 @@ what they reached.
      - 778
 
 The windows that no draw reached are unchecked on release 1.2's GDS.
+
+Release 1.3
+-----------
+
+Release 1.3 lays out both levels again, so its GDS files were drawn anew: the
+bank's whole sign-off (bank run B3) and seeds 1 to 22, and the top's whole
+sign-off (top run T3) and seeds 1 to 3, each seed at 2 or 3 cores beside other
+runs (a bank draw 6 to 10 minutes, a top draw 40 to 46 minutes). The release
+run drew the same windows as B3 and T3, since its GDS files are the same.
+Every draw passed. ``runs/drc_windows_bank_1_3.txt`` and
+``runs/drc_windows_top_1_3.txt`` list what they reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows reached
+     - Never drawn
+   * - bank
+     - whole run B3 and seeds 1 to 22
+     - 116 of 156 (74.4%)
+     - 40
+   * - top
+     - whole run T3 and seeds 1 to 3
+     - 876 of 1,770 (49.5%)
+     - 894
+
+The windows that no draw reached are unchecked on release 1.3's GDS.
+

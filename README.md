@@ -129,8 +129,10 @@ estimate, and the specification gives the corrected size.
   bank abstract's pin access is judged against the technology LEF's spacing
   table, not by a router.
 * DRC draws a sample of 10 um windows in each run (36 of the bank's 156, 354
-  of the top's 1,770). The windows that no draw reached on release 1.3's GDS
-  were not checked (`runs/drc_coverage.rst`).
+  of the top's 1,770). Further draws with `--only drc --seed N` on release
+  1.3's GDS passed: with the whole run's, they reached 116 of 156 of the
+  bank's windows and 876 of 1,770 of the top's. The windows that no draw
+  reached were not checked (`runs/drc_coverage.rst`).
 * The sign-off's drop maps hold one M1 node an instance and none on the
   sensor's M4 pins, so the sensor's 1% is judged on the project's own static
   drop analysis (`make sensor-check`), which reads OpenROAD's IR heat maps in
