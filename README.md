@@ -29,9 +29,10 @@ run B3 and top run T3 and signed off each with the release bars (`SIGNOFF
 PASS` at both, the lock compared, every goal, fault and recorded figure met),
 then ran the project's own checks: 7 steps of 7 in 69 minutes
 (`runs/release.rst`). The commits after d29f4ea change only documents and run
-records. The figures
-below come from the sign-off runs of bank run B3 and top run T3 (`make
-signoff-bank signoff-top SIGNOFF_ARGS=--record`, recorded in
+records.
+
+The figures below come from the sign-off runs of bank run B3 and top run T3
+(`make signoff-bank signoff-top SIGNOFF_ARGS=--record`, recorded in
 `runs/signoff.csv`, on the layouts of commit cd3ae6d, whose flow the release
 commit keeps) and from `make verify` on them.
 
