@@ -2,8 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# Core clock: 1176 ps (850 MHz), or the period that a faster grade's constraints set before they
+# read this file (constraints/bpu_bank_func_900.sdc)
+if {![info exists core_period_ps]} { set core_period_ps 1176 }
+create_clock -name clk -period $core_period_ps [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

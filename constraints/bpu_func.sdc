@@ -2,8 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# Core clock: 1176 ps (850 MHz), or the period that a faster grade's constraints set before they
+# read this file (constraints/bpu_func_900.sdc)
+if {![info exists core_period_ps]} { set core_period_ps 1176 }
+create_clock -name clk -period $core_period_ps [get_ports clk]
 
 # AXI clock, generated on the output of the divider's clock gate. The gate passes every second
 # core pulse, so the AXI clock rises on core edges 1, 3, 5 and its high phase is one core phase.
