@@ -21,8 +21,8 @@ BANK_RTL := $(PACKAGES) rtl/bpu_bank.sv $(sort $(filter-out rtl/bpu_bank.sv,$(wi
 	$(wildcard rtl/bpu_sram_*.sv)) rtl/bpu_clock_gate.sv
 TOP_RTL := $(PACKAGES) rtl/bpu.sv $(sort $(filter-out $(BANK_RTL) rtl/bpu.sv,$(wildcard rtl/*.sv))) \
 	rtl/bpu_clock_gate.sv rtl/bpu_bank.sv
-BANK_SDC := constraints/bpu_bank_func.sdc constraints/bpu_bank_shift.sdc
-TOP_SDC_FILES := constraints/bpu_func.sdc constraints/bpu_shift.sdc
+BANK_SDC := constraints/bpu_bank_func.sdc constraints/bpu_bank_func_900.sdc constraints/bpu_bank_shift.sdc
+TOP_SDC_FILES := constraints/bpu_func.sdc constraints/bpu_func_900.sdc constraints/bpu_shift.sdc
 
 # Every step is keyed by the content of its inputs, its settings, the tool versions and the key of
 # the step before it. A step runs when no stamp of its present key exists, so dates never matter.
@@ -31,13 +31,13 @@ BANK := build/bpu_bank
 TOP := build/bpu
 STAMPS := build/stamps
 BANK_FLOW := flow/bpu_bank
-BANK_COMMON := $(BANK_FLOW)/config.tcl
+BANK_COMMON := $(BANK_FLOW)/config.tcl $(BANK_FLOW)/hold_margins.tcl
 
 # Run a recipe line with its output in a log and its time at the end
 logged = { time $(1) ; } 2>&1 | tee $(2)
 
-.PHONY: help check-bank-pins hold-buffers synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
-	global-route-bank route-bank final-bank gds-bank views-bank early-bank signoff-bank clean-bank
+.PHONY: help check-bank-pins synth-bank synth-top synth-count floorplan-bank place-bank check-floorplan-bank cts-bank \
+	global-route-bank route-bank hold-bank final-bank gds-bank views-bank early-bank signoff-bank signoff-bank-900 clean-bank
 
 help:
 	@echo "synth-bank             synthesis of the bank at the slow corner"
@@ -49,14 +49,15 @@ help:
 	@echo "cts-bank               bank clock tree, setup repair at the slow corner and hold repair at both"
 	@echo "global-route-bank      bank global route, repair on its wires and antenna check"
 	@echo "route-bank             bank detailed route on M2 to M6"
+	@echo "hold-bank              bank hold repair on the extracted routed wires, and those nets routed again"
 	@echo "final-bank             bank fill, final DEF and netlist, extracted timing and picture"
 	@echo "gds-bank               bank GDS, the final DEF merged with the cell layouts"
 	@echo "views-bank             bank LEF abstract and slow, typical and fast Liberty"
 	@echo "check-bank-pins        the bank abstract's pins against release 1.1's, built from its commit"
-	@echo "hold-buffers           hold buffers of the routed bank and of release 1.1's, by what they feed"
 	@echo "early-bank             sign-off's early checks on the placed bank"
 	@echo "signoff-bank           whole sign-off of the routed bank, into build/signoff-bank"
 	@echo "                       (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)"
+	@echo "signoff-bank-900       the same at the 900 MHz grade, into build/signoff-bank-900"
 	@echo "signoff                both levels to GDS, their sign-off runs and the project's own checks"
 	@echo "ci                     the checks of every landing, as continuous integration runs them"
 	@echo "sram-clock-check       SRAM clock edges against their chip enables, on the RTL and the routed bank"
@@ -187,11 +188,20 @@ $(ROUTE_BANK): $(GLOBAL_ROUTE_BANK)
 	$(call logged,$(LAYOUT) $(BANK_FLOW)/route.tcl,$(BANK)/logs/5_2_route.log)
 	touch $@
 
+# Bank hold repair on the extracted routed wires, and the changed nets routed again
+HOLD_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,hold.tcl report.tcl),$(ROUTE_BANK_KEY))
+HOLD_BANK := $(STAMPS)/hold-bank-$(HOLD_BANK_KEY)
+hold-bank: $(HOLD_BANK)
+$(HOLD_BANK): $(ROUTE_BANK)
+	@rm -f $(STAMPS)/hold-bank-*
+	$(call logged,$(LAYOUT) $(BANK_FLOW)/hold.tcl,$(BANK)/logs/5_3_hold.log)
+	touch $@
+
 # Bank fill, final files, extracted timing and picture
-FINAL_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,final.tcl report.tcl picture.tcl),$(ROUTE_BANK_KEY))
+FINAL_BANK_KEY := $(call content_key,$(BANK_COMMON) $(BANK_SDC) $(addprefix $(BANK_FLOW)/,final.tcl report.tcl picture.tcl),$(HOLD_BANK_KEY))
 FINAL_BANK := $(STAMPS)/final-bank-$(FINAL_BANK_KEY)
 final-bank: $(FINAL_BANK)
-$(FINAL_BANK): $(ROUTE_BANK)
+$(FINAL_BANK): $(HOLD_BANK)
 	@rm -f $(STAMPS)/final-bank-*
 	$(call logged,$(LAYOUT) $(BANK_FLOW)/final.tcl,$(BANK)/logs/6_final.log)
 	PICTURE_STAGE=6_final PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(BANK_FLOW)/picture.tcl \
@@ -234,6 +244,10 @@ SIGNOFF_ARGS ?=
 signoff-bank: $(GDS_BANK) $(VIEWS_BANK)
 	$(SIGNOFF) run signoff/bpu_bank.toml $(SIGNOFF_ARGS) --out build/signoff-bank 2>&1 | tee $(BANK)/logs/signoff.log
 
+# The same bank at the 900 MHz grade, into a folder of its own, which the top's 900 MHz run reads
+signoff-bank-900: $(GDS_BANK) $(VIEWS_BANK)
+	$(SIGNOFF) run signoff/bpu_bank_900.toml $(SIGNOFF_ARGS) --out build/signoff-bank-900 2>&1 | tee $(BANK)/logs/signoff_900.log
+
 # Bank pins against release 1.1's abstract, which is built from release 1.1's commit in a folder
 # of its own
 RELEASE_1_1 := 2e4bfb6
@@ -244,14 +258,6 @@ $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef:
 	$(MAKE) -C $(RELEASE_1_1_BANK) views-bank > $(RELEASE_1_1_BANK).log 2>&1 || { tail $(RELEASE_1_1_BANK).log; exit 1; }
 check-bank-pins: $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef $(VIEWS_BANK)
 	python3 scripts/compare_pins.py $< $(BANK)/views/bpu_bank.lef
-
-# Hold buffers of the routed bank and of release 1.1's, by what they feed
-hold-buffers: $(RELEASE_1_1_BANK)/build/bpu_bank/views/bpu_bank.lef $(FINAL_BANK)
-	@for def in $(RELEASE_1_1_BANK)/build/bpu_bank/6_final.def $(BANK)/6_final.def; do \
-		BANK_DEF=$$def $(OPENROAD) -exit -no_init scripts/hold_buffers.tcl > $(BANK)/logs/hold_buffers.log 2>&1 \
-			|| { tail -3 $(BANK)/logs/hold_buffers.log; exit 1; }; \
-		echo "$$def: $$(grep '^hold buffers' $(BANK)/logs/hold_buffers.log)"; \
-	done
 
 clean-bank:
 	rm -rf $(BANK) $(STAMPS)/*-bank-* $(STAMPS)/count-*
@@ -274,6 +280,9 @@ clean-bank:
 # Hold buffers by the pin they protect and the check that needed them
 -include scripts/hold_classes.mk
 
+# The 900 MHz design descriptions' check on its bad case
+-include scripts/grade_designs.mk
+
 # One run of the bank-level bench, which drives a bank's own ports
 BANK_TEST ?= starved_fill
 .PHONY: bank-bench
@@ -287,13 +296,18 @@ bank-bench:
 
 # Continuous integration
 #
-# Every landing runs the testbench, coverage and mutants at both levels, the SRAM clock edge check
-# on the RTL, the flop models and the bank reset bench with their bad cases, the bank's flow through
+# Every landing runs the testbench, coverage and mutants at both levels, the bench of both levels at
+# the 900 MHz grade and the check of that grade's design descriptions, the SRAM clock edge check on
+# the RTL, the flop models and the bank reset bench with their bad cases, the bank's flow through
 # placement with its equivalence, scan and floorplan checks, the early sign-off of both levels and
 # the checks' own bad cases. Each step is run even after a failure, and the last line counts them.
 CI_STEPS := \
 	"$(SIGNOFF) run signoff/bpu_bank.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/bank" \
 	"$(SIGNOFF) run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top" \
+	"$(SIGNOFF) run signoff/bpu_bank_900.toml --only lock,design,bench -j 8 --out build/ci/bank-900" \
+	"$(SIGNOFF) run signoff/bpu_900.toml --only lock,design,bench -j 8 --out build/ci/top-900" \
+	"python3 scripts/grade_designs.py --check" \
+	"$(MAKE) grade-designs-case" \
 	"$(MAKE) sram-clock-rtl" \
 	"$(MAKE) sram-clock-rtl-case" \
 	"$(MAKE) cell-models-check" \
@@ -328,9 +342,10 @@ ci:
 # Sign-off of both levels from committed files, then the project's own checks and the SRAM clock
 # edge check on the RTL and the routed bank
 #
-# The bank goes first, since the top's check of its levels reads the bank's run. Every step runs
-# even after a failure, and the last line counts them.
-SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-top" "$(MAKE) -k verify" "$(MAKE) -k verify-cases" \
+# Each grade's bank goes before its top, since the top's check of its levels reads that bank run.
+# Every step runs even after a failure, and the last line counts them.
+SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-bank-900" "$(MAKE) signoff-top" "$(MAKE) signoff-top-900" \
+	"$(MAKE) -k verify" "$(MAKE) -k verify-900" "$(MAKE) -k verify-cases" "$(MAKE) -k verify-900-cases" \
 	"$(MAKE) sram-clock-check" "$(MAKE) sram-clock-case" "$(MAKE) check-bank-pins"
 
 .PHONY: signoff
@@ -342,3 +357,20 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Gap between the global routes' hold estimate and the extracted routed wires of each level, written
+# as the offset of its estimate stages' hold margins. It measures the present layout, which
+# HOLD_GAP_RUN names in the output; the output is committed with the record of that run.
+HOLD_GAP_RUN ?= the layout of $(shell git rev-parse --short HEAD)
+hold_gap = @mkdir -p build/hold-gap/$(1) && \
+	LEVEL=$(1) WHAT=global_routing DB=$(2) OUT=build/hold-gap/$(1)/estimate $(LAYOUT) scripts/hold_gap.tcl \
+		> build/hold-gap/$(1)/estimate.log 2>&1 || { tail -3 build/hold-gap/$(1)/estimate.log; exit 1; }; \
+	LEVEL=$(1) WHAT=extracted DB=$(3) OUT=build/hold-gap/$(1)/extracted $(LAYOUT) scripts/hold_gap.tcl \
+		> build/hold-gap/$(1)/extracted.log 2>&1 || { tail -3 build/hold-gap/$(1)/extracted.log; exit 1; }; \
+	python3 scripts/hold_gap.py build/hold-gap/$(1)/estimate.tsv build/hold-gap/$(1)/extracted.tsv --margin 10 \
+		--source "$(HOLD_GAP_RUN)" --out $(4)
+.PHONY: hold-gap-bank hold-gap-top
+hold-gap-bank: $(ROUTE_BANK)
+	$(call hold_gap,bank,$(BANK)/5_1_global_route.odb,$(BANK)/5_2_route.odb,$(BANK_FLOW)/hold_margins.tcl)
+hold-gap-top: $(DETAIL_ROUTE_TOP)
+	$(call hold_gap,top,$(TOP)/6_global_route.odb,$(TOP)/7_detail_route.odb,$(TOP_FLOW)/hold_margins.tcl)

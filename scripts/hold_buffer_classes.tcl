@@ -42,7 +42,9 @@ set masters {}
 foreach cell $holds { dict incr masters [get_property $cell ref_name] }
 puts "hold classes: [llength $holds] instances named hold*: $masters"
 foreach master [dict keys $masters] {
-    if {![string match BUF* $master]} { error "hold classes: hold instance of $master, which is no buffer" }
+    if {![string match BUF* $master] && ![string match HB*xp67_* $master]} {
+        error "hold classes: hold instance of $master, which is neither a buffer nor a hold cell"
+    }
 }
 
 proc is_hold {pin} {
@@ -72,38 +74,164 @@ proc driver_of {pin} {
     return ""
 }
 
-# Find the registers whose D is fed from an input port
-set port_names {lookup_valid lookup_bimodal_index lookup_rows lookup_tags update_valid update_data
-    prefetch_valid prefetch_group prefetch_hcount prefetch_new_slot prefetch_new_generation prefetch_old_valid
-    prefetch_old_slot prefetch_old_generation reset_n}
-set inputs {}
-foreach port [get_ports -filter "direction == input"] {
-    if {[get_full_name $port] ni {clk scan_en}} { lappend inputs $port }
-}
-set fed {}
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] eq "D"} { dict set fed [get_full_name [get_cells -of_objects $pin]] 1 }
+# Tell a register by its clock-to-Q arc. A latch, whose D also reaches Q while it is open, is none.
+set register_masters {}
+
+proc is_block {cell} {
+    [[sta::sta_to_db_inst $cell] getMaster] isBlock
 }
 
-# The bank's port registers are those named in the list, the top's those fed from its inputs. A name
-# counts up to its first dot, bracket or synthesis suffix, so that reset_n$_DFF_P_ is one of them.
-set port_registers {}
-if {$level eq "bank"} {
-    set named {}
-    foreach cell [get_cells *] {
-        set name [get_full_name $cell]
-        if {[lindex [split $name {.[$}] 0] in $port_names} { dict set named $name 1 }
+proc is_register {cell} {
+    global register_masters
+    set master [get_property $cell ref_name]
+    if {![dict exists $register_masters $master]} {
+        set roles {}
+        if {![is_block $cell]} {
+            foreach arcs [[get_lib_cells -of_objects $cell] timing_arc_sets] { dict set roles [$arcs role] 1 }
+        }
+        set clocked [expr {[dict exists $roles "Reg Clk to Q"] && ![dict exists $roles "Latch D to Q"]}]
+        dict set register_masters $master $clocked
     }
-    set port_registers $named
-    set both [llength [lmap name [dict keys $named] { if {![dict exists $fed $name]} continue; set name }]]
-    puts "hold classes: port registers [dict size $named] by name, [dict size $fed] fed from inputs, $both in both"
-    foreach name [lsort [dict keys $fed]] {
-        if {![dict exists $named $name]} { puts "hold classes: fed from inputs but not named: $name" }
-    }
-} else {
-    set port_registers $fed
-    puts "hold classes: port registers [dict size $fed] fed from inputs"
+    dict get $register_masters $master
 }
+
+# Stop on a sequential cell that the classes do not cover, such as a latch, since the port search
+# would pass through it
+set seen {}
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[dict exists $seen $master]} continue
+    dict set seen $master 1
+    set sequential [[[sta::sta_to_db_inst $cell] getMaster] isSequential]
+    if {$sequential && ![is_register $cell] && ![string match ICG* $master]} {
+        error "hold classes: [get_full_name $cell] is a $master, which is neither a register nor a clock gate"
+    }
+}
+puts "hold classes: register masters [lsort [dict keys [dict filter $register_masters value 1]]]"
+
+# Name the role of a pin that a port reaches
+proc pin_kind {pin} {
+    if {[$pin is_top_level_port]} { return port }
+    if {[get_property $pin is_clock]} { return clock }
+    set cell [$pin instance]
+    if {[is_block $cell]} { return block }
+    set master [get_property $cell ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {[is_register $cell] && $name in {D SI SE}} { return $name }
+    if {[string match ICG* $master]} { return [expr {$name eq "SE" ? "SE" : "enable"}] }
+    return $master/$name
+}
+
+# Sort the input ports by the pins that they reach. A port that reaches a clock pin is a clock, one
+# that reaches SE pins the scan enable and one that reaches SI pins a scan input. The rest carry data,
+# unless they reach nothing, and the registers whose D they reach are port registers.
+set port_registers {}
+set roles {}
+set scan_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set kinds {}
+    foreach pin [get_fanout -from $port -endpoints_only -flat] { dict lappend kinds [pin_kind $pin] $pin }
+    set role [expr {[dict size $kinds] ? "data" : "unused"}]
+    foreach {kind label} {SI scan_input SE scan_enable clock clock} {
+        if {[dict exists $kinds $kind]} { set role $label }
+    }
+    dict incr roles $role
+    if {$role eq "unused" && $level eq "bank"} { error "hold classes: bank input $name reaches no pin" }
+    if {$role ne "data"} {
+        if {[dict exists $kinds D]} { error "hold classes: input $name reaches register D pins as well as $role pins" }
+        if {$role eq "scan_input"} { lappend scan_inputs $port }
+        continue
+    }
+    if {![dict exists $kinds D]} { error "hold classes: data input $name reaches no register D pin" }
+
+    # Hold the bank to its rule that every input is registered at the port
+    set allowed [expr {$level eq "bank" ? {D} : {D enable block}}]
+    dict for {kind pins} $kinds {
+        if {$kind ni $allowed} {
+            error "hold classes: data input $name reaches [get_full_name [lindex $pins 0]] ($kind) without a register"
+        }
+    }
+    foreach pin [dict get $kinds D] { dict set port_registers [get_full_name [$pin instance]] input }
+}
+
+# Find the pins that a net reaches past buffers and inverters
+proc reached {pins} {
+    set found {}
+    foreach pin $pins {
+        foreach load [loads_of $pin] {
+            if {![$load is_top_level_port]} {
+                set cell [$load instance]
+                if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    lappend found {*}[reached [buffer_pin $cell output]]
+                    continue
+                }
+            }
+            lappend found $load
+        }
+    }
+    return $found
+}
+
+# Follow each scan chain from SI to SI. A chain whose last flop reaches a block pin enters the block,
+# since the flow stitches the top's flops ahead of the bank chains, and the ports that this flop drives
+# then carry data. Otherwise the flop must drive exactly one port, the scan output.
+set scan_outputs {}
+foreach port $scan_inputs {
+    set from [list [sta::get_port_pin $port]]
+    set flops {}
+    while 1 {
+        set ends [reached $from]
+        set next [lmap pin $ends { if {[pin_kind $pin] ne "SI"} continue; set pin }]
+        if {![llength $next]} break
+        if {[llength $next] > 1} {
+            error "hold classes: the scan chain from [get_full_name $port] forks after [dict size $flops] flops"
+        }
+        set cell [[lindex $next 0] instance]
+        if {[dict exists $flops [get_full_name $cell]]} {
+            error "hold classes: the scan chain from [get_full_name $port] loops at [get_full_name $cell]"
+        }
+        dict set flops [get_full_name $cell] 1
+        set from [get_pins -of_objects $cell -filter "direction == output"]
+    }
+    set exits [lmap pin $ends { if {[pin_kind $pin] ne "port"} continue; set pin }]
+    if {[llength [lmap pin $ends { if {[pin_kind $pin] ne "block"} continue; set pin }]]} {
+        set exit "a block"
+    } elseif {[llength $exits] == 1} {
+        set exit [get_full_name [lindex $exits 0]]
+        dict set scan_outputs $exit 1
+    } else {
+        error "hold classes: the scan chain from [get_full_name $port] ends at [llength $exits] ports after\
+            [dict size $flops] flops"
+    }
+    puts "hold classes: scan chain from [get_full_name $port], [dict size $flops] flops to $exit"
+}
+
+# Add the registers that drive the other output ports. At the bank every one must come from a register.
+set outputs 0
+foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    if {[dict exists $scan_outputs $name]} continue
+    incr outputs
+    set starts [lmap pin [get_fanin -to $port -startpoints_only -flat] {
+        if {[$pin is_top_level_port] && [get_full_name $pin] eq $name} continue
+        set pin
+    }]
+    if {![llength $starts] && $level eq "bank"} { error "hold classes: output $name is driven from no register" }
+    foreach pin $starts {
+        if {![$pin is_top_level_port] && [is_register [$pin instance]]} {
+            set register [get_full_name [$pin instance]]
+            dict set port_registers $register [expr {[dict exists $port_registers $register] ? "both" : "output"}]
+        } elseif {$level eq "bank"} {
+            error "hold classes: output $name is driven from [get_full_name $pin] without a register"
+        }
+    }
+}
+set sides {}
+dict for {register side} $port_registers { dict incr sides $side }
+puts "hold classes: input ports by role: $roles; [dict size $scan_outputs] scan outputs, $outputs other outputs"
+puts "hold classes: port registers [dict size $port_registers] by side: $sides"
+if {![dict size $port_registers]} { error "hold classes: no port register found" }
 
 # Name the class of the pin that a chain ends at
 proc pin_class {pin} {
@@ -113,7 +241,7 @@ proc pin_class {pin} {
     set master [get_property $cell ref_name]
     set port [get_property $pin lib_pin_name]
     regsub {\[.*} $port {} port
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    if {[is_block $cell]} {
         set groups {addr_in sram_address wd_in sram_write_data we_in sram_write_enable ce_in sram_chip_enable}
         if {$master in $sram_masters} {
             return [expr {[dict exists $groups $port] ? [dict get $groups $port] : "sram_other_$port"}]
@@ -121,7 +249,7 @@ proc pin_class {pin} {
         if {$master eq "bpu_bank"} { return bank_input }
         return macro_${master}_$port
     }
-    if {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+    if {[is_register $cell]} {
         if {$port eq "SI"} { return scan_input }
         if {$port eq "D"} {
             return [expr {[dict exists $port_registers [get_full_name $cell]] ? "port_register" : "data_input"}]

@@ -29,6 +29,6 @@ hold-classes:
 			MENDED=$(HOLD_OUT)/liberty BANK_VIEWS=$(HOLD_BANK_VIEWS) TABLE=$(HOLD_OUT)/$$run.tsv \
 			$(OPENROAD) -no_init -exit scripts/hold_buffer_classes.tcl > $(HOLD_OUT)/$$run.log 2>&1 \
 			|| { tail -5 $(HOLD_OUT)/$$run.log; exit 1; }; \
-		grep '^hold classes: ' $(HOLD_OUT)/$$run.log | tail -2; \
+		grep -E '^hold classes: (port registers|worst|wrote)' $(HOLD_OUT)/$$run.log; \
 	done
 	python3 scripts/hold_buffer_classes.py $(HOLD_OUT) --level $(LEVEL) --signoff $(HOLD_SIGNOFF) --layout $(HOLD_DEF)

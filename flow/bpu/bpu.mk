@@ -1,12 +1,12 @@
 # Top layout targets
 
 TOP_FLOW := flow/bpu
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/report.tcl
+TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/hold_margins.tcl
 SENSOR_VIEWS := views/droop_sensor.lef views/droop_sensor_ss.lib views/droop_sensor_tt.lib views/droop_sensor_ff.lib
 BANK_GDS ?= $(BANK)/6_final.gds
 
 .PHONY: sensor-views fresh-sensor-views floorplan-top power-grid-top place-top clock-tree-top global-route-top \
-	detail-route-top final-top gds-top check-floorplan-top check-floorplan-cases sources-top early-top signoff-top clean-top
+	detail-route-top hold-top final-top gds-top check-floorplan-top check-floorplan-cases sources-top early-top signoff-top signoff-top-900 clean-top
 
 # Sensor views, written from the specification's figures
 sensor-views:
@@ -96,11 +96,20 @@ $(DETAIL_ROUTE_TOP): $(GLOBAL_ROUTE_TOP)
 	$(call top_stage,detail_route.tcl,7_detail_route)
 	touch $@
 
+# Hold repair on the extracted routed wires at the fast corner, and those nets routed again
+HOLD_TOP_KEY := $(call content_key,$(TOP_COMMON) $(TOP_FLOW)/hold.tcl,$(DETAIL_ROUTE_TOP_KEY))
+HOLD_TOP := $(STAMPS)/hold-top-$(HOLD_TOP_KEY)
+hold-top: $(HOLD_TOP)
+$(HOLD_TOP): $(DETAIL_ROUTE_TOP)
+	@rm -f $(STAMPS)/hold-top-*
+	$(call top_stage,hold.tcl,7_hold)
+	touch $@
+
 # Fill, antenna and wiring checks, final netlist and the layout picture
-FINAL_TOP_KEY := $(call content_key,$(TOP_COMMON) $(addprefix $(TOP_FLOW)/,final.tcl picture.tcl),$(DETAIL_ROUTE_TOP_KEY))
+FINAL_TOP_KEY := $(call content_key,$(TOP_COMMON) $(addprefix $(TOP_FLOW)/,final.tcl picture.tcl),$(HOLD_TOP_KEY))
 FINAL_TOP := $(STAMPS)/final-top-$(FINAL_TOP_KEY)
 final-top: $(FINAL_TOP)
-$(FINAL_TOP): $(DETAIL_ROUTE_TOP)
+$(FINAL_TOP): $(HOLD_TOP)
 	@rm -f $(STAMPS)/final-top-*
 	$(call top_stage,final.tcl,8_final)
 	PICTURE_STAGE=8_final QT_QPA_PLATFORM=offscreen $(TOP_BANK_ENV) $(OPENROAD) -exit $(TOP_FLOW)/picture.tcl \
@@ -127,7 +136,7 @@ check-floorplan-cases:
 
 # Copy the feed points of the bumps into the sign-off configuration
 sources-top: $(POWER_GRID_TOP)
-	python3 scripts/power_sources.py $(TOP)/power_sources.toml signoff/bpu.toml
+	python3 scripts/power_sources.py $(TOP)/power_sources.toml signoff/bpu_common.toml
 
 # Sign-off's early checks on the placed top
 early-top: $(PLACE_TOP)
@@ -137,10 +146,16 @@ early-top: $(PLACE_TOP)
 # The whole sign-off of the finished top; one such run at a time on a machine
 SIGNOFF_TOP_OUT ?= build/signoff-top
 signoff-top: $(GDS_TOP) fresh-sensor-views
-	python3 scripts/power_sources.py --check $(TOP)/power_sources.toml signoff/bpu.toml
+	python3 scripts/power_sources.py --check $(TOP)/power_sources.toml signoff/bpu_common.toml
 	$(SIGNOFF) run signoff/bpu.toml $(TOP_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_OUT) 2>&1 | tee $(TOP)/logs/signoff.log
+
+# The same top at the 900 MHz grade, after the bank's 900 MHz run, whose verdict and power it takes
+SIGNOFF_TOP_900_OUT ?= build/signoff-top-900
+signoff-top-900: $(GDS_TOP) fresh-sensor-views
+	python3 scripts/power_sources.py --check $(TOP)/power_sources.toml signoff/bpu_common.toml
+	$(SIGNOFF) run signoff/bpu_900.toml $(TOP_SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_TOP_900_OUT) 2>&1 | tee $(TOP)/logs/signoff_900.log
 
 clean-top:
 	rm -rf $(addprefix $(TOP)/,[1-9]_* reports logs/[1-9]_* power_sources.toml) \
 		$(addprefix $(STAMPS)/,floorplan-top-* power-grid-top-* place-top-* clock-tree-top-* global-route-top-* \
-		detail-route-top-* final-top-* gds-top-*)
+		detail-route-top-* hold-top-* final-top-* gds-top-*)

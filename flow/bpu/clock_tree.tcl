@@ -44,13 +44,17 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Bring the port registers' clocks nearer their mean, so that their hold and setup windows line up
+balance_port_registers $port_register_window $port_register_reach
+estimate_parasitics -placement
 report_stage clock_tree_built
 report_clock_tree clock_tree_built
 
-# Repair setup, then hold at every corner
+# Repair hold where it misses by more than the estimate is off, then setup at every corner
 repair_design
+repair_hold
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source flow/bpu/settings.tcl
 source flow/bpu/report.tcl
 set ::clock_tree_built 1
-load_design $build/7_detail_route.odb $timing_corners
+load_design $build/7_hold.odb $timing_corners
 
 # Fill every gap in the rows and join the fill's supply pins
 filler_placement $fill_cells

@@ -16,8 +16,8 @@ report_stage global_route_unrepaired
 # Repair on the routed wires, then route the changed nets again
 global_route -start_incremental
 repair_design
+repair_hold
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -57,6 +57,14 @@ foreach port $beside_clock {
     puts "place: $port is launched by [$driver getName] beside its pin"
 }
 
+# Size the AXI reset's capture register for its short setup time
+foreach name $axi_port_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "place: no AXI port register $name" }
+    $inst swapMaster [[ord::get_db] findMaster $axi_port_register_master]
+    puts "place: $name sized to $axi_port_register_master"
+}
+
 # Place once to order the scan chains by location, then place the pins by their cells
 global_placement -skip_io -density $place_density
 stitch_top_chains $banks $bank_scan_chains

@@ -142,3 +142,58 @@ proc data_inputs {} {
     }
     return $ports
 }
+
+# Hang each port register whose clock arrives more than WINDOW ps from the port registers' mean at
+# SS on the tree's leaf net within REACH um that brings it nearest the mean, assuming the same last
+# hop. Only registers on leaves of the ungated tree move, and only to such leaves.
+proc balance_port_registers {window reach} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![string match clknet_* $name] || [string match clknet_spare_* $name]} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || ![string match clkbuf_*_clk [[$driver getInst] getName]]} continue
+        set sinks 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal] && [$iterm isClocked]} { incr sinks } }
+        if {$sinks == 0} continue
+        set origin [[$driver getInst] getLocation]
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend leaves [list $net [lindex $origin 0] [lindex $origin 1] [clock_arrival $pin SS]]
+    }
+    set arrivals {}
+    foreach pin [port_register_clock_pins] {
+        set arrival [clock_arrival $pin SS]
+        if {$arrival ne ""} { lappend arrivals [list $pin $arrival] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+    set reach_dbu [ord::microns_to_dbu $reach]
+    set moved 0
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        if {abs($arrival - $mean) <= $window} continue
+        set iterm [$block findITerm [get_full_name $pin]]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq "" || ![string match clkbuf_*_clk [[$driver getInst] getName]]} continue
+        set hop [expr {$arrival - [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] SS]}]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_error [expr {abs($arrival - $mean)}]
+        foreach leaf $leaves {
+            lassign $leaf candidate leaf_x leaf_y leaf_arrival
+            if {$candidate eq $net || $leaf_arrival eq ""} continue
+            if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach_dbu} continue
+            set error [expr {abs($leaf_arrival + $hop - $mean)}]
+            if {$error < $best_error - 2} { set best $candidate; set best_error $error }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+    puts [format "clock tree: %d of %d port registers moved to leaves nearer the mean of %.1f ps at SS" \
+        $moved [llength $arrivals] $mean]
+}

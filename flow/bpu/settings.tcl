@@ -6,7 +6,7 @@ set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/bpu
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 set netlist build/bpu/synth/bpu.v
-set func_sdc constraints/bpu_func.sdc
+set func_sdc constraints/bpu_func_900.sdc
 set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "build/bpu_bank/views"}]
 set bank_lef $bank_views/bpu_bank.lef
 set sensor_lef views/droop_sensor.lef
@@ -83,6 +83,26 @@ proc read_constraints {} {
     # registers already have two core cycles.
     set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks clk]
+
+    # Leave the hold of the two AXI ports on the core clock to the hold stage. At 900 MHz the AXI
+    # reset's window between hold at FF and setup at SS is about 30 ps wide, and buffers added on
+    # estimated wires close it, as they did on the AXI phase output; a setup repair that cost hold
+    # slack there was taken back whole. This is a flow setting only: the sign-off's constraints
+    # time both paths in full.
+    if {![info exists ::hold_stage]} {
+        set_false_path -hold -from [get_ports axi_rst_n]
+        set_false_path -hold -to [get_ports axi_phase]
+    }
+}
+
+# Repair hold with the library's hold cells, only at ends that miss the margin. A stage on
+# estimated wires aims lower by the gap measured between estimate and extraction
+# (flow/bpu/hold_margins.tcl).
+proc repair_hold {{stage estimate}} {
+    set offset [expr {$stage eq "final" ? 0 : $::estimate_hold_gap}]
+    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin [expr {$::hold_margin - $offset}] -hold_missed_only
+    set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 }
 
 # Cells that no repair may use, as in synthesis
@@ -127,6 +147,8 @@ set west_ports {rst_n fetch_* pred_* upd_*}
 set south_ports {axi_* sensor_alarm scan_*}
 set clock_port clk
 set beside_clock {sensor_alarm axi_phase}
+set axi_port_registers {axi_reset_port_n$_DFF_P_}
+set axi_port_register_master SDFHx3_ASAP7_75t_L
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_length 0.48
@@ -188,7 +210,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set trunk_foot_clearance 12.0
 set trunk_head_clearance 4.5
+set port_register_window 6.0
+set port_register_reach 30.0
 set hold_margin 10
+set axi_reset_hold_cell HB2xp67_ASAP7_75t_L
+source flow/bpu/hold_margins.tcl
 
 # Spare cells: a module within this reach of every row of the core
 set spare_pitch 28.0

@@ -6,7 +6,7 @@ set build build/bpu_bank
 set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
 set netlist $build/synth/bpu_bank.v
-set func_sdc constraints/bpu_bank_func.sdc
+set func_sdc constraints/bpu_bank_func_900.sdc
 set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram_256x128}
 file mkdir $reports
 set_thread_count 8
@@ -127,23 +127,31 @@ set clock_max_skew 30
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set cts_setup_margin 20
 
-# Hold repair keeps 10 ps at both corners: 6 ps for the top's flat timing, which reads hold inside
-# the bank 4 to 6 ps worse, and 4 ps for the step from estimated to extracted wires.
+# Hold is repaired last, on the routed and extracted bank, and keeps 10 ps at both corners there:
+# 6 ps for the top's flat timing, which reads hold inside the bank 4 to 6 ps worse, and 4 ps for the
+# sign-off's extraction, which read hold up to 2.6 ps lower than the flow's on release 1.3's bank.
+# Paths from the input ports keep 6 ps, of which 2 ps are for the typical corner, which the repair
+# does not see. The top's flat timing reads them from the top's own registers.
 set hold_margin 10
-
-# Paths from the input ports keep 6 ps: 4 ps for the step to extracted wires and 2 ps for the
-# typical corner, which the repair does not see. The top's flat timing reads them from the top's
-# own registers, not against the 20 ps input budget, so the 6 ps for it does not apply.
 set port_hold_margin 6
 
-# Repair hold inside the bank at the full margin, then from the input ports at theirs
-proc repair_hold {} {
-    global hold_margin port_hold_margin
+# The stages before routing repair hold on estimated wires, only where it misses by more than the
+# estimate is known to be off (flow/bpu_bank/hold_margins.tcl)
+source flow/bpu_bank/hold_margins.tcl
+
+# Repair hold inside the bank, then from the input ports, with the hold cells of the library. A
+# stage on estimated wires aims its margins lower by the gap measured between estimate and
+# extraction.
+proc repair_hold {{stage estimate}} {
+    global hold_margin port_hold_margin estimate_hold_gap
+    set offset [expr {$stage eq "final" ? 0 : $estimate_hold_gap}]
     set inputs [lmap port [all_inputs -no_clocks] { if {[get_name $port] ne "scan_en"} { set port } else continue }]
+    unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
     set_false_path -hold -from $inputs
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin [expr {$hold_margin - $offset}] -hold_missed_only
     unset_path_exceptions -hold -from $inputs
-    repair_timing -hold -hold_margin $port_hold_margin
+    repair_timing -hold -hold_margin [expr {$port_hold_margin - $offset}] -hold_missed_only
+    set_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 }
 
 # Routing

@@ -67,10 +67,10 @@ estimate_parasitics -placement
 # Show each SRAM clock pin's latency against the registers' mean
 report_sram_clocks cts
 
-# Repair setup, and hold at both corners
+# Repair setup. Hold waits for the routed wires, and only the cells of failing paths change, since
+# sizing the rest down for area makes hold misses that plain buffers then mend.
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_hold
+repair_timing -setup -setup_margin $cts_setup_margin -few_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement

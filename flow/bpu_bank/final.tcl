@@ -2,7 +2,7 @@
 
 source flow/bpu_bank/config.tcl
 source flow/bpu_bank/report.tcl
-load_design $build/5_2_route.odb {SS FF}
+load_design $build/5_3_hold.odb {SS FF}
 
 # Fill every gap in the rows with plain fillers, which have no metal beyond the rails
 filler_placement $filler_cells

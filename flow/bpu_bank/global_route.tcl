@@ -14,12 +14,13 @@ set_global_routing_layer_adjustment M2-M3 $lower_layer_adjustment
 set_global_routing_layer_adjustment M4-M6 $upper_layer_adjustment
 global_route -congestion_report_file $reports/congestion.rpt
 
-# Repair on the routed wires, keeping the hold margin
+# Repair on the routed wires: hold first, with the library's hold cells, so that setup repair
+# finds no hold misses of its own to mend with plain buffers
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
 repair_hold
+repair_timing -setup -setup_margin $route_setup_margin -few_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement
