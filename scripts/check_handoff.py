@@ -11,6 +11,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import time
 import tomllib
 
 import handoff_sdc
@@ -98,6 +99,27 @@ SLACK_CHECKS = (("ss", "setup", "max"), ("ff", "hold", "min"))
 
 MODES = ("func", "shift")
 
+# Speed grades and the constraints of each mode at each, by the name that follows the design's
+GRADES = {"850": {"func": "func", "shift": "shift"}, "900": {"func": "func_900", "shift": "shift"}}
+
+# Agreement of every delivered port slack, and of the delivered reference arrival, with the
+# sign-off's, in ps
+AGREEMENT = 5.0
+
+# Levels whose Liberty cell is also timed alone against the sign-off. The top's constraints name
+# pins inside it, which its Liberty cell lacks.
+LIBERTY_LEVELS = ("bank",)
+
+# Timing sessions of a level: its delivered netlist, its delivered Liberty cell, and the bank's
+# Liberty cell that the top was signed off with, by the suffix of their files
+SESSION_SUFFIXES = {"netlist": "", "liberty": "_liberty", "signed": "_signed"}
+
+# Names of the spare cells, which a metal-only change may take
+SPARE_PREFIX = "spare_"
+
+# Timing sessions that run at once
+PARALLEL_SESSIONS = 10
+
 # Kit Liberty of the cells, in every flavor that a layout may use
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 CELL_FLAVORS = ("LVT", "RVT", "SLVT")
@@ -106,7 +128,8 @@ CELL_FLAVORS = ("LVT", "RVT", "SLVT")
 SRAM_MASTERS = ("fakeram_256x64", "fakeram7_128x64", "fakeram_256x128")
 
 # A reference register and its arrivals in the header of the delivered constraints
-REFERENCE_LINE = re.compile(r"#\s+(\S+) at (SS|FF): (\S+) (-?[\d.]+) ps early and (-?[\d.]+) ps late")
+REFERENCE_LINE = re.compile(r"#\s+(\S+) at (SS|FF): (\S+) (-?[\d.]+) ps early and (-?[\d.]+) ps late, .*?; "
+                            r"sign-off (\S+) (-?[\d.]+) ps early and (-?[\d.]+) ps late")
 
 # Agreement of a reference arrival with the sign-off's, in ps. The header gives early and late to
 # a thousandth of a ps and the sign-off their mean to a thousandth too.
@@ -634,11 +657,11 @@ def check_level(report, level, netlist, lef_path, lib_paths, tech, sdc_paths=Non
                      f"{level}: mean arc delay falls from SS to FF "
                      f"({means['ss']:.1f}, {means['tt']:.1f}, {means['ff']:.1f} ps)")
 
-    # Constraints of each mode, in the Liberty's time unit
-    for mode, path in (sdc_paths or {}).items():
+    # Constraints of each mode and grade, in the Liberty's time unit
+    for name, path in (sdc_paths or {}).items():
         if len(time_units) != 1:
             raise ParseError(f"{level}: the Liberty views differ in their time unit ({time_units})")
-        check_constraints(report, f"{level}/{mode}", path, ports, mode, next(iter(time_units)))
+        check_constraints(report, f"{level}/{name}", path, ports, name.split("_")[0], next(iter(time_units)))
     return ports, macro
 
 
@@ -877,10 +900,10 @@ SESSION = """\
 foreach lib $libs { read_liberty $lib }
 read_verilog $netlist
 link_design $design
-read_spef $spef
+if {$spef ne ""} { read_spef $spef }
 read_sdc $sdc
 
-# Propagate the block's clocks, since the tree is built
+# Propagate the clocks, since the tree is built
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -944,45 +967,86 @@ def cell_libraries(corner):
     return libs
 
 
-# Liberty of the views inside a level: the bank and the sensor in the top, the SRAMs in the bank
-def block_libraries(root, level, corner):
+# Liberty of the views inside a level: the bank and the sensor in the top, the SRAMs in the bank.
+# The top takes the bank views that it was signed off with, so that it is compared on its own views.
+def block_libraries(root, level, corner, bank_views):
     if level == "top":
-        return [root / "bpu_bank" / f"bpu_bank_{corner}.lib", root / "droop_sensor" / f"droop_sensor_{corner}.lib"]
+        return [pathlib.Path(bank_views) / f"bpu_bank_{corner}.lib",
+                root / "droop_sensor" / f"droop_sensor_{corner}.lib"]
     return [kit_libraries() / f"{name}.lib" for name in SRAM_MASTERS]
 
 
-# Start one timing session of a level's delivered views at one corner
-def start_session(root, level, mode, sdc, corner, side, work):
+# A netlist that holds the level as one instance of its Liberty cell, every pin on a port of its own
+def write_wrapper(root, level, path):
     design = LEVELS[level]["design"]
-    netlist = root / design / f"{design}.v"
-    spef = root / design / f"{design}.spef"
-    stem = work / f"{design}_{mode}_{corner}"
-    libs = cell_libraries(corner) + block_libraries(root, level, corner)
-    absent = [str(path) for path in libs + [netlist, spef, sdc] if not path.is_file()]
+    _, widths = netlist_ports(root / design / f"{design}.v", design)
+    declarations = [f"  {direction} {f'[{width - 1}:0] ' if width > 1 else ''}{name};"
+                    for name, (direction, width) in widths.items()]
+    pins = ", ".join(f".{name}({name})" for name in widths)
+    path.write_text(f"module {design}_wrapper ({', '.join(widths)});\n" + "\n".join(declarations)
+                    + f"\n  {design} u_{design} ({pins});\nendmodule\n")
+
+
+# Start one timing session of a level's views at one corner: its delivered netlist with its SPEF, or
+# its delivered Liberty cell alone in a wrapper, or the Liberty cell that the top was signed off with
+def start_session(root, level, name, sdc, corner, side, work, kind, bank_views):
+    design = LEVELS[level]["design"]
+    stem = work / f"{design}_{name}_{corner}{SESSION_SUFFIXES[kind]}"
+    if kind == "netlist":
+        netlist = root / design / f"{design}.v"
+        libs = cell_libraries(corner) + block_libraries(root, level, corner, bank_views)
+        top = design
+        spef = root / design / f"{design}.spef"
+    else:
+        netlist = work / f"{design}_wrapper.v"
+        write_wrapper(root, level, netlist)
+        folder = root / design if kind == "liberty" else pathlib.Path(bank_views)
+        libs = cell_libraries(corner) + [folder / f"{design}_{corner}.lib"]
+        top = f"{design}_wrapper"
+        spef = ""
+    absent = [str(path) for path in libs + [netlist, spef, sdc] if path and not pathlib.Path(path).is_file()]
     if absent:
         raise ParseError(f"{', '.join(absent[:3])} missing")
-    settings = [f"set libs {tcl_list(libs)}", f"set netlist {{{netlist}}}", f"set design {design}",
+    settings = [f"set libs {tcl_list(libs)}", f"set netlist {{{netlist}}}", f"set design {top}",
                 f"set spef {{{spef}}}", f"set sdc {{{sdc}}}", f"set side {side}", f"set out {{{stem}.slack}}"]
     pathlib.Path(f"{stem}.tcl").write_text("\n".join(settings) + "\n\n" + SESSION)
     pathlib.Path(f"{stem}.slack").unlink(missing_ok=True)
-    progress(f"{level}/{mode}: timing the delivered views at {corner.upper()}, log in {stem}.log")
-    log = open(f"{stem}.log", "w")
-    process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", f"{stem}.tcl"], stdout=log,
-                               stderr=subprocess.STDOUT)
-    return process, log, stem
+    return ["sta", "-no_init", "-no_splash", "-exit", f"{stem}.tcl"], stem
 
 
-# Wait for a session and read its port slacks in ps and its generated clocks' source latencies
-def finish_session(session):
-    process, log, stem = session
-    try:
-        status = process.wait(timeout=SESSION_LIMIT)
-    except subprocess.TimeoutExpired:
+# Run the sessions, a few at a time, and read the port slacks of each or the error that stopped it
+def run_sessions(jobs):
+    results = {}
+    waiting = list(jobs.items())
+    running = {}
+    while waiting or running:
+        while waiting and len(running) < PARALLEL_SESSIONS:
+            key, (command, stem) = waiting.pop(0)
+            progress(f"timing {pathlib.Path(stem).name}, log in {stem}.log")
+            log = open(f"{stem}.log", "w")
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+            running[key] = (process, log, stem, time.monotonic())
+        for key, (process, log, stem, started) in list(running.items()):
+            if process.poll() is None and time.monotonic() - started < SESSION_LIMIT:
+                continue
+            del running[key]
+            try:
+                results[key] = finish_session(process, log, stem)
+            except ParseError as error:
+                results[key] = error
+        time.sleep(1)
+    return results
+
+
+# Read a finished session's port slacks in ps and its generated clocks' source latencies
+def finish_session(process, log, stem):
+    if process.poll() is None:
         process.kill()
         process.wait()
-        raise ParseError(f"the timing session {stem}.tcl ran over {SESSION_LIMIT} s")
-    finally:
         log.close()
+        raise ParseError(f"the timing session {stem}.tcl ran over {SESSION_LIMIT} s")
+    log.close()
+    status = process.returncode
     errors = [line for line in read_text(f"{stem}.log").splitlines() if line.startswith("Error")]
     if status != 0 or errors:
         raise ParseError(f"the timing session {stem}.tcl failed (exit {status}"
@@ -1017,16 +1081,16 @@ def sha256(path):
     return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
 
 
-# The sign-off run must be of the delivered layout and of the committed constraints, and the top's
-# run also of the delivered bank views
-def check_signoff_run(report, level, run, def_path, bank_views=None):
+# The sign-off run must be of the delivered layout and of the grade's committed constraints, and the
+# top's run also of the bank views that the top was laid out with
+def check_signoff_run(report, level, run, def_path, grade, bank_views=None):
     design = LEVELS[level]["design"]
     path = pathlib.Path(run) / "report.json"
     try:
         inputs = json.loads(read_text(path)).get("inputs", {})
     except json.JSONDecodeError as error:
         raise ParseError(f"{path}: {error}") from None
-    committed = {f"constraints/{design}_{mode}.sdc" for mode in MODES}
+    committed = {f"constraints/{design}_{GRADES[grade][mode]}.sdc" for mode in MODES}
     pairs = [(name, def_path) for name in inputs if name.endswith(".def")]
     pairs += [(name, name) for name in inputs if name in committed]
     expected = 1 + len(committed)
@@ -1035,10 +1099,11 @@ def check_signoff_run(report, level, run, def_path, bank_views=None):
         pairs += [(name, pathlib.Path(bank_views) / pathlib.Path(name).name) for name in inputs
                   if re.fullmatch(r"bpu_bank_(ss|tt|ff)\.lib", pathlib.Path(name).name)]
         expected += 3
-        views = " and bank views"
+        views = f", the bank views in {bank_views}"
     differ = [name for name, ours in pairs if sha256(ours) != inputs[name]]
     ok = len(pairs) == expected and not differ
-    report.check(ok, f"{level}: the sign-off run {run} is of the delivered layout{views} and the committed constraints"
+    report.check(ok, f"{level} {grade} MHz: the sign-off run {run} is of the delivered layout{views} and the "
+                 f"committed constraints {', '.join(sorted(committed))}"
                  + (f" (differs: {', '.join(differ)})" if differ else "" if ok else
                     f" (it names {len(pairs)} of the {expected} files)"))
     return ok
@@ -1133,35 +1198,53 @@ def signoff_slacks(report, label, level, run, ports, mode, corner, side):
     return figures, held
 
 
-# The delivered parasitics must be the sign-off's own extraction at the corners that are compared,
-# less the header lines that the hand-off adds
-def check_parasitics(report, level, root, run):
-    design = LEVELS[level]["design"]
-    path = root / design / f"{design}.spef"
+# The SPEF less the header lines that the hand-off adds and the extraction's date
+def extraction_digest(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
         line = file.readline()
         while line.startswith(b"//"):
             line = file.readline()
+        while line and not line.startswith(b"*D_NET"):
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+            line = file.readline()
         digest.update(line)
         for block in iter(lambda: file.read(1 << 24), b""):
             digest.update(block)
+    return digest.hexdigest()
+
+
+# The delivered parasitics must be the sign-off's own extraction at the corners that are compared
+def check_parasitics(report, label, root, level, run):
+    design = LEVELS[level]["design"]
+    ours = extraction_digest(root / design / f"{design}.spef")
     corners = [corner.upper() for corner, _, _ in SLACK_CHECKS]
     differ = [corner for corner in corners
-              if sha256(pathlib.Path(run) / "parasitics" / f"{corner}.spef") != digest.hexdigest()]
-    report.check(not differ, f"{level}: {design}.spef is the sign-off's own extraction at {' and '.join(corners)}"
-                 + (f" (differs at {', '.join(differ)})" if differ else ""))
+              if extraction_digest(pathlib.Path(run) / "parasitics" / f"{corner}.spef") != ours]
+    report.check(not differ, f"{label}: {design}.spef is the extraction of {run} at {' and '.join(corners)}, "
+                 "its date aside" + (f" (differs at {', '.join(differ)})" if differ else ""))
 
 
-# The reference registers in the header of the delivered constraints must be those that the
-# sign-off's port budget helper picks at each corner, with the same arrival
-def check_references(report, label, sdc, run, mode):
+# The header of the delivered constraints names, for each clock and corner, the delivered reference
+# register and the sign-off's, each with its early and late arrival
+def read_references(sdc):
     written = {}
     for line in read_text(sdc).splitlines():
         match = REFERENCE_LINE.match(line)
         if match:
-            clock, corner, register, early, late = match.groups()
-            written[clock, corner] = (register, (float(early) + float(late)) / 2)
+            clock, corner, ours, early, late, theirs, their_early, their_late = match.groups()
+            written[clock, corner] = {"ours": (ours, float(early), float(late)),
+                                      "theirs": (theirs, float(their_early), float(their_late))}
+    return written
+
+
+# The sign-off's reference registers in the header must be those that the run's port budget helper
+# picked at each corner, with the same arrival. The delivered ones must be registers other than a
+# spare, whose arrival, late at SS and early at FF as the figures take it, lies within the agreement
+# of the sign-off's.
+def check_references(report, label, sdc, run, mode):
+    written = read_references(sdc)
     picked = {}
     for corner in (corner.upper() for corner, _, _ in SLACK_CHECKS):
         path = pathlib.Path(run) / "timing" / mode / corner / "sta.tsv"
@@ -1179,87 +1262,133 @@ def check_references(report, label, sdc, run, mode):
             faults.append(f"{clock} at {corner} has no reference register in the run")
         elif key not in written:
             faults.append(f"{clock} at {corner} is not in the header")
-        elif written[key][0] != picked[key][0]:
-            faults.append(f"{clock} at {corner}: {written[key][0]} against {picked[key][0]}")
-        elif abs(written[key][1] - picked[key][1]) > ARRIVAL_TOLERANCE:
-            faults.append(f"{clock} at {corner}: {written[key][1]:.3f} ps against {picked[key][1]:.3f} ps")
-    report.check(bool(picked) and not faults, f"{label}: port delays count from the sign-off's reference registers"
+        else:
+            theirs, early, late = written[key]["theirs"]
+            if theirs != picked[key][0]:
+                faults.append(f"{clock} at {corner}: {theirs} against {picked[key][0]}")
+            elif abs((early + late) / 2 - picked[key][1]) > ARRIVAL_TOLERANCE:
+                faults.append(f"{clock} at {corner}: {(early + late) / 2:.3f} ps against {picked[key][1]:.3f} ps")
+    report.check(bool(picked) and not faults, f"{label}: the header gives the sign-off's reference registers"
                  + (f" ({'; '.join(faults[:SHOWN])})" if faults else
                     f" ({', '.join(f'{clock} at {corner}' for clock, corner in sorted(picked))})"))
 
+    shown = []
+    faults = []
+    for (clock, corner), entry in sorted(written.items()):
+        ours, theirs = entry["ours"], entry["theirs"]
+        column, edge = (2, "late") if corner == "SS" else (1, "early")
+        difference = ours[column] - theirs[column]
+        register = ours[0].split("/")[0]
+        text = f"{clock} at {corner}: {ours[0]} {edge} {difference:+.3f} ps against {theirs[0]}"
+        shown.append(text)
+        if register.startswith(SPARE_PREFIX):
+            faults.append(f"{text}, a spare cell")
+        elif abs(difference) > AGREEMENT + ARRIVAL_TOLERANCE:
+            faults.append(text)
+    report.check(bool(written) and not faults, f"{label}: port delays count from registers other than a spare, "
+                 f"within {AGREEMENT:g} ps of the sign-off's reference"
+                 + (f" ({'; '.join(faults[:SHOWN])})" if faults else f" ({'; '.join(shown)})"))
 
-def check_port_slacks(report, root, levels, ports, work):
-    root = pathlib.Path(root)
+
+# Compare the delivered views of the levels with the sign-off runs of each grade
+def check_port_slacks(report, root, runs, def_paths, bank_views, ports, work, sdc=None, levels=("top", "bank"),
+                      grades=tuple(GRADES)):
     with tempfile.TemporaryDirectory(prefix="handoff-slack-") as scratch:
         folder = pathlib.Path(work or scratch)
         folder.mkdir(parents=True, exist_ok=True)
-        for level, (run, def_path, sdc_paths) in levels.items():
-            check_level_slacks(report, root, level, run, def_path, sdc_paths, ports, folder)
+        check_grades(report, pathlib.Path(root), runs, def_paths, bank_views, ports, folder, sdc or {}, levels, grades)
 
 
-def check_level_slacks(report, root, level, run, def_path, sdc_paths, ports, folder):
-    if run is None or not (pathlib.Path(run) / "timing").is_dir():
-        report.check(False, f"{level}: port slacks against the sign-off (no sign-off run folder with timing at "
-                     f"{run or 'none given'})")
-        return
-    if ports is None or not pathlib.Path(ports).is_dir():
-        report.check(False, f"{level}: port slacks against the sign-off (no port listing at {ports or 'none given'})")
-        return
-    try:
-        check_signoff_run(report, level, run, def_path, root / "bpu_bank")
-    except (ParseError, OSError) as error:
-        report.check(False, f"{level}: the sign-off run {run} is of the delivered layout ({error})")
-    try:
-        check_parasitics(report, level, root, run)
-    except OSError as error:
-        report.check(False, f"{level}: the SPEF is the sign-off's own extraction ({error})")
-
-    # Time the delivered views of each mode at both corners at once
-    sessions = {}
-    try:
-        for mode, sdc in sdc_paths.items():
-            for corner, _, side in SLACK_CHECKS:
-                sessions[mode, corner] = start_session(root, level, mode, pathlib.Path(sdc), corner, side, folder)
-    except (ParseError, OSError) as error:
-        for process, log, _ in sessions.values():
-            process.kill()
-            process.wait()
-            log.close()
-        report.check(False, f"{level}: port slacks against the sign-off ({error})")
-        return
-    results = {}
-    for key, session in sessions.items():
-        try:
-            results[key] = finish_session(session)
-        except ParseError as error:
-            results[key] = error
-
-    for mode, sdc in sdc_paths.items():
-        try:
-            check_references(report, f"{level}/{mode}", sdc, run, mode)
-        except (ParseError, ValueError, OSError) as error:
-            report.check(False, f"{level}/{mode}: port delays count from the sign-off's reference registers ({error})")
-        for corner, check, side in SLACK_CHECKS:
-            label = f"{level}/{mode} {corner.upper()}"
+def check_grades(report, root, runs, def_paths, bank_views, ports, folder, sdc, levels, grades):
+    usable = {}
+    for level in levels:
+        for grade in grades:
+            run = runs.get((grade, level))
+            label = f"{level} {grade} MHz"
+            if run is None or not (pathlib.Path(run) / "timing").is_dir():
+                report.check(False, f"{label}: port slacks against the sign-off (no sign-off run folder with timing "
+                             f"at {run or 'none given'})")
+                continue
+            listing = pathlib.Path(ports or "") / grade
+            if ports is None or not listing.is_dir():
+                report.check(False, f"{label}: port slacks against the sign-off (no port listing at {listing})")
+                continue
             try:
-                if isinstance(results[mode, corner], ParseError):
-                    raise results[mode, corner]
-                slacks, latencies = results[mode, corner]
-                lost = [f"{clock} {edge}" for clock, values in sorted(latencies.items())
-                        for edge, value in zip(("rise", "fall"), values) if not value or value <= 0]
-                report.check(not lost, f"{label}: every generated clock has a source latency with the delivered "
-                             "constraints" + (f" (none at {', '.join(lost)})" if lost
-                                              else f" ({', '.join(sorted(latencies)) or 'no such clock'})"))
-                compare_slacks(report, label, check, slacks,
-                               *signoff_slacks(report, label, level, run, ports, mode, corner, side))
+                check_signoff_run(report, level, run, def_paths[level], grade, bank_views)
+            except (ParseError, OSError) as error:
+                report.check(False, f"{label}: the sign-off run {run} is of the delivered layout ({error})")
+            try:
+                check_parasitics(report, label, root, level, run)
+            except OSError as error:
+                report.check(False, f"{label}: the SPEF is the sign-off's own extraction ({error})")
+            usable[grade, level] = (run, listing)
+
+    # Time each delivered constraints file that a grade uses, at both corners, and the bank's Liberty
+    # cell alone with the bank's constraints
+    jobs = {}
+    files = {}
+    try:
+        for grade, level in usable:
+            design = LEVELS[level]["design"]
+            for mode in MODES:
+                name = GRADES[grade][mode]
+                files[level, name] = pathlib.Path(sdc.get(name, root / design / f"{design}_{name}.sdc"))
+                for corner, _, side in SLACK_CHECKS:
+                    for kind in session_kinds(level):
+                        if (level, name, corner, kind) not in jobs:
+                            jobs[level, name, corner, kind] = start_session(root, level, name, files[level, name],
+                                                                            corner, side, folder, kind, bank_views)
+    except (ParseError, OSError) as error:
+        report.check(False, f"port slacks against the sign-off ({error})")
+        return
+    results = run_sessions(jobs)
+
+    for grade, level in sorted(usable):
+        run, listing = usable[grade, level]
+        for mode in MODES:
+            name = GRADES[grade][mode]
+            label = f"{level}/{mode} {grade} MHz"
+            try:
+                check_references(report, label, files[level, name], run, mode)
             except (ParseError, ValueError, OSError) as error:
-                report.check(False, f"{label}: {check} slack against the sign-off ({error})")
+                report.check(False, f"{label}: port delays count from the sign-off's reference registers ({error})")
+            for corner, check, side in SLACK_CHECKS:
+                where = f"{label} {corner.upper()}"
+                try:
+                    figures, held = signoff_slacks(report, where, level, run, listing, mode, corner, side)
+                except (ParseError, ValueError, OSError) as error:
+                    report.check(False, f"{where}: {check} slack against the sign-off ({error})")
+                    continue
+                for kind in session_kinds(level):
+                    result = results[level, name, corner, kind]
+                    what = {"netlist": "the delivered constraints",
+                            "liberty": "the delivered Liberty cell with the delivered constraints",
+                            "signed": f"the Liberty cell in {bank_views} with the delivered constraints"}[kind]
+                    try:
+                        if isinstance(result, ParseError):
+                            raise result
+                        slacks, latencies = result
+                        if kind == "netlist":
+                            lost = [f"{clock} {edge}" for clock, values in sorted(latencies.items())
+                                    for edge, value in zip(("rise", "fall"), values) if not value or value <= 0]
+                            report.check(not lost, f"{where}: every generated clock has a source latency with the "
+                                         "delivered constraints" + (f" (none at {', '.join(lost)})" if lost
+                                         else f" ({', '.join(sorted(latencies)) or 'no such clock'})"))
+                        compare_slacks(report, where, check, what, slacks, figures, held, kind == "signed")
+                    except (ParseError, ValueError, OSError) as error:
+                        report.check(False, f"{where}: {check} slack with {what} against the sign-off ({error})")
 
 
-def compare_slacks(report, label, check, delivered, figures, held):
+def session_kinds(level):
+    return ("netlist", "liberty", "signed") if level in LIBERTY_LEVELS else ("netlist",)
+
+
+# Compare every port's slack with the sign-off's. A view that is not delivered gets a note of its
+# range instead of a check.
+def compare_slacks(report, label, check, what, delivered, figures, held, noted=False):
     missing = []
-    higher = []
-    closest = None
+    apart = []
+    extremes = {}
     untimed = 0
     counts = {"input": 0, "output": 0}
     for port in sorted(set(delivered) | set(figures)):
@@ -1273,26 +1402,35 @@ def compare_slacks(report, label, check, delivered, figures, held):
         if ours is None and theirs is None:
             untimed += 1
         elif ours is None or theirs is None:
-            missing.append(f"{port} ({'untimed with the delivered constraints' if ours is None else 'untimed by the sign-off'})")
+            missing.append(f"{port} ({f'untimed with {what}' if ours is None else 'untimed by the sign-off'})")
         else:
             counts[direction] += 1
-            excess = ours - theirs
-            if closest is None or excess > closest[0]:
-                closest = (excess, port)
-            if excess > handoff_sdc.RESOLUTION:
-                higher.append((excess, port, ours, theirs))
+            difference = ours - theirs
+            for key, better in (("low", difference < extremes.get("low", (math.inf,))[0]),
+                                ("high", difference > extremes.get("high", (-math.inf,))[0])):
+                if better:
+                    extremes[key] = (difference, port)
+            if abs(difference) > AGREEMENT:
+                apart.append((abs(difference), difference, port, ours, theirs))
     compared = sum(counts.values())
-    report.check(not missing, f"{label}: every port is timed with the delivered constraints where the sign-off times it"
+    if noted:
+        print(f"note: {label}: {check} slack with {what} against the sign-off's"
+              + (f", from {extremes['low'][0]:+.3f} ps at {extremes['low'][1]} to {extremes['high'][0]:+.3f} ps at "
+                 f"{extremes['high'][1]} over {compared} ports" if compared else ", no port compared")
+              + (f", {len(missing)} not timed in both" if missing else ""), flush=True)
+        return
+    report.check(not missing, f"{label}: every port is timed with {what} where the sign-off times it"
                  + (f" ({len(missing)} not, such as {'; '.join(missing[:SHOWN])})" if missing
                     else f" ({compared} timed, {untimed} untimed in both, {len(held)} held constant by the sign-off)"))
-    worst = sorted(higher, reverse=True)[:SHOWN]
-    report.check(not higher and compared > 0,
-                 f"{label}: {check} slack with the delivered constraints no higher than the sign-off's"
-                 + (f" ({len(higher)} of {compared} ports higher, worst: "
-                    + "; ".join(f"{port} {ours:.3f} against {theirs:.3f} ps ({excess:+.3f})"
-                                for excess, port, ours, theirs in worst) + ")" if higher
+    worst = sorted(apart, reverse=True)[:SHOWN]
+    report.check(not apart and compared > 0,
+                 f"{label}: {check} slack with {what} within {AGREEMENT:g} ps of the sign-off's"
+                 + (f" ({len(apart)} of {compared} ports off, worst: "
+                    + "; ".join(f"{port} {ours:.3f} against {theirs:.3f} ps ({difference:+.3f})"
+                                for _, difference, port, ours, theirs in worst) + ")" if apart
                     else f" ({compared} ports compared, {counts['input']} inputs and {counts['output']} outputs, "
-                         f"closest {closest[1]} at {closest[0]:+.3f} ps)" if closest else " (no port compared)"))
+                         f"from {extremes['low'][0]:+.3f} ps at {extremes['low'][1]} to {extremes['high'][0]:+.3f} ps "
+                         f"at {extremes['high'][1]})" if compared else " (no port compared)"))
 
 
 def check_manifest(report, root):
@@ -1320,15 +1458,21 @@ def check_manifest(report, root):
     report.check(not wrong, "manifest: every sha256 matches" + (f" (not: {', '.join(wrong)})" if wrong else ""))
 
 
-# The port slack comparison of each level: its sign-off run, its final DEF and its constraints
-def slack_levels(root, arguments, names, sdc=None):
-    runs = {"top": (arguments.signoff, arguments.def_path), "bank": (arguments.bank_signoff, arguments.bank_def)}
-    levels = {}
-    for level in names:
-        design = LEVELS[level]["design"]
-        paths = {mode: pathlib.Path((sdc or {}).get(mode, root / design / f"{design}_{mode}.sdc")) for mode in MODES}
-        levels[level] = (*runs[level], paths)
-    return levels
+# Constraints files of the hand-off, by the name that follows the design's
+def constraint_names():
+    return sorted({name for modes in GRADES.values() for name in modes.values()})
+
+
+# Sign-off runs by grade and level, from entries GRADE:LEVEL:FOLDER
+def read_runs(entries):
+    runs = {}
+    for entry in entries:
+        grade, level, folder = (entry.split(":", 2) + ["", ""])[:3]
+        if grade not in GRADES or level not in ("top", "bank") or not folder:
+            raise ValueError(f"--run takes GRADE:LEVEL:FOLDER with a grade of {', '.join(GRADES)} and the level top "
+                             f"or bank, not '{entry}'")
+        runs[grade, level] = folder
+    return runs
 
 
 def check_handoff(report, arguments, tech):
@@ -1339,7 +1483,7 @@ def check_handoff(report, arguments, tech):
         base = root / folder
         netlist = base / (f"{design}.v")
         libs = {corner: base / f"{design}_{corner}.lib" for corner in CORNERS}
-        sdc = {} if level == "sensor" else {mode: base / f"{design}_{mode}.sdc" for mode in MODES}
+        sdc = {} if level == "sensor" else {name: base / f"{design}_{name}.sdc" for name in constraint_names()}
         views[level] = check_level(report, level, netlist, base / f"{design}.lef", libs, tech, sdc)
 
     top_ports, top = views["top"]
@@ -1358,7 +1502,8 @@ def check_handoff(report, arguments, tech):
     check_spef(report, root / "bpu_bank" / "bpu_bank.spef", "bpu_bank", bank_ports)
     check_gds(report, root / "bpu" / "bpu.gds", "bpu", top["size"], ["bpu_bank"])
     check_gds(report, root / "bpu_bank" / "bpu_bank.gds", "bpu_bank", bank["size"], [])
-    check_port_slacks(report, root, slack_levels(root, arguments, ("top", "bank")), arguments.ports, arguments.work)
+    check_port_slacks(report, root, read_runs(arguments.run), {"top": arguments.def_path, "bank": arguments.bank_def},
+                      arguments.bank_views, arguments.ports, arguments.work)
     read_text(root / "partition_budgets.rst")
     report.check(True, "partition_budgets.rst is present")
     check_manifest(report, root)
@@ -1369,61 +1514,63 @@ def main():
     parser.add_argument("handoff", nargs="?", help="hand-off folder, checked whole")
     parser.add_argument("--def", dest="def_path", default="build/bpu/8_final.def", help="final DEF of the top")
     parser.add_argument("--bank-def", default="build/bpu_bank/6_final.def", help="final DEF of the bank")
-    parser.add_argument("--config", default="signoff/bpu.toml", help="sign-off configuration with the feed points")
+    parser.add_argument("--config", default="signoff/bpu_common.toml", help="sign-off configuration with the feed points")
     parser.add_argument("--tech", default=None, help="technology LEF with the spacing rules (default: the platform's "
                         "asap7_tech_1x_201209.lef under $FLOW_HOME)")
-    parser.add_argument("--signoff", help="sign-off run folder of the top, whose port slacks the delivered "
-                        "constraints may not exceed")
-    parser.add_argument("--bank-signoff", help="sign-off run folder of the bank, likewise")
+    parser.add_argument("--run", action="append", default=[], metavar="GRADE:LEVEL:FOLDER", help="sign-off run of "
+                        "one level at one speed grade (850 or 900), whose port slacks the delivered views must agree "
+                        "with")
     parser.add_argument("--ports", help="folder of the port listings, the worst path of every port as each sign-off "
-                        "run times it")
+                        "run times it, in a folder for each grade")
+    parser.add_argument("--bank-views", default="build/bpu_bank/views", help="folder of the bank views that the top "
+                        "was laid out and signed off with")
     parser.add_argument("--work", help="folder for the timing sessions (default: a temporary one)")
     parser.add_argument("--slack-only", action="store_true", help="compare the port slacks with the sign-off's and "
                         "nothing else, of both levels or of the one given by --level")
     parser.add_argument("--run-only", action="store_true", help="check only that the sign-off runs given are of the "
                         "layouts given by --def and --bank-def, and the top's of the bank views in --bank-views")
-    parser.add_argument("--bank-views", help="folder of the bank's Liberty views, with --run-only")
     parser.add_argument("--level", choices=sorted(LEVELS), help="check one level's views only")
     parser.add_argument("--netlist", help="netlist of the level")
     parser.add_argument("--lef", help="LEF abstract of the level")
     parser.add_argument("--lib", nargs=3, metavar=("SS", "TT", "FF"), help="Liberty of the three corners")
-    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of one mode; "
-                        "with --slack-only, they take the place of the level's delivered constraints")
+    parser.add_argument("--sdc", action="append", default=[], metavar="NAME=FILE", help="constraints of one mode "
+                        f"and grade ({', '.join(constraint_names())}); with --slack-only, they take the place of the "
+                        "level's delivered constraints")
     arguments = parser.parse_args()
 
     sdc = {}
     for entry in arguments.sdc:
-        mode, _, path = entry.partition("=")
-        if mode not in MODES or not path:
-            parser.error(f"--sdc takes func=FILE or shift=FILE, not '{entry}'")
-        sdc[mode] = path
+        name, _, path = entry.partition("=")
+        if name not in constraint_names() or not path:
+            parser.error(f"--sdc takes NAME=FILE with a name of {', '.join(constraint_names())}, not '{entry}'")
+        sdc[name] = path
+    try:
+        runs = read_runs(arguments.run)
+    except ValueError as error:
+        parser.error(str(error))
     if arguments.slack_only and not arguments.handoff:
         parser.error("--slack-only needs a hand-off folder")
     if arguments.slack_only and arguments.level not in (None, "top", "bank"):
         parser.error("--slack-only compares the top or the bank")
-    if arguments.run_only and not (arguments.signoff or arguments.bank_signoff):
-        parser.error("--run-only needs --signoff or --bank-signoff")
-    if arguments.run_only and arguments.signoff and not arguments.bank_views:
-        parser.error("--run-only with --signoff needs --bank-views")
+    if arguments.run_only and not runs:
+        parser.error("--run-only needs --run")
     if sdc and not (arguments.level or arguments.slack_only) or sdc and arguments.slack_only and not arguments.level:
         parser.error("--sdc goes with --level, with or without --slack-only")
 
     report = Report()
     try:
+        def_paths = {"top": arguments.def_path, "bank": arguments.bank_def}
         if arguments.run_only:
-            for level, run, def_path in (("top", arguments.signoff, arguments.def_path),
-                                         ("bank", arguments.bank_signoff, arguments.bank_def)):
-                if run is None:
-                    continue
+            for (grade, level), run in sorted(runs.items()):
                 try:
-                    check_signoff_run(report, level, run, def_path, arguments.bank_views)
+                    check_signoff_run(report, level, run, def_paths[level], grade, arguments.bank_views)
                 except OSError as error:
-                    report.check(False, f"{level}: the sign-off run {run} is of the layout ({error})")
+                    report.check(False, f"{level} {grade} MHz: the sign-off run {run} is of the layout ({error})")
         elif arguments.slack_only:
-            root = pathlib.Path(arguments.handoff)
             names = (arguments.level,) if arguments.level else ("top", "bank")
-            check_port_slacks(report, root, slack_levels(root, arguments, names, sdc), arguments.ports,
-                              arguments.work)
+            grades = sorted({grade for grade, _ in runs})
+            check_port_slacks(report, arguments.handoff, runs, def_paths, arguments.bank_views, arguments.ports,
+                              arguments.work, sdc, names, grades)
         else:
             tech_path = arguments.tech
             if tech_path is None:

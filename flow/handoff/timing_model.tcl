@@ -14,12 +14,13 @@ source $platform/setRC.tcl
 read_spef $work/bpu.spef
 
 # Copy the functional constraints without set_driving_cell, which would put
-# the clock port's driver into every arc, and without the derates, which the
-# chip applies to the arcs itself
+# the clock port's driver into every arc. Keep the derates: the model takes
+# them into its setup and hold checks, which the chip's timer never derates,
+# and leaves its delay arcs for the chip to derate.
 set source [open $func_sdc]
 set copy [open $work/bpu_views_$view.sdc w]
 foreach line [split [read $source] \n] {
-    if {[regexp {^\s*(set_driving_cell|set_timing_derate)} $line]} continue
+    if {[regexp {^\s*set_driving_cell} $line]} continue
     puts $copy $line
 }
 close $source
