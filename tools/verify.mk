@@ -27,6 +27,16 @@ VERIFY_LIBS = $(foreach flavor,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/as
 verify: equiv-bank equiv-top scan-bank scan-top reset-xcheck check-vt flat-timing sensor-check
 verify-cases: equiv-bank-case scan-bank-case reset-xcheck-case check-vt-case flat-timing-case sensor-check-case
 
+# The checks that depend on the speed grade, at 900 MHz: flat timing with the 900 MHz constraints and
+# the sign-off runs of that grade, and the sensor's drop with the powers of those runs
+GRADE_900 := VERIFY=build/verify-900 SIGNOFF_BANK=build/signoff-bank-900 SIGNOFF_TOP=build/signoff-top-900 \
+	FLAT_FUNC_SDC=constraints/bpu_func_900.sdc SENSOR_MW=1.06
+.PHONY: verify-900 verify-900-cases
+verify-900:
+	$(MAKE) -k flat-timing sensor-check $(GRADE_900)
+verify-900-cases:
+	$(MAKE) -k flat-timing-case sensor-check-case $(GRADE_900)
+
 # Netlists written from the databases
 $(BANK_NETLIST): $(BANK_DB)
 	@mkdir -p $(@D)
@@ -73,7 +83,8 @@ check-vt: $(BANK_NETLIST) $(TOP_NETLIST)
 # Flat timing of both levels at SS and FF in both modes. It reads extracted parasitics only, unless
 # FLAT_ESTIMATES=1 allows own extraction or placement estimates for early work.
 FLAT_ESTIMATES ?= 0
-flat_timing = FLAT_ESTIMATES=$(FLAT_ESTIMATES) bash tools/verify/flat_timing.sh $(1) "$(2)" $(BANK_DB) $(TOP_DB) \
+FLAT_FUNC_SDC ?=
+flat_timing = FLAT_ESTIMATES=$(FLAT_ESTIMATES) FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) bash tools/verify/flat_timing.sh $(1) "$(2)" $(BANK_DB) $(TOP_DB) \
 	$(SIGNOFF_BANK) $(SIGNOFF_TOP) $(3)
 judge_timing = python3 scripts/check_timing.py judge $(1) --signoff-top $(SIGNOFF_TOP) --table $(1)/worst_paths.tsv
 flat-timing:
@@ -88,11 +99,12 @@ TOP_DEF ?= $(TOP_DB:.odb=.def)
 SENSOR_DROP := $(VERIFY)/sensor-check/drop
 SENSOR_MAPS ?= $(SENSOR_DROP)
 SENSOR_DROP_GRID ?= 0.48
+SENSOR_MW ?= 1.0
 sensor_lef := views/droop_sensor.lef
 check_sensor = python3 scripts/check_sensor.py --lef $(sensor_lef) --layout $(TOP_DEF) $(2) --ir $(1)
 sensor-check:
 	@mkdir -p $(SENSOR_DROP)
-	python3 tools/verify/sensor_drop.py inputs --out $(SENSOR_DROP) --config signoff/bpu.toml \
+	python3 tools/verify/sensor_drop.py inputs --out $(SENSOR_DROP) --config signoff/bpu_common.toml --sensor-mw $(SENSOR_MW) \
 		--instances $(SIGNOFF_TOP)/power/instances.tsv --bank-report $(SIGNOFF_BANK)/report.json \
 		2>&1 | tee $(VERIFY)/sensor-check.log
 	OUT=$(SENSOR_DROP) DEF=$(TOP_DEF) BANK_LEF=build/bpu_bank/views/bpu_bank.lef SENSOR=u_sensor SUPPLY_V=0.7 \

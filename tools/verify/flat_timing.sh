@@ -71,14 +71,18 @@ python3 scripts/check_timing.py liberty --out "$out/liberty" \
 banks=$(grep -oE '^\s*bpu_bank\s+\S+' "$out/top.v" | awk '{print $2}' | tr '\n' ' ')
 echo "flat: bank copies $banks"
 
-# One session for each mode and corner
+# One session for each mode and corner; FLAT_FUNC_SDC names the functional constraints of another
+# speed grade
+echo "flat: functional constraints ${FLAT_FUNC_SDC:-constraints/bpu_func.sdc}"
 for mode in $modes; do
     for corner in SS FF; do
         name=${mode}_$corner
         start=$SECONDS
         sensor=()
         [[ $mode == func ]] && sensor=(SENSOR=u_sensor SENSOR_REPORT="$out/$name.sensor")
-        env CORNER=$corner MODE=$mode SDC=constraints/bpu_$mode.sdc EXTRA_SDC="$extra_sdc" \
+        sdc=constraints/bpu_$mode.sdc
+        [[ $mode == func && -n $FLAT_FUNC_SDC ]] && sdc=$FLAT_FUNC_SDC
+        env CORNER=$corner MODE=$mode SDC=$sdc EXTRA_SDC="$extra_sdc" \
             SEQ_LIBS="$out/liberty" BANK_NETLIST="$out/bank.v" TOP_NETLIST="$out/top.v" \
             BANK_SPEF="$out/bank_$corner.spef" TOP_SPEF="$out/top_$corner.spef" BANKS="$banks" \
             CLOCKS=$clocks PARASITICS="$parasitics" SUMMARY="$out/$name.summary" REPORT="$out/$name.paths" \
