@@ -6,9 +6,11 @@ work. Each finding is a concrete case that failed on the reviewed
 text, and the specification was changed for every one. R1 to R9 come from the
 first read. C1 to C6 come from a second read of the same kind. R10 and R11
 come from the review of release 1.2, which gates each SRAM's clock with its
-chip enable, and R12 to R14 from the review of release 1.3, which schedules
-the clocks against the hold buffers and adds spare cells. The testbench
-runs are described in ``tb/README.rst``.
+chip enable, R12 to R14 from the review of release 1.3, which schedules
+the clocks against the hold buffers and adds spare cells, and R15 to R17 from
+the review of release 1.4, which adds the 900 MHz speed grade. The testbench
+runs are described in ``tb/README.rst``. A run that release 1.4 has not yet
+made is marked as pending.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +203,67 @@ runs are described in ``tb/README.rst``.
        its core within 20 um.
      - the spare reach item of each level's floorplan check, which measures
        every placed logic cell.
+   * - R15
+     - Captured on ``axi_clk``, the power-on release of ``axi_rst_n`` would
+       go untimed. While both resets are asserted the divider passes every
+       core edge, and the two resets may be released in the same cycle or in
+       either order, so the master can launch the release on core edge k and
+       the block captures it on edge k+1. At 900 MHz that leaves
+       1,111 - 940 - 35 = 136 ps inside the block, and release 1.3 already
+       needs 163.7 ps in the flat timing. The constraints declare ``axi_clk``
+       with edges 1, 2 and 5, so a capture on ``axi_clk`` would be timed over
+       2,222 ps and show about 1,000 ps of slack.
+     - medium
+     - ``axi_rst_n`` stays sampled on ``clk``, and its capture register is
+       placed beside its pin. A miss at 900 MHz stands in the pending list
+       with its figure.
+     - the flat timing at 900 MHz and ``make signoff-top-900``
+       (``signoff/bpu_900.toml``), each on ``axi_rst_n`` at SS.
+
+       run: top run T5, commit fbb95c2: ``axi_rst_n`` +40.3 ps in the
+       900 MHz sign-off and +26.1 ps in the flat timing at 900 MHz, captured
+       on ``clk`` beside its pin (run record "900 MHz speed grade")
+   * - R16
+     - The 900 MHz top would take its banks' verdict and power from the
+       850 MHz run. The check of levels and the power of each bank copy come
+       from the bank run found by the macro's name, which is the 850 MHz run
+       on the same GDS. The 900 MHz top would pass its check of levels on the
+       850 MHz verdict, and the block would read about 165.9 mW instead of
+       about 174.7 mW (13.8 mW of assumed SRAM power a bank instead of
+       14.62 mW, and the rest at the slower clock), which lies inside a goal
+       band of 5%. The design descriptions gave ``clk`` as 1.176 ns, so a
+       shared workload would also have run at 850 MHz.
+     - medium
+     - Each 900 MHz configuration has a design description of its own with
+       ``clk`` at 1.111 ns. The bank is signed off at 900 MHz first, and the
+       top's 900 MHz configuration names that run's report for its bank macro
+       (the macro's ``report`` key, ``build/signoff-bank-900/report.json``).
+     - the check of levels in ``make signoff-top-900``
+       (``signoff/bpu_900.toml``), which must name the run of
+       ``make signoff-bank-900``, and the power goals of both 900 MHz
+       configurations against the duty's prediction at 1.111 ns (run record
+       "900 MHz speed grade", section "Power goals").
+
+       run: top run T5's 900 MHz sign-off, whose check of levels passed on
+       ``build/signoff-bank-900/report.json``; power 20.571 mW a bank and
+       174.43 mW for the block, within 19.58 to 21.64 and 164.97 to
+       182.34 mW
+   * - R17
+     - The top's fastest clock would be read from its sign-off alone, which
+       reads ``axi_rst_n`` 14 ps and ``axi_phase`` 30 ps better than the flat
+       timing. On release 1.3 the sign-off gives 1,176 - 51.2 = 1,124.8 ps
+       (889 MHz) and the flat timing 1,138.7 ps (878 MHz). A build at +10 ps
+       in the 900 MHz sign-off would be reported at 908 MHz while its flat
+       timing misses 900 MHz.
+     - low
+     - The top's fastest clock is the lower of the two, from its sign-off
+       slack and from its flat slack.
+     - the fastest-clock table of the release record, from
+       ``make signoff-top-900`` and the flat timing at 900 MHz.
+
+       run: the fastest-clock table of the run record "900 MHz speed grade":
+       the top's 1,084.9 ps (921.7 MHz) comes from the flat +26.1 ps, below
+       the sign-off's +40.3 ps
    * - C1
      - Groups went only to predicted successor regions. A program that stays
        in one region never gets a group, and it is predicted from the bimodal

@@ -15,9 +15,11 @@ are given in the specification and in the interface guide
 The figures come from the layouts of top run 16 and bank run R7, whose sign-off
 runs are recorded in ``runs/top_runs.rst`` and ``runs/bank_runs.rst`` (bank run
 S7 is the sign-off of R7), unless a section names a later run. Release 1.3
-laid both levels out again (bank run B3, top run T3), and the sections on the
-hand-off views, scan, spare cells and power at the workload give its figures.
-The README's table of targets gives release 1.3's figures for every target.
+laid both levels out again (bank run B3, top run T3), and the sections on scan,
+spare cells and power at the workload give its figures. Release 1.4 laid them
+out once more against the 900 MHz constraints (bank run B4, top run T5), and
+the hand-off sections give its figures. The README's table of targets gives
+release 1.4's figures at both speed grades for every target.
 Sign-off figures are read from the sign-off's reports (``report.json`` and the
 timing reports beside it). Every figure that is an estimate is listed at the
 end.
@@ -32,17 +34,46 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the block into ``build/handoff/`` and
-reads them back. Release 1.3 delivers the top and the bank as the layout flow
-lays them out from synthesis (``build/bpu`` and ``build/bpu_bank``), signed
-off by ``signoff/bpu.toml`` and ``signoff/bpu_bank.toml``. The parasitics of
-each level, and the clock arrivals that its port delays count from, are taken
-from that level's sign-off run. ``make handoff`` therefore needs a sign-off run
-of each layout, in the folders named by ``HANDOFF_SIGNOFF``
-(``build/signoff-top`` by default) and ``HANDOFF_BANK_SIGNOFF``
-(``build/signoff-bank``). It checks that each run timed the delivered DEF and
-the committed constraints, and the top's run also the delivered bank views,
-and it never starts a sign-off. The hand-offs of releases 1.0 to 1.2 are built
-from their own commits (999f528, 2e4bfb6 and b2d3736).
+reads them back. Release 1.4 delivers the top and the bank as the layout flow
+lays them out from synthesis (``build/bpu`` and ``build/bpu_bank``), in two
+speed grades: 850 MHz, signed off by ``signoff/bpu.toml`` and
+``signoff/bpu_bank.toml``, and 900 MHz, signed off by ``signoff/bpu_900.toml``
+and ``signoff/bpu_bank_900.toml``. Both grades share one layout of each level,
+so the abstracts, netlists, parasitics, Liberty views and GDS serve both. Only
+the functional constraints differ by grade.
+
+The parasitics of each level, and the clock arrivals that its port delays
+count from, are taken from that level's sign-off runs. ``make handoff``
+therefore needs a sign-off run of each level at each grade, in the folders
+named by these variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Run
+     - Default
+   * - ``HANDOFF_SIGNOFF``
+     - top, 850 MHz
+     - ``build/signoff-top``
+   * - ``HANDOFF_BANK_SIGNOFF``
+     - bank, 850 MHz
+     - ``build/signoff-bank``
+   * - ``HANDOFF_SIGNOFF_900``
+     - top, 900 MHz
+     - ``build/signoff-top-900``
+   * - ``HANDOFF_BANK_SIGNOFF_900``
+     - bank, 900 MHz
+     - ``build/signoff-bank-900``
+
+The SPEF of each level is copied from its 850 MHz run. The read-back checks
+that each run timed the delivered DEF and the committed constraints of its
+grade, that the top's runs timed the bank views that the top was laid out with
+(``build/bpu_bank/views``), and that every run extracted the delivered SPEF,
+its date line aside. It never starts a sign-off. The runs need their layout,
+parasitics and timing folders and their ``report.json``, which a run with
+``--only timing`` also writes. The hand-offs of releases 1.0 to 1.3 are built
+from their own commits (999f528, 2e4bfb6, b2d3736 and d29f4ea).
 
 .. list-table::
    :header-rows: 1
@@ -53,25 +84,29 @@ from their own commits (999f528, 2e4bfb6 and b2d3736).
      - placement and routing: outline, pins, routing obstructions and supply
        pins
    * - Liberty at SS, TT and FF
-     - static timing of the core and its clock tree
+     - static timing of the core and its clock tree, at both grades
    * - Gate-level netlist
      - gate-level simulation, equivalence check and flat timing of the core
    * - SPEF
      - parasitics of the level's own wires for flat timing, the sign-off's
        own extraction with via resistance, for every corner
    * - Constraints
-     - the level's constraints of modes ``func`` and ``shift``, with the port
-       budgets below as figures
+     - the level's constraints of mode ``func`` at 850 MHz
+       (``<level>_func.sdc``) and at 900 MHz (``<level>_func_900.sdc``), and
+       of mode ``shift`` (``<level>_shift.sdc``), which both grades share,
+       with the port budgets as figures
    * - GDS
      - the block's layout with the banks merged in, for the core's GDS merge,
        DRC and LVS
    * - Manifest
-     - every file with its sha256, the stage that wrote it and the newest
-       commit that changed that stage's inputs
+     - every file with its sha256, the stage that wrote it, the newest commit
+       that changed that stage's inputs, and the sign-off runs of each level
 
 The views of the block are in ``bpu/``. The bank's views (``bpu_bank/``) and
 the sensor's (``droop_sensor/``) come with them, with the partition budgets,
-for flat timing and for the merge of the banks and the sensor.
+for flat timing and for the merge of the banks and the sensor. The bank's
+constraints of both grades carry its budgets at that grade (700 ps of each
+wire cycle to the top, at 1,176 ps and at 1,111 ps).
 
 Each sign-off run extracts its layout once and gives the same parasitics at
 SS, TT and FF, so each level comes with one SPEF for every corner, and the
@@ -81,25 +116,56 @@ The GDS holds the SRAMs and the sensor as empty cells, because the kit's
 SRAMs and the sensor are black boxes. The core's GDS merge must bring their
 layouts, and the block's DRC and LVS took both as their LEF pins.
 
+Liberty views
+~~~~~~~~~~~~~
+
+The Liberty views of both levels are written from the sign-off's extraction,
+one corner a session, from the functional constraints without their driving
+cell. The derates stay in, so that each setup and hold check of a view holds
+the on-chip variation of the paths inside the level, late data against an
+early clock, as the sign-off times them. The delay arcs are written without
+derates, because your timer derates them as it derates every cell. The views
+do not depend on the grade.
+
+The bank's views in ``bpu_bank/`` are not the ones that the top was laid out
+and signed off with. Those come from the layout flow's extraction, which
+leaves out via resistance, and they were written without derates, so their
+checks hold no variation at all. Timed alone against the sign-off of bank run
+B4 with the delivered constraints, they read up to 5.8 ps more setup slack on
+the bank's inputs at SS (``scan_in[0]``) and 9.5 ps less on ``scan_out[1]``,
+and from 2.2 ps less (``scan_in[0]``) to 2.7 ps more (``scan_out[1]``) hold
+slack at FF. In release 1.3 they read up to 18.1 ps more setup slack. The
+delivered views agree with the bank's sign-off within 5 ps (see below). Note
+that the top's sign-off took the layout flow's views, so its paths into the
+banks may read up to 2.3 ps more setup slack (``scan_in[0]``) than you will
+find with the delivered views.
+
 Constraints
 ~~~~~~~~~~~
 
 The constraints stand alone and source no other file. Each port delay is a
 figure in ps, and the comment above it gives its budget and the clock arrival
-that it counts from.
+that it counts from. The 900 MHz file is the 850 MHz one at a core period of
+1,111 ps and an AXI period of 2,222 ps, with the same budgets in ps.
 
-That arrival is the one that the sign-off counts the budget from. The committed
-constraints name the register of the port's level nearest the mean clock
-arrival as their reference pin, and the sign-off's timer takes that register's
-clock late for a ``-max`` delay and early for a ``-min`` delay. Each figure
-counts from that arrival, at SS for a ``-max`` delay and at FF for a ``-min``
-delay, so an input's figure is its budget plus the arrival and an output's its
-budget less it, rounded by 0.1 ps to the tighter side. The header of each file
-names the register and gives its arrivals.
-
-The arrivals of both levels are measured as the sign-off measures them, on the
-final DEF with the delivered parasitics, so the constraints count from the
-sign-off's own reference registers:
+The committed constraints count every budget from the register that the
+sign-off's helper finds nearest the mean clock arrival of the level's
+registers, whichever register that is. That can be a spare flop, which is
+clocked from a buffer of its own. In release 1.3 the top's reference at SS was
+``spare_28_flop``, and on release 1.4's layouts every reference that the
+helper picks is a functional register. A metal-only change that takes a spare
+flop may move its clock, and with it the reference of every port budget of the
+block. The delivered constraints therefore count from a functional port
+register: among the registers of the clock that a functional port reaches
+through logic alone, or that reach one, the one whose arrival lies nearest the
+mean. The scan ports, the clock sources, the spare cells, clock gates and
+macros take no part in the choice, and the arrival of a register is the
+midpoint of its early and late arrival, as the helper takes it. Each figure
+counts from that register's arrival, late at SS for a ``-max`` delay and early
+at FF for a ``-min`` delay, so an input's figure is its budget plus the
+arrival and an output's its budget less it, rounded by 0.1 ps to the tighter
+side. The header of each file names both registers and gives their arrivals,
+which are these on release 1.4's layouts (bank run B4, top run T5):
 
 .. list-table::
    :header-rows: 1
@@ -107,47 +173,80 @@ sign-off's own reference registers:
    * - Level
      - Clock
      - Corner
-     - Reference register
-     - Early, late (ps)
+     - Delivered reference (early, late in ps)
+     - Sign-off's reference (early, late in ps)
+     - Difference (ps)
    * - top
      - ``clk``
      - SS
-     - ``spare_28_flop``
-     - 439.3, 500.1
+     - ``u_response.pred_meta[60]``, the register of ``pred_meta[60]`` (437.7,
+       505.3)
+     - ``u_region_tracker.g_slot[12].region[29]`` (435.0, 507.6)
+     - late -2.2
    * - top
      - ``clk``
      - FF
-     - ``u_region_tracker.handover_count[1]``
-     - 270.6, 307.6
+     - ``u_response.pred_meta[66]``, the register of ``pred_meta[66]`` (274.8,
+       315.7)
+     - ``u_history.g_component[2].tag_value[10]`` (275.1, 315.4)
+     - early -0.3
    * - top
      - ``axi_clk``
      - SS
-     - ``u_axi_slave.write_ready``
-     - 426.2, 491.7
+     - ``u_axi_slave.axi_rdata[11]``, the register of ``axi_rdata[11]``
+       (414.4, 479.8)
+     - ``u_registers.handover_count[12]`` (414.4, 479.8)
+     - late +0.0
    * - top
      - ``axi_clk``
      - FF
-     - ``u_registers.handover_count[20]``
-     - 263.4, 301.3
+     - ``u_registers.sensor_config[3]``, bit 3 of ``SENSOR_CONFIG`` (264.1,
+       302.8)
+     - ``u_registers.handover_count[12]`` (264.2, 302.8)
+     - early -0.0
    * - bank
      - ``clk``
      - SS
-     - ``u_fill.g_lane[1].u_lane.g_place[0].u_place.data_out[40]``
-     - 191.4, 225.4
+     - ``update_data[42]``, the register of ``up_data[42]`` (198.1, 230.5)
+     - ``u_fill.g_lane[1].u_lane.g_place[2].u_place.data_out[29]`` (197.0,
+       231.7)
+     - late -1.2
    * - bank
      - ``clk``
      - FF
-     - ``u_fill.g_lane[1].u_lane.g_place[0].u_place.data_out[102]``
-     - 109.5, 127.4
+     - ``lookup_tags[11]``, the register of ``lk_tag[11]`` (115.1, 132.6)
+     - ``u_fill.g_lane[0].u_lane.g_place[2].u_place.data_out[95]`` (113.7,
+       132.8)
+     - early +1.4
 
-The top's reference at SS is a spare flop, since the sign-off's helper takes
-whichever register lies nearest the mean. A metal-only change that takes that
-flop leaves its clock as it is.
+The arrivals of both levels are measured as the sign-off measures them, on
+the final DEF with the delivered parasitics. They are the same at both
+grades. The difference from the sign-off's reference moves every delivered
+port slack by the same amount, so it must stay within the 5 ps agreement
+below. With ``u_response.pred_meta[60]`` the top's inputs on ``clk`` read
+2.2 ps more setup slack than the sign-off, and its outputs 2.2 ps less. In
+release 1.3 the top counted from ``reset_port_n``, whose late arrival was
+3.7 ps after that of ``spare_28_flop``, so the inputs read 3.7 ps less and the
+outputs 3.7 ps more. A later layout can pick other registers, and the header
+of each file names them.
 
-The AXI4-Lite ports are constrained against ``virtual_axi_clk``, a virtual
-clock with the edges of ``axi_clk`` (2.352 ns, rising on core edges 1, 3 and
-5). A delay on the generated clock itself would count from the output of the
-divider's clock gate.
+The AXI4-Lite inputs count from the source pin of ``axi_clk``, the output of
+the divider's clock gate. Their figure is the budget plus the reference
+register's arrival less the arrival at that pin, and your timer adds the
+arrival at the pin back as the generated clock's source latency. The timer
+then gives back the pessimism of the clock path from ``clk`` to the gate,
+which the input's launch and its capture share, as the sign-off does. That
+credit is the late less the early arrival at the gate's output, 54.5 ps at SS
+and 33.0 ps at FF in top run T5. ``axi_rst_n``, which a ``clk`` register
+captures, shares less of that path and gets 46.9 ps at SS. A virtual clock has
+no clock path and gives no credit. In release 1.3 these inputs were
+constrained against one, so they read 54.5 ps less setup slack at SS and
+32.3 ps less hold slack at FF than the sign-off, and ``axi_rst_n`` lost
+46.7 ps. The AXI outputs are constrained against ``virtual_axi_clk``, a
+virtual clock with the edges of ``axi_clk`` (2.352 ns at 850 MHz and 2.222 ns
+at 900 MHz, rising on core edges 1, 3 and 5), because a delay on the generated
+clock itself would count from the gate's output. The sign-off gives those
+outputs no such credit.
 
 In mode ``shift`` the constraints leave ``scan_en`` free, although it is high
 throughout a shift. With a constant 1 on their test enable, the kit's clock
@@ -158,11 +257,28 @@ sequential Liberty, in which that arc is always enabled. With ``scan_en`` free
 the timer also times the scan flops' functional inputs in this mode, which can
 only lower a port's slack.
 
-``make handoff`` times every port with both sets of constraints and fails
-where a delivered slack reads higher, or lower by more than the rounding and
-the clock reconvergence credit that a figure cannot carry. It then times the
-delivered constraints with the delivered views of each level in OpenSTA, setup
-at SS and hold at FF in both modes, and compares every port with the sign-off.
+Read-back
+~~~~~~~~~
+
+``make handoff`` times every port with the committed and the delivered
+constraints on the final DEF, and fails where a port's slack moves by other
+than the difference of the two reference arrivals, less up to 0.1 ps of
+rounding. It then times each grade's delivered views in OpenSTA, setup at SS
+and hold at FF in both modes, and compares every port with that grade's
+sign-off run:
+
+* the netlist of each level with its SPEF and its constraints, the top with
+  the bank views that it was signed off with
+* the bank's Liberty cell alone, its pins on ports of their own, with the
+  bank's delivered constraints
+
+A port passes where its slack lies within 5 ps of the sign-off's, either way.
+The check also fails where a port that the sign-off times is untimed, where a
+generated clock has no source latency, where the header's sign-off references
+differ from those that the run picked, where a delivered reference is a spare
+cell or lies more than 5 ps from the sign-off's, or where a SPEF is not the
+run's extraction. It prints, as a note, how the bank views that the top was
+signed off with compare with the bank's sign-off.
 
 The sign-off lists only the worst path of each endpoint, so an input whose
 paths all end where another path is worse has no path of its own in that
@@ -174,91 +290,85 @@ own endpoint, and an input must lie between the run's worst path from it and
 the run's worst path into the pin where the input's own path ends. These
 sessions read the runs' files only and start no sign-off.
 
-The check fails where a port's slack reads higher than the sign-off's, where a
-port that the sign-off times is untimed, where a generated clock has no source
-latency, where a reference register or its arrival differs from the one that
-the sign-off picked, or where a SPEF is not the run's own. Every port that the
-sign-off times is compared, apart from ``scan_en``, which it holds constant in
-both modes. On release 1.3's layouts (bank run B3, top run T3) it reads:
+Every port that the sign-off times is compared, apart from ``scan_en``, which
+it holds constant in both modes. That is 422 ports of the top (176 inputs,
+246 outputs) and 286 of the bank (183 inputs, 103 outputs) in every check.
+The top's other 31 inputs (``axi_wdata[31:4]`` and ``axi_wstrb[3:1]``) drive
+no register and are timed by neither. On release 1.4's layouts (bank run B4,
+top run T5), against their sign-off runs at 850 and 900 MHz, the delivered
+views read the same at both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - View
      - Mode
      - Check
-     - Ports compared (inputs, outputs)
-     - Closest port to the sign-off
      - Delivered less sign-off (ps)
    * - top
+     - netlist
      - ``func``
      - setup at SS
-     - 422 (176, 246)
-     - ``pred_meta[105]``
-     - -0.016
+     - -2.264 (``axi_phase``) to +2.164 (``fetch_addr[17]``)
    * - top
+     - netlist
      - ``func``
      - hold at FF
-     - 422 (176, 246)
-     - ``scan_out[2]``
-     - -0.049
+     - -0.383 (``scan_in[9]``) to +0.283 (``pred_meta[133]``)
    * - top
+     - netlist
      - ``shift``
      - setup at SS
-     - 422 (176, 246)
-     - ``pred_meta[8]``
-     - -0.016
+     - -2.265 (``axi_arready``) to +2.164 (``axi_araddr[10]``)
    * - top
+     - netlist
      - ``shift``
      - hold at FF
-     - 422 (176, 246)
-     - ``scan_out[2]``
-     - -0.049
+     - -0.383 (``scan_in[9]``) to +0.283 (``pred_meta[133]``)
    * - bank
-     - ``func``
+     - netlist
+     - ``func``, ``shift``
      - setup at SS
-     - 286 (183, 103)
-     - ``rs_meta[23]``
-     - -0.030
+     - -1.278 (``rs_meta[0]``) to +1.178 (``lk_bim_index[1]``)
    * - bank
-     - ``func``
+     - netlist
+     - ``func``, ``shift``
      - hold at FF
-     - 286 (183, 103)
-     - ``lk_bim_index[0]``
-     - -0.005
+     - -1.523 (``init_done``) to +1.423 (``lk_row[18]``)
    * - bank
-     - ``shift``
+     - Liberty
+     - ``func``, ``shift``
      - setup at SS
-     - 286 (183, 103)
-     - ``rs_meta[64]``
-     - -0.030
+     - -4.729 (``rs_meta[53]``) to +3.688 (``scan_in[1]``)
    * - bank
-     - ``shift``
+     - Liberty
+     - ``func``, ``shift``
      - hold at FF
-     - 286 (183, 103)
-     - ``lk_bim_index[0]``
-     - -0.005
+     - -1.236 (``lk_tag[0]``) to +0.868 (``scan_out[0]``)
 
-Of the top's inputs, 23 to 30 per check start no path in the sign-off's list,
-and only the listing sessions give their figures. Every input of the bank
-starts a path in that list. The top's other 31 inputs (``axi_wdata[31:4]`` and
-``axi_wstrb[3:1]``) drive no register and are timed by neither.
+The top's setup figures are the 2.2 ps of its reference at SS, which the
+inputs gain and the outputs lose. The bank's netlist figures are likewise the
+1.2 ps of its reference at SS and the 1.4 ps at FF.
 
 Note these limits of the delivered views and of the check:
 
-* An input on ``axi_clk`` reads up to 54.5 ps lower at SS and 32.3 ps lower at
-  FF than with the committed constraints. Those earn clock reconvergence
-  credit on the path from ``clk`` to the divider's clock gate, which the
-  reference register shares with every AXI register, and a delay on a virtual
-  clock cannot carry it.
-* The top's Liberty views are built from the sign-off's parasitics, and they
-  are not compared with the sign-off.
-* The bank's Liberty views are the ones that the top was laid out and signed
-  off with. The layout flow builds them from its own extraction, without via
-  resistance, and they are not compared with the bank's sign-off.
+* The top's Liberty views are not compared with the sign-off. Its
+  constraints name pins inside the block, which its Liberty cell lacks.
+* With the delivered bank views in place of those that the top was signed off
+  with, the top's ``scan_out`` ports, which the banks drive, read 1.3 to
+  4.6 ps more setup slack at SS. With the 2.2 ps that the reference takes
+  off every output, that is from 1.0 ps less to 2.3 ps more than the top's
+  sign-off. No other port of the top passes through a bank.
+* The bank's Liberty cell is timed with the clock driven as the bank's
+  constraints drive it, so its clock edge reaches the cell as it reaches the
+  bank alone, not through the top's tree.
 * The listing sessions take each run's Liberty files and constraints from the
   run's own timing script (``timing/<mode>/<corner>/sta.tcl`` in the run). A
   sign-off version that writes that script differently stops the listing.
+* A run of the 900 MHz grade records the 900 MHz constraints file, not the
+  850 MHz one that it reads, so the check of the committed files covers the
+  850 MHz file only through the 850 MHz runs.
 
 Abstracts
 ~~~~~~~~~

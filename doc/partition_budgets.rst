@@ -3,9 +3,12 @@ Partition budgets
 
 The bank partition ``bpu_bank`` is timed on its own and then placed eight
 times in the top. This page gives the share of each wire cycle that the bank
-and the top may use, and the outline of the bank. The bank's constraints are
-``constraints/bpu_bank_func.sdc`` and ``constraints/bpu_bank_shift.sdc``, and
-its port limits stand in ``signoff/bpu_bank.toml``.
+and the top may use at each speed grade, and the outline of the bank. At
+850 MHz the bank's constraints are ``constraints/bpu_bank_func.sdc`` and
+``constraints/bpu_bank_shift.sdc``, and its port limits stand in
+``signoff/bpu_bank.toml``. At 900 MHz the functional constraints are
+``constraints/bpu_bank_func_900.sdc`` and the limits stand in
+``signoff/bpu_bank_900.toml``. The shift constraints serve both grades.
 
 Wire cycles
 -----------
@@ -21,24 +24,31 @@ cycles of the pipeline (see the specification, section "Pipeline"):
 The top's part of a wire cycle is the launch at F2 or B4, the buffered wire of
 up to about 500 um to or from the farthest bank, the merge and the capture at
 F3. The bank's part is only a port buffer and the short wire between its pin
-and its port register. The top therefore takes 700 ps of each wire cycle, and
-the bank the rest.
+and its port register. The top therefore takes 700 ps of each wire cycle at
+either grade, and the bank the rest. The faster grade's 65 ps come out of the
+bank's share.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 850 MHz
+     - 900 MHz
    * - Core clock period
      - 1176 ps
+     - 1111 ps
    * - Setup uncertainty
      - 35 ps
+     - 35 ps
    * - Top's share, written as input and output delay at every bank port
+     - 700 ps
      - 700 ps
    * - Bank's share, for the port buffer, the wire and the setup or
        clock-to-output of the port register
      - 1176 - 700 - 35 = 441 ps
+     - 1111 - 700 - 35 = 376 ps
    * - Hold: minimum input delay, minimum output delay
+     - 20 ps, 0 ps
      - 20 ps, 0 ps
 
 Every other bank port (updates, prefetches, reset, credits and pulses) is
@@ -48,14 +58,23 @@ bank's registers, as the sign-off does, so clock insertion delay inside the
 bank is not part of either share. A difference in clock arrival between the
 top's register and the bank's registers falls in the top's share.
 
-In the routed bank, timed on extracted wires at the slow corner, the longest
-input path reaches its port register 70 ps after the pin (316 ps of slack),
-and the longest output path takes 222 ps from the register's clock pin to the
-pin (201 ps of slack). Both paths run through buffers that the repairs added,
-for hold at the inputs and for the 80 ps output slew.
+In the first routed bank, ahead of release 1.0, timed on extracted wires at
+the slow corner at 850 MHz, the longest input path reaches its port register
+70 ps after the pin (316 ps of slack), and the longest output path takes
+222 ps from the register's clock pin to the pin (201 ps of slack). Both paths
+run through buffers that the repairs added, for hold at the inputs and for
+the 80 ps output slew. At 900 MHz each such slack is 65 ps smaller on the
+same layout.
 
-In scan shift mode the clock is 10 ns, and every bank port has 4.0 ns, as at
-the top.
+The top's share was checked again at 1.111 ns in the flat timing of release
+1.4 (bank run B4 in top run T5, ``make verify-900``), which times each wire
+cycle whole across both levels. The worst path from the top into a bank keeps
++150.6 ps at SS and the worst from a bank to the top +158.0 ps, against +215.6
+and +223.0 ps at 850 MHz. Both wire cycles fit at 900 MHz with the same 700 ps
+for the top, so the budgets change only by the period.
+
+In scan shift mode the clock is 10 ns at either grade, and every bank port has
+4.0 ns, as at the top.
 
 Outline
 -------

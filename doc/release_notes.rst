@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Jannu-BPU adds a 900 MHz speed grade. One layout of each level
+is signed off at 850 MHz under ``signoff/bpu_bank.toml`` and
+``signoff/bpu.toml``, and at 900 MHz (``clk`` 1.111 ns, ``axi_clk`` 2.222 ns)
+under ``signoff/bpu_bank_900.toml`` and ``signoff/bpu_900.toml``. The RTL, the
+bank's outline, pins, pin order and spare cells, and the top's floorplan stay
+as in release 1.3. Both levels are laid out again against the 900 MHz
+constraints, and hold is now repaired last, on extracted wires. The layouts
+are bank run B4 and top run T5, on the flow of commit fbb95c2. The release's clean
+``make signoff`` with the release bars, from a fresh clone of the release
+commit with a copy of the locked files where the sign-off's lock check reads
+them, is recorded in ``runs/release.rst``.
+
+The change
+~~~~~~~~~~
+
+* Configurations: each grade has its constraints, its design description with
+  ``clk`` at its period (so the bench and the power workload run at it), and
+  its power goal from the chip enables' prediction at its clock. The shared
+  parts of each level's configuration moved to ``signoff/bpu_common.toml`` and
+  ``signoff/bpu_bank_common.toml``. The 900 MHz top names the bank's 900 MHz
+  run for its check of levels and its banks' power (review finding R16).
+* Hold repaired last: a stage on the routed database of each level extracts
+  the wires, repairs hold to the final margins with the library's hold cells,
+  places the new cells with the rest locked and routes their nets again. The
+  stages before it repair hold only where the estimate misses by more than the
+  gap measured between estimate and extraction, and the bank's setup repair no
+  longer sizes cells of paths that meet.
+* AXI ports on the core clock: ``axi_rst_n`` stays sampled on ``clk`` beside
+  its pin (review finding R15). Its capture register is SDFHx3, and one
+  HB2xp67 ahead of its input buffer covers its hold in the shift mode. No hold
+  cell is added to either port's path on estimated wires.
+* Hand-off: the constraints and the bank's budgets of both grades, the AXI
+  inputs on ``axi_clk`` with the sign-off's reconvergence credit, port delays
+  counted from a functional port register, and a bank Liberty written from
+  the bank sign-off's extraction; the read-back compares each grade with its
+  sign-off on every port.
+* The hold-buffer report that sorted single-bit port registers wrongly was
+  retired; ``make hold-classes`` finds port registers from the netlist.
+
+The paths at 900 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst setup at SS under the 900 MHz constraints (ps)
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3
+     - Release 1.4
+   * - bank sign-off
+     - +150.6
+     - +122.5
+   * - top sign-off
+     - -13.8 (``axi_rst_n``)
+     - +40.3 (``axi_rst_n``)
+   * - flat, inside the top
+     - +32.7
+     - +69.6
+   * - flat, ``axi_rst_n`` in
+     - -27.7
+     - +26.1
+   * - flat, ``axi_phase`` out
+     - -14.4
+     - +32.6
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - Bank, 1.3
+     - Bank, 1.4
+     - Top, 1.3
+     - Top, 1.4
+   * - SRAM inputs
+     - 388
+     - 0
+     - 
+     - 
+   * - port registers
+     - 213
+     - 168
+     - 550
+     - 149
+   * - other register inputs
+     - 8
+     - 4
+     - 256
+     - 36
+   * - scan inputs
+     - 109
+     - 64
+     - 495
+     - 276
+   * - output ports and other
+     - 
+     - 
+     - 28
+     - 12
+   * - total
+     - 718
+     - 236
+     - 1,329
+     - 473
+
+Release 1.3's classes are those of ``make hold-classes`` with port registers
+found from the netlist. Of release 1.4's, the sign-off's timing needs 159 of
+the bank's and 209 of the top's at 0 ps; the rest keep the final margins.
+
+.. list-table:: Fastest clock at SS, the period less the worst setup slack
+   :header-rows: 1
+
+   * - Level
+     - 850 MHz constraints
+     - 900 MHz constraints
+   * - bank
+     - 988.5 ps (1,011.6 MHz)
+     - 988.5 ps (1,011.6 MHz)
+   * - top, the lower of sign-off and flat slack
+     - 1,084.9 ps (921.7 MHz)
+     - 1,084.9 ps (921.7 MHz)
+
+.. list-table:: Power at the workload (mW)
+   :header-rows: 1
+
+   * - Level
+     - 850 MHz
+     - goal
+     - 900 MHz
+     - goal
+   * - bank
+     - 19.477
+     - 18.48 to 20.43
+     - 20.571
+     - 19.58 to 21.64
+   * - block
+     - 165.15
+     - 155.76 to 172.16
+     - 174.43
+     - 164.97 to 182.34
+
+Every target of release 1.3 holds at 850 MHz (README). The bank's hold at FF
+is +5.8 ps and the top's +5.5 ps in sign-off, against +10.3 and +10.0 in
+release 1.3, since hold is now repaired on extracted wires to 6 ps at the
+bank's input ports; flat timing keeps +6.0 ps.
+
+Not met or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's port registers' clocks lie up to 18.3 ps from their mean at SS,
+  against the target of 15 ps (26.6 ps in release 1.3). Three attempts are in
+  the run record.
+* The spare flops are still clocked from buffers of their own and lag the
+  mean; the delivered constraints no longer count from one.
+* The top's sign-off and flow read the bank through views written from the
+  layout flow's extraction, not the delivered ones from the bank's sign-off.
+* The sensor's drop at its M4 pins stays on the project's own analysis
+  (``signoff/pending``).
+
 Release 1.3
 -----------
 

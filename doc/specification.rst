@@ -833,6 +833,65 @@ Implementation targets
      - banks on M1 to M6 with a third of the M6 tracks free, the top up to M7,
        M8 and M9 for power
 
+Speed grades
+------------
+
+The same layout of each level is signed off at two speed grades. The figures
+above are those of the 850 MHz grade. The 900 MHz grade runs ``clk`` at
+1.111 ns and ``axi_clk`` at 2.222 ns.
+
+Every external figure stays in picoseconds at 900 MHz: the uncertainty of
+35 ps for setup and 8 ps for hold, the 5% derates, the port budgets and the
+10 ns scan shift clock. The part of the cycle left inside the block at each
+core-clock port therefore shrinks by 65 ps, and at the AXI4-Lite ports by
+130 ps. The setup uncertainty is taken from these shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget (ps)
+     - Inside at 850 MHz (ps)
+     - Inside at 900 MHz (ps)
+   * - fetch request in
+     - 530
+     - 646
+     - 581
+   * - prediction out
+     - 590
+     - 586
+     - 521
+   * - update, both ways
+     - 650
+     - 526
+     - 461
+   * - core reset in
+     - 530
+     - 646
+     - 581
+   * - sensor alarm out
+     - 410
+     - 766
+     - 701
+   * - ``axi_phase`` out
+     - 940
+     - 236
+     - 171
+   * - ``axi_rst_n`` in, captured on ``clk``
+     - 940
+     - 236
+     - 171
+   * - other AXI4-Lite ports, on ``axi_clk``
+     - 940
+     - 1,412
+     - 1,282
+
+``axi_rst_n`` is sampled on ``clk`` at both grades, by a register beside its
+pin, because its power-on release is launched and captured one core cycle
+apart. The assumed macro powers scale with the clock, to 3.71 mW per 256x128,
+2.12 mW per 256x64, 1.27 mW per 128x64 and 1.06 mW for the sensor. Latency,
+throughput and the landing limit are counted in cycles and stay as stated.
+
 Floorplan
 ---------
 

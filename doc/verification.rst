@@ -27,7 +27,14 @@ another database on the command line to check an earlier stage::
     make flat-timing FLAT_ESTIMATES=1 BANK_DB=build/bpu_bank/3_detail_place.odb TOP_DB=build/bpu/4_detail_place.odb
 
 ``make -k verify`` runs every check, and ``make -k verify-cases`` runs every check on
-its bad case. ``make signoff`` runs both after the sign-off of both levels. The
+its bad case. ``make signoff`` runs both after the sign-off of both levels.
+
+Flat timing and the sensor check depend on the speed grade. ``make verify-900``
+runs them at 900 MHz, with ``constraints/bpu_func_900.sdc`` (``FLAT_FUNC_SDC``),
+the sign-off runs ``build/signoff-bank-900`` and ``build/signoff-top-900``, the
+sensor at 1.06 mW, and its files in ``build/verify-900/``. ``make
+verify-900-cases`` runs their bad cases the same way, and ``make signoff``
+runs both. The
 netlists are written from the databases into ``build/verify/bank/`` and
 ``build/verify/top/`` by the layout tool.
 

@@ -33,8 +33,13 @@ figures before and after:
   hold buffers by class before and after
 * ``cell_models.rst``: the kit's flop models that race in the simulator, and
   the models written from Liberty
+* ``speed_grade_900.rst``: release 1.4, the 900 MHz grade: its power goals,
+  release 1.3 under its constraints, hold repaired last, the AXI ports on the
+  core clock, the layouts and their sign-off at both grades, the fastest
+  clocks, the hold buffers by class, the port registers' clocks and the spare
+  flops
 * ``release.rst``: the release runs and the clean checkouts of releases 1.0,
-  1.1, 1.2 and 1.3
+  1.1, 1.2, 1.3 and 1.4
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 
@@ -348,3 +353,59 @@ so it is an estimate.
      - 182
      - 0
      - 3644
+   * - release 1.3's B3 and T3 under the 900 MHz constraints (``speed_grade_900.rst``)
+     - ``--only timing``; bank passes, top fails on ``axi_rst_n``
+     - 150.6 / -13.8
+     - 0 / -13.8
+     - 10.3 / 10.0
+     -
+     -
+     -
+   * - bank at 900 MHz with release 1.3's flow, then its three hold causes one at a time (``speed_grade_900.rst``)
+     - final; 813, 592, 549 and 299 hold buffers; not kept
+     - 143.5 to 101.1 (flow)
+     - 0
+     - 7.8 to 10.4 (flow)
+     -
+     -
+     -
+   * - top T4a to T4, hold stage and AXI ports at 900 MHz; a setup repair taken back whole for a hold miss on ``axi_rst_n``
+     - final; not kept
+     - -174.0 to 8.8 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - top T4, sign-off at 900 MHz, stopped
+     - slack failed: hold in shift on ``axi_rst_n``, -4.7 at TT
+     - 
+     -
+     - -4.7
+     -
+     -
+     -
+   * - top port-register clock trials on T5's placement (``speed_grade_900.rst``)
+     - clock tree and a clock check; not kept
+     - 
+     -
+     -
+     -
+     -
+     -
+   * - bank B4, sign-off at 850 and 900 MHz with ``--record``
+     - sign-off, PASS at both; 236 hold buffers
+     - 187.5 / 122.5
+     - 0
+     - 5.8
+     -
+     - 0
+     - 2008
+   * - top T5, on bank B4, sign-off at 850 and 900 MHz with ``--record``
+     - sign-off, PASS at both; 473 hold buffers
+     - 105.3 / 40.3
+     - 0
+     - 5.5
+     -
+     - 0
+     - 3572

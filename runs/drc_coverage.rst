@@ -141,3 +141,33 @@ Every draw passed. ``runs/drc_windows_bank_1_3.txt`` and
 
 The windows that no draw reached are unchecked on release 1.3's GDS.
 
+Release 1.4
+-----------
+
+Release 1.4 lays out both levels again, so its GDS files were drawn anew: the
+bank's whole sign-off runs at both grades (bank run B4, the same windows) and
+seeds 1 to 22, and the top's whole sign-off runs at both grades (top run T5,
+the same windows) and seeds 1 to 6, each seed at 2 to 7 cores beside other
+runs (a bank draw 6 to 11 minutes, a top draw 19 to 44 minutes). The release
+run drew the same windows as B4 and T5, since its GDS files are the same.
+Every draw passed. ``runs/drc_windows_bank_1_4.txt`` and
+``runs/drc_windows_top_1_4.txt`` list what they reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows reached
+     - Never drawn
+   * - bank
+     - whole runs of B4 and seeds 1 to 22
+     - 117 of 156 (75.0%)
+     - 39
+   * - top
+     - whole runs of T5 and seeds 1 to 6
+     - 1,175 of 1,770 (66.4%)
+     - 595
+
+The windows that no draw reached are unchecked on release 1.4's GDS.
+

@@ -32,7 +32,9 @@ end ahead of logic, mostly the gates in front of an SRAM's write data or a
 port's input buffer, and a path search finds the pin behind it. The bank's
 port registers are the 178 registers named in the list of the hold-buffers
 report (``make hold-buffers``), and the top's are the 172 registers whose D is
-fed from a top input other than ``clk`` and ``scan_en``.
+fed from a top input other than ``clk`` and ``scan_en``. That report was
+retired in release 1.4, and its list stands in
+``scripts/hold_buffer_classes.tcl``.
 
 Each mode (``func`` and ``shift``) and corner (SS and FF) is timed in a
 session of its own, as the sign-off times it: the corner's libraries with the
@@ -329,6 +331,10 @@ among its other registers, and so do chains that end at a port's input
 buffer. Its list names ``prefetch_hcount``, which no register bears. The
 three registers ``prefetch_count[2:0]``, which ``pf_hcount`` feeds, are
 counted here as other registers.
+
+The hold-buffers report was retired in release 1.4, because it sorted the
+single-bit port registers wrongly. ``make hold-classes`` gives the
+classification of record.
 
 The top
 -------

@@ -6,6 +6,10 @@ hold-buffers report of bank run B2 read::
 
    build/bpu_bank/6_final.def: hold buffers 2625: SRAM inputs 945, port registers 346, other registers 1334
 
+The hold-buffers report was retired in release 1.4, because it sorted the
+single-bit port registers wrongly. ``make hold-classes`` gives the
+classification of record.
+
 ``runs/hold_buffers_1_2.rst`` sorts them by the pin they protect and the check
 that needs them. In the sign-off's own timing of B2, 977 of the bank's buffers
 are needed at FF and 68 at SS, mostly on SRAM write data (790) and port
@@ -252,6 +256,13 @@ The bank
 ``runs/hold_buffers_1_2.rst``). With the buffers in place its worst hold slack
 equals the sign-off's in both modes at SS and FF (28.772 and 10.260 ps).
 
+The tables of this record sort port registers by a list of names, which
+missed ``prefetch_count[0..2]`` and every register that drives an output
+port. Release 1.4's ``make hold-classes`` finds them from the netlist: on B3
+it moves 3 buffers from other registers to port registers (213 and 8), and on
+T3 one (550 and 256). The totals stay. Under the new rule the bank has 282
+port registers (181 on inputs, 101 on outputs), not 178.
+
 .. list-table::
    :header-rows: 1
 
@@ -299,6 +310,9 @@ equals the sign-off's in both modes at SS and FF (28.772 and 10.260 ps).
 The hold-buffers report of B3 reads::
 
    build/bpu_bank/6_final.def: hold buffers 718: SRAM inputs 332, port registers 207, other registers 179
+
+This line, like the trials' counts above, comes from the report that was
+retired in release 1.4. The classes in the table are those of record.
 
 In B3's sign-off timing every SRAM write-data chain meets hold without its
 buffers (the least slack without a chain is 4.2 ps at FF), and 390 of the

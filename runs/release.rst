@@ -1,6 +1,12 @@
 Release sign-off
 ================
 
+Release 1.4
+-----------
+
+The clean release run of release 1.4 is recorded here by the commit that
+follows the release commit.
+
 Release 1.3
 -----------
 
