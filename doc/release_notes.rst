@@ -11,9 +11,9 @@ under ``signoff/bpu_bank_900.toml`` and ``signoff/bpu_900.toml``. The RTL, the
 bank's outline, pins, pin order and spare cells, and the top's floorplan stay
 as in release 1.3. Both levels are laid out again against the 900 MHz
 constraints, and hold is now repaired last, on extracted wires. The layouts
-are bank run B4 and top run T5, on the flow of commit fbb95c2. The release's clean
-``make signoff`` with the release bars, from a fresh clone of the release
-commit with a copy of the locked files where the sign-off's lock check reads
+are bank run B4 and top run T5, on the flow of commit fbb95c2. Release 1.4 is commit ded4a5e
+(named v1.4 in the release records). Its clean ``make signoff`` with the
+release bars, from a fresh clone of that commit with a copy of the locked files where the sign-off's lock check reads
 them, is recorded in ``runs/release.rst``.
 
 The change

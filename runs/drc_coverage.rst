@@ -150,7 +150,9 @@ seeds 1 to 22, and the top's whole sign-off runs at both grades (top run T5,
 the same windows) and seeds 1 to 6, each seed at 2 to 7 cores beside other
 runs (a bank draw 6 to 11 minutes, a top draw 19 to 44 minutes). The release
 run drew the same windows as B4 and T5, since its GDS files are the same.
-Every draw passed. ``runs/drc_windows_bank_1_4.txt`` and
+Every draw passed. All the seeds were drawn again on the GDS of the build
+that the release run matched (sha256 equal), and reached exactly the windows
+listed. ``runs/drc_windows_bank_1_4.txt`` and
 ``runs/drc_windows_top_1_4.txt`` list what they reached.
 
 .. list-table::

@@ -4,8 +4,84 @@ Release sign-off
 Release 1.4
 -----------
 
-The clean release run of release 1.4 is recorded here by the commit that
-follows the release commit.
+Release 1.4 is commit ded4a5e (named v1.4 in the release records). ``make
+signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an
+empty ``build/``, and with a copy of the locked files, the 900 MHz limits
+among them, where the sign-off's lock check reads them. It synthesized both
+levels, laid out the bank and the top to GDS, signed off the bank and then
+the top at each grade with the release bars, one run at a time and each
+grade's bank before its top, and then ran ``make -k verify`` and ``make -k
+verify-900``, their bad cases, the SRAM clock edge check and its bad cases,
+and the comparison of the bank's pins with release 1.1's. It took 93 minutes
+beside continuous integration and the hand-off, and its last line was ``11
+passed, 0 failed``. Its GDS and DEF files of both levels have the same sha256
+as those of a build of the same commit in the working tree, and its layout
+pictures are byte for byte the committed ones of B4 and T5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff-bank``
+     - ``SIGNOFF PASS bpu_bank: 30 passed``; lock 3 of 3; N/A frozen,
+       antenna, rebuilt, levels; goals 4 of 4 (power 19.477 mW), faults 9
+       of 9, record 17 of 17; mutants 28 of 30 and 19 of 20 control
+   * - ``make signoff-bank-900``
+     - ``SIGNOFF PASS bpu_bank_900: 30 passed``; lock 3 of 3; goals 4 of 4
+       (power 20.571 mW within 19.58 to 21.64), faults 9 of 9, record 17 of
+       17; mutants as at 850 MHz
+   * - ``make signoff-top``
+     - ``SIGNOFF PASS bpu: 32 passed``; lock 3 of 3; N/A frozen, antenna;
+       levels on the bank's 850 MHz run; goals 6 of 6 (power 165.15 mW),
+       faults 10 of 10 (R7's, R8's and R9's among them; 22 minutes), record
+       17 of 17; mutants 29 of 30 and 19 of 20 control
+   * - ``make signoff-top-900``
+     - ``SIGNOFF PASS bpu_900: 32 passed``; lock 3 of 3; levels on
+       ``build/signoff-bank-900/report.json``; goals 6 of 6 (power
+       174.43 mW within 164.97 to 182.34), faults 8 of 8 (R9's
+       ``loose_axi_phase_budget`` on the 900 MHz constraints among them;
+       15 minutes), record 17 of 17; mutants as at 850 MHz
+   * - ``make -k verify``
+     - every check passed: equivalence of both levels, 2 + 16 scan chains,
+       reset, SLVT share (chip 2.6%), flat timing 48 of 48 (inside the top
+       +134.6 ps, ``axi_rst_n`` +91.1 ps, ``axi_phase`` +97.6 ps, hold
+       +6.0 ps), sensor 15 of 15 (0.73 mV VDD, 0.62 mV VSS)
+   * - ``make -k verify-900``
+     - flat timing 48 of 48 (inside the top +69.6 ps, ``axi_rst_n``
+       +26.1 ps, ``axi_phase`` +32.6 ps, hold +6.0 ps), sensor 15 of 15
+       (0.77 mV VDD, 0.66 mV VSS)
+   * - ``make -k verify-cases``, ``make -k verify-900-cases``
+     - every check failed on its bad case, as it must
+   * - ``make sram-clock-check``
+     - the twelve runs on the RTL and workload, core_reset and fills on the
+       routed bank netlist in all eight banks pass; in the workload every one
+       of the 77,533 rising edges at the 56 SRAM clock pins falls in a cycle
+       with its ``ce_in`` high
+   * - ``make sram-clock-case``
+     - the check fails with each gate's test enable tied high, as it must
+   * - ``make check-bank-pins``
+     - ``PASS  288 signal pins equal, each with its direction, layer and
+       shape; size 127.494 x 110.43 um`` against release 1.1's abstract
+
+The 900 MHz configurations carry the faults that do not depend on the grade's
+power grid: the six bench faults, the floorplan fault and R9's constraint
+fault. R7's and R8's faults analyse or lay out the power grid again, which
+both grades share, and run under ``signoff/bpu.toml`` only. The mutants'
+survivors are those of release 1.3 at both grades (``tb/README.rst``).
+
+The figures of every run equal those of B4's and T5's recorded runs
+(``runs/signoff.csv``), as the record check shows, and the README's.
+``make handoff`` is not part of ``make signoff``; it ran in the working tree
+on the same layouts with this run's sign-off folders (211 checks of 211
+passed). ``make hold-classes`` was not run again on this build; its figures
+in ``runs/speed_grade_900.rst`` come from the earlier build of B4 and T5, whose
+sign-off figures this run reproduces. The sensor's ``tool:`` row was tried
+again on this run: the sign-off's drop maps still hold one M1 node for
+``u_sensor`` on each rail and none on its M4 pins, so the row stands.
+
+Continuous integration (``.ci/run`` on a clean clone of ded4a5e, with an
+empty ``HOME``) passed 26 steps of 26 in 11.5 minutes beside the release run.
 
 Release 1.3
 -----------

@@ -25,11 +25,14 @@ top's from 1,329 to 473 (`runs/speed_grade_900.rst`). The RTL, the bank's
 outline, pins, pin order and spare cells, and the top's floorplan are those
 of release 1.3, and every target of release 1.3 holds at 850 MHz.
 
-Release 1.4 is the commit that last changed this paragraph's flow and
-configuration files; its clean release run (`make signoff
-SIGNOFF_ARGS=--release` from a fresh clone, with a copy of the locked files
-where the sign-off's lock check reads them) is recorded in `runs/release.rst`
-by the commit that follows it, which names it.
+Release 1.4 is commit ded4a5e. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of that commit, with a copy of the locked files where the
+sign-off's lock check reads them, rebuilt both levels as bank run B4 and top
+run T5 and signed off each at both grades with the release bars (`SIGNOFF
+PASS` at all four, the lock compared, every goal, fault and recorded figure
+met), then ran the project's own checks at both grades: 11 steps of 11 in 93
+minutes (`runs/release.rst`). The commits after ded4a5e change only
+documents and run records.
 
 The figures below come from the sign-off runs of bank run B4 and top run T5
 at both grades (`make signoff-bank signoff-bank-900 signoff-top
@@ -80,7 +83,7 @@ of the sensor, so those figures are estimates.
 | Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +615.5 ps, alarm +654.2 ps at SS | config +550.5 ps, alarm +589.2 ps | yes | `make sensor-check`, `make verify-900` |
 | Hand-off | each grade's views within 5 ps of its sign-off on every port | every port within 5 ps at both grades: top -2.3 to +2.2 ps, bank netlist -1.5 to +1.4 ps, bank Liberty -4.7 to +3.7 ps | the same figures at 900 MHz | yes | `make handoff` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels; DRC on sampled windows (`runs/drc_coverage.rst`) | | yes | B4, T5 |
-| Sign-off | SIGNOFF PASS at both levels and both grades | PASS, release bars and lock, from a clean checkout of the release commit | the same | yes | `runs/release.rst` |
+| Sign-off | SIGNOFF PASS at both levels and both grades | PASS, release bars and lock, from a clean checkout of ded4a5e | the same | yes | `runs/release.rst` |
 | Size | about 206,000 cells, 56 SRAMs | 111,228 logic cells, 56 SRAMs, spare cells left out (see Size in the specification) | | no | synthesis |
 
 The size is about half the estimate at the RTL's own `FILL_DEPTH` of 6, the
@@ -93,7 +96,11 @@ estimate, and the specification gives the corrected size.
   (`axi_reset_port_n`, early, with three more registers by the south pins
   within 1.5 ps of it), over the target of 15 ps. Moving registers to leaves
   nearer the mean (kept), sizing the buffers that drive them and tightening
-  the tree builder's skew bound were tried (`runs/speed_grade_900.rst`).
+  the tree builder's skew bound were tried (`runs/speed_grade_900.rst`). A
+  clock delay cell on the pins of the seven registers that lie 18 to 21 ps
+  early (flow extraction of T5) would bring them nearer the mean, but delays
+  the AXI reset's capture and so narrows its shift-mode hold window; it was
+  not tried.
 * The AXI reset's window at 900 MHz is narrow, and the flow times it
   differently from the sign-off: its timer gives no reconvergence credit to a
   port delay that counts from a register's clock pin, and it does not time
