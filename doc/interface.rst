@@ -332,9 +332,9 @@ different registers:
      - ``axi_rst_n``
      - keeps its value and takes writes
    * - ``STATUS``
-     - RO
+     - RO, bit 3 W1C in release 1.5
      - ``rst_n``
-     - reads its reset value, ``alarm`` included
+     - reads its reset value, ``alarm`` and ``alarm_held`` included
    * - ``SENSOR_CONFIG``
      - RW
      - ``axi_rst_n``
@@ -366,11 +366,13 @@ and for writes. This includes an address whose two low bits are not zero. A
 read with SLVERR returns zero data. Every other access answers OKAY.
 
 A write changes only the bytes whose strobe is set. A write to a read-only
-register or to a bit outside a field is ignored and answers OKAY. Bits outside
-the fields read as zero.
+register or field or to a bit outside a field is ignored and answers OKAY.
+Bits outside the fields read as zero.
 
 A write takes effect at the AXI edge at which it is accepted. A read returns
-the register as it stood at the AXI edge at which the read is accepted.
+the register as it stood at the AXI edge at which the read is accepted. The
+clear of ``STATUS.alarm_held`` in release 1.5 acts one core edge later, as
+given under `Held alarm`_.
 
 Fields
 ~~~~~~
@@ -390,7 +392,11 @@ Fields
      - High while a handover is in progress, from its broadcast until the
        last bank has reported the end of its fill
    * - ``STATUS.alarm``
-     - The same registered alarm as ``sensor_alarm``
+     - The same registered alarm as ``sensor_alarm``, once the tables are
+       initialized
+   * - ``STATUS.alarm_held``
+     - Release 1.5. Set by every core cycle of the registered alarm and kept
+       until you write 1 to it. Release 1.4 has no bit 3, and it reads 0.
    * - ``SENSOR_CONFIG``
      - Drives the sensor's 4-bit configuration. The sensor samples it on
        ``clk``.
@@ -400,6 +406,28 @@ Fields
        its reset value until the first handover completes.
    * - ``HANDOVER_COUNT``
      - Advances by one at each handover broadcast and wraps at 2^32
+
+Held alarm
+~~~~~~~~~~
+
+``STATUS.alarm`` shows the alarm only as it stood at an AXI edge, so polling
+it misses nearly every droop. In release 1.5 you poll ``STATUS.alarm_held``
+instead, which records every alarm since you last cleared it. To clear it,
+you write ``STATUS`` with bit 3 and strobe bit 0 set. Bits 0 to 2 are
+read-only and do not change. A write to ``STATUS`` with bit 3 at 0 or strobe
+bit 0 at 0 changes nothing, and every write to ``STATUS`` answers OKAY.
+
+The clear acts at exactly one core edge, the first after the AXI edge that
+accepts the write. When an alarm sets the bit at that edge, the set wins, and
+an alarm in the next core cycle sets the bit again at the following edge, so
+neither is lost. The core edges are given in the specification's section
+"Held alarm".
+
+A read accepted at an AXI edge returns in bit 3 the value that the bit has
+just before that edge, read straight from its core-clock register, while bits
+0 to 2 keep their copy at every AXI edge. A read accepted at the same edge as
+the clear returns the bit before the clear. A read accepted at a later edge
+returns 0 unless an alarm has set the bit again.
 
 Timing at the ports
 -------------------
@@ -584,6 +612,16 @@ During an AXI reset every AXI ready output is low, ``CONTROL`` and
 configuration. Handovers can start during an AXI reset, because
 ``fill_enable`` resets high. The
 first access after the reset is accepted as given in `Timing at the ports`_.
+
+``STATUS.alarm_held`` (release 1.5) is cleared by the core reset only. It
+reads 0 while the core reset acts and during the initialization, so a read in
+the first AXI cycle after the core reset returns 0 in bit 3, as in bits 0 to
+2. An AXI reset alone keeps the bit, and alarms during it still set it. No
+write is accepted while the AXI reset acts, so nothing clears the bit then.
+No read is accepted in the first AXI cycle after an AXI reset, and the first
+read that is accepted returns the kept bit with every alarm since the last
+clear. After power-on the bit is 0 until the first alarm after the
+initialization.
 
 When a write and a read of one register are accepted at the same AXI edge,
 the read returns the value before the write. A read accepted at any later

@@ -550,9 +550,10 @@ AXI4-Lite registers
 The address is 12 bits and the data 32 bits. The slave takes one write
 (address and data together) and one read at a time. An address that is not
 listed exactly (an unaligned one included) answers SLVERR with zero data. A
-write to a read-only register is ignored and answers OKAY. Every writable
-field lies in byte 0, so only strobe bit 0 matters. Bits outside the fields
-read as zero. ``CONTROL`` reaches the tracker two core cycles after its AXI
+write to a read-only register or field is ignored and answers OKAY. Every
+writable field lies in byte 0, so only strobe bit 0 matters. Bits outside the
+fields read as zero (in ``STATUS``, bits 31:3 in release 1.4 and bits 31:4 in
+release 1.5). ``CONTROL`` reaches the tracker two core cycles after its AXI
 edge, and clearing ``fill_enable`` does not stop a fill that has started.
 
 .. list-table::
@@ -575,10 +576,11 @@ edge, and clearing ``fill_enable`` does not stop a fill that has started.
      - bit 0 ``fill_enable``: handovers and fills are started
    * - 0x008
      - ``STATUS``
-     - RO
+     - RO, bit 3 W1C in release 1.5
      - 0x0
      - bit 0 ``ready`` (out of reset and initialized), bit 1 ``fill_busy``,
-       bit 2 ``alarm`` (the registered sensor alarm, once initialized)
+       bit 2 ``alarm`` (the registered sensor alarm, once initialized), and
+       in release 1.5 bit 3 ``alarm_held`` (see `Held alarm`_)
    * - 0x00C
      - ``SENSOR_CONFIG``
      - RW
@@ -597,6 +599,122 @@ edge, and clearing ``fill_enable`` does not stop a fill that has started.
 
 ``STATUS``, ``LANDING_CYCLES`` and ``HANDOVER_COUNT`` are driven by the core
 and read their reset values during a core reset and the initialization.
+
+Held alarm
+~~~~~~~~~~
+
+Release 1.5 adds bit 3 of ``STATUS``, ``alarm_held``, which is set by the
+alarm and stays set until software clears it. Bit 2 shows the alarm only as
+it stood at an AXI edge, so software that polls ``STATUS`` misses nearly every
+droop. An alarm that is high for one core cycle, the one that ends at the core
+edge inside an AXI cycle, is never copied into bit 2 at all.
+
+The alarm behind both bits is the core-clock register ``status_alarm``. It
+loads the sensor alarm ANDed with the initialized flag at every core edge and
+is cleared by the core reset. In the table, E0 is the AXI edge that accepts a
+clear, c1 is the core edge inside the AXI cycle after E0, and c2 is the next
+AXI edge E1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Behaviour in release 1.5
+   * - set
+     - ``alarm_held`` becomes 1 at every core edge that ends a core cycle in
+       which ``status_alarm`` is high
+   * - clear
+     - a write to 0x008 with ``wstrb[0]`` and ``wdata[3]`` both 1, accepted
+       at E0, clears the bit at c1 and at no other edge
+   * - set and clear at c1
+     - the set wins. A ``status_alarm`` loaded high at E0 keeps the bit at 1
+       at c1, and one loaded high at c1 sets it at c2.
+   * - other writes to ``STATUS``
+     - a write with ``wdata[3]`` or ``wstrb[0]`` at 0 changes nothing. Bits 0
+       to 2 are read-only, and every write to ``STATUS`` answers OKAY.
+   * - read
+     - a read accepted at AXI edge E returns in bit 3 the value that
+       ``alarm_held`` has just before E
+   * - core reset
+     - clears the bit, which reads 0 during the reset and the initialization,
+       because ``status_alarm`` stays low until the tables are initialized
+   * - AXI reset alone
+     - keeps the bit, and alarms still set it. No write is taken at an AXI
+       edge at which the AXI reset acts, so nothing clears it.
+   * - power-on
+     - the bit is 0 after the resets
+
+While the core reset acts, ``alarm_held`` is loaded with 0. Otherwise its next
+state is::
+
+   alarm_held <= status_alarm | (alarm_held & ~(alarm_clear & ~alarm_clear_seen))
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Content
+   * - ``alarm_clear``
+     - ``axi_clk``
+     - AXI reset
+     - clear request, loaded at E0 and high for the AXI cycle after it
+   * - ``alarm_clear_seen``
+     - ``clk``
+     - none
+     - ``alarm_clear`` one core edge late
+   * - ``alarm_held``
+     - ``clk``
+     - core reset
+     - ``STATUS`` bit 3
+
+``alarm_clear`` is high before both core edges of the AXI cycle after E0.
+``alarm_clear_seen`` masks the second one, so the bit is cleared at a core
+edge only where ``alarm_clear`` is high and ``alarm_clear_seen`` is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core edge
+     - ``alarm_clear`` before the edge
+     - ``alarm_clear_seen`` before the edge
+     - Clear at the edge
+   * - c0 (E0, write accepted)
+     - 0
+     - 0
+     - no
+   * - c1
+     - 1
+     - 0
+     - yes
+   * - c2 (E1)
+     - 1
+     - 1
+     - no
+   * - c3
+     - 0
+     - 1
+     - no
+
+A clear that also acted at c2 would erase an alarm that ended at c1 before
+software could read it. The first edge is picked with ``alarm_clear_seen``
+rather than with the register that launches ``axi_phase``, because that
+register has only 171 ps inside the block at 900 MHz and takes no more load.
+
+Bit 3 is read straight from ``alarm_held``, without a copy at an AXI edge, on
+a path of one core period from the core edge before E. Bits 0 to 2 keep
+release 1.4's copy at every AXI edge, so a read accepted at E returns them as
+they were copied at the AXI edge before E. A read accepted at E0 returns the
+bit before the clear.
+
+The RTL in ``rtl/`` is release 1.4's, and ``eco/rtl.patch`` turns it into
+release 1.5's. ``make eco-sources`` copies ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` to ``build/eco/src`` and applies the patch there. The
+reference model follows the RTL: the model and the testbench of release 1.5
+are release 1.4's with ``eco/tests.patch`` applied, in the same copy. Release
+1.5 is made as a metal-only change of release 1.4's routed top from the top's
+spare cells (see `Spare cells`_), and the bank does not change.
 
 Sensor
 ------
@@ -953,3 +1071,6 @@ output open. The flop's data input is tied low, its scan enable is
 The modules stand on a grid over each level's rows so that every logic cell is
 within 20 um of a spare cell, and the grid sets their count. The modules are
 named ``spare_<k>_<cell>`` and are left out of the design's size.
+
+The held alarm of release 1.5 is wired from the top's spare modules (see
+`Held alarm`_).
