@@ -15,7 +15,10 @@ TOP_NETLIST := $(VERIFY)/top/$(notdir $(TOP_DB:.odb=.v))
 # RTL of each level as its design file lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 VERIFY_BANK_RTL = $(call design_files,designs/bpu_bank.json)
-VERIFY_TOP_RTL = $(call design_files,design.json)
+TOP_DESIGN ?= design.json
+TOP_STAGES ?= build/bpu/synth/stages
+SENSOR_CONFIG ?= signoff/bpu_common.toml
+VERIFY_TOP_RTL = $(call design_files,$(TOP_DESIGN))
 SIM_MODELS := $(wildcard views/sim/*.v)
 
 # Cell views of the slow corner in every flavor
@@ -53,7 +56,7 @@ equiv-bank: $(BANK_NETLIST)
 
 equiv-top: $(TOP_NETLIST)
 	@mkdir -p $(VERIFY)
-	bash tools/verify/equiv.sh --out $(VERIFY)/equiv-top --top bpu --netlist $< --stages build/bpu/synth/stages \
+	bash tools/verify/equiv.sh --out $(VERIFY)/equiv-top --top bpu --netlist $< --stages $(TOP_STAGES) \
 		--budget 240 --blackbox bpu_bank --blackbox droop_sensor --block bpu_bank 8 -- $(VERIFY_TOP_RTL) \
 		2>&1 | tee $(VERIFY)/equiv-top.log
 
@@ -104,7 +107,7 @@ sensor_lef := views/droop_sensor.lef
 check_sensor = python3 scripts/check_sensor.py --lef $(sensor_lef) --layout $(TOP_DEF) $(2) --ir $(1)
 sensor-check:
 	@mkdir -p $(SENSOR_DROP)
-	python3 tools/verify/sensor_drop.py inputs --out $(SENSOR_DROP) --config signoff/bpu_common.toml --sensor-mw $(SENSOR_MW) \
+	python3 tools/verify/sensor_drop.py inputs --out $(SENSOR_DROP) --config $(SENSOR_CONFIG) --sensor-mw $(SENSOR_MW) \
 		--instances $(SIGNOFF_TOP)/power/instances.tsv --bank-report $(SIGNOFF_BANK)/report.json \
 		2>&1 | tee $(VERIFY)/sensor-check.log
 	OUT=$(SENSOR_DROP) DEF=$(TOP_DEF) BANK_LEF=build/bpu_bank/views/bpu_bank.lef SENSOR=u_sensor SUPPLY_V=0.7 \
