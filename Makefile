@@ -79,6 +79,18 @@ help:
 	@echo "early-top              sign-off's early checks on the placed top"
 	@echo "signoff-top            whole sign-off of the finished top (SIGNOFF_ARGS as for the bank)"
 	@echo "clean-top              remove the top's layout stages and stamps"
+	@echo "eco-sources            release 1.5's RTL, bench, model and cases: the patches in eco/ applied to a copy"
+	@echo "synth-eco              synthesis of the patched top, the reference of the ECO's equivalence"
+	@echo "eco-top                metal-only ECO of the routed top from its spare cells, and its pictures"
+	@echo "gds-eco                the ECO's GDS, merged with the cells' and the bank's"
+	@echo "eco-timing             slack of the paths that the ECO touches, before and after, each mode and grade"
+	@echo "eco-arrivals           clock arrivals of the flops whose clock pins the ECO moved, before and after"
+	@echo "eco-wires-case         the ECO's wiring check with a limit below its wires, where it must fail"
+	@echo "eco-mutants            mutants of the lines that eco/rtl.patch adds, on the patched bench"
+	@echo "signoff-eco            whole sign-off of the ECO's top, into build/signoff-eco"
+	@echo "signoff-eco-900        the same at the 900 MHz grade, into build/signoff-eco-900"
+	@echo "verify-eco             the project's own checks on the ECO's top (verify-eco-900 at 900 MHz)"
+	@echo "clock-arrivals         clock arrival and lag of named flops on a routed top (default every spare flop)"
 	@echo "handoff                hand-off views of both levels and the sensor into build/handoff, then their check"
 	@echo "check-handoff          read the hand-off views back: ports, directions, pin edges and layers"
 	@echo "handoff-case           the hand-off check on its bad case, where it must fail"
@@ -265,6 +277,9 @@ clean-bank:
 # Top layout
 -include flow/bpu/bpu.mk
 
+# Metal-only ECO of the top
+-include flow/eco/eco.mk
+
 # Hand-off views for chip integration
 -include tools/handoff.mk
 
@@ -296,7 +311,8 @@ bank-bench:
 
 # Continuous integration
 #
-# Every landing runs the testbench, coverage and mutants at both levels, the bench of both levels at
+# Every landing runs the testbench, coverage and mutants at both levels, the bench of the ECO's top
+# with its patches applied and its mutants, the bench of both levels at
 # the 900 MHz grade and the check of that grade's design descriptions, the SRAM clock edge check on
 # the RTL, the flop models and the bank reset bench with their bad cases, the bank's flow through
 # placement with its equivalence, scan and floorplan checks, the early sign-off of both levels and
@@ -306,6 +322,8 @@ CI_STEPS := \
 	"$(SIGNOFF) run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top" \
 	"$(SIGNOFF) run signoff/bpu_bank_900.toml --only lock,design,bench -j 8 --out build/ci/bank-900" \
 	"$(SIGNOFF) run signoff/bpu_900.toml --only lock,design,bench -j 8 --out build/ci/top-900" \
+	"$(MAKE) eco-sources" \
+	"$(SIGNOFF) run signoff/bpu_eco.toml --only lock,design,bench,mutants -j 8 --out build/ci/eco" \
 	"python3 scripts/grade_designs.py --check" \
 	"$(MAKE) grade-designs-case" \
 	"$(MAKE) sram-clock-rtl" \
@@ -339,13 +357,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both levels from committed files, then the project's own checks and the SRAM clock
-# edge check on the RTL and the routed bank
+# Sign-off of both levels and of the ECO's top from committed files, then the project's own checks
+# and the SRAM clock edge check on the RTL and the routed bank
 #
 # Each grade's bank goes before its top, since the top's check of its levels reads that bank run.
 # Every step runs even after a failure, and the last line counts them.
 SIGNOFF_STEPS := "$(MAKE) signoff-bank" "$(MAKE) signoff-bank-900" "$(MAKE) signoff-top" "$(MAKE) signoff-top-900" \
-	"$(MAKE) -k verify" "$(MAKE) -k verify-900" "$(MAKE) -k verify-cases" "$(MAKE) -k verify-900-cases" \
+	"$(MAKE) signoff-eco" "$(MAKE) signoff-eco-900" \
+	"$(MAKE) -k verify" "$(MAKE) -k verify-900" "$(MAKE) -k verify-eco" "$(MAKE) -k verify-eco-900" \
+	"$(MAKE) -k verify-cases" "$(MAKE) -k verify-900-cases" "$(MAKE) eco-timing" "$(MAKE) eco-wires-case" \
 	"$(MAKE) sram-clock-check" "$(MAKE) sram-clock-case" "$(MAKE) check-bank-pins"
 
 .PHONY: signoff
