@@ -1091,7 +1091,11 @@ def check_signoff_run(report, level, run, def_path, grade, bank_views=None):
     except json.JSONDecodeError as error:
         raise ParseError(f"{path}: {error}") from None
     committed = {f"constraints/{design}_{GRADES[grade][mode]}.sdc" for mode in MODES}
-    pairs = [(name, def_path) for name in inputs if name.endswith(".def")]
+    # An ECO's run also reads the start of its frozen table; the delivered layout is the DEF given
+    layouts = [name for name in inputs if name.endswith(".def")]
+    if str(def_path) in layouts:
+        layouts = [str(def_path)]
+    pairs = [(name, def_path) for name in layouts]
     pairs += [(name, name) for name in inputs if name in committed]
     expected = 1 + len(committed)
     views = ""

@@ -82,6 +82,7 @@ def drawn_windows(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changed", help="windows that a change touched, as scripts/eco_wires.py lists them")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     covered = set()
@@ -123,6 +124,24 @@ def main():
             stream.write(f"undrawn column {column} row {row}: x {column * step_x:.1f} to {(column + 1) * step_x:.1f}, "
                          f"y {row * step_y:.1f} to {(row + 1) * step_y:.1f} um\n")
     print(f"drc windows: list written to {args.out}")
+    if args.changed:
+        changed = set()
+        for line in open(args.changed):
+            match = re.match(r"column (\d+) row (\d+)", line)
+            if match:
+                changed.add((int(match.group(1)), int(match.group(2))))
+        if not changed:
+            fail(f"{args.changed} lists no window")
+        undrawn = sorted(changed - covered)
+        with open(args.out, "a") as stream:
+            stream.write(f"changed windows drawn: {len(changed) - len(undrawn)} of {len(changed)} ({args.changed})\n")
+            for column, row in undrawn:
+                stream.write(f"changed and undrawn column {column} row {row}\n")
+        for column, row in undrawn:
+            print(f"FAIL  changed window column {column} row {row} was not drawn", flush=True)
+        print(f"drc windows: {len(changed) - len(undrawn)} of the {len(changed)} changed windows drawn", flush=True)
+        if undrawn:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -117,7 +117,8 @@ signoff-eco-900: $(GDS_ECO) $(SYNTH_ECO) fresh-sensor-views
 ECO_VERIFY_VARS := TOP_DB=$(ECO)/8_final.odb TOP_DESIGN=$(ECO_DESIGN) TOP_STAGES=$(ECO_SYNTH)/stages \
 	SENSOR_CONFIG=signoff/bpu_eco_common.toml
 verify-eco: $(ECO_LAYOUT) $(SYNTH_ECO)
-	$(MAKE) -k equiv-top scan-top reset-xcheck check-vt flat-timing sensor-check $(ECO_VERIFY_VARS) VERIFY=build/verify-eco \
+	python3 scripts/eco_register_names.py $(ECO)/reports/eco_changes.rpt $(ECO_SYNTH)/bpu.v > $(ECO)/reports/eco_registers.sed
+	$(MAKE) -k equiv-top EQUIV_RENAME=$(ECO)/reports/eco_registers.sed scan-top reset-xcheck check-vt flat-timing sensor-check $(ECO_VERIFY_VARS) VERIFY=build/verify-eco \
 		SIGNOFF_TOP=$(SIGNOFF_ECO_OUT)
 verify-eco-900: $(ECO_LAYOUT)
 	$(MAKE) -k flat-timing sensor-check $(ECO_VERIFY_VARS) VERIFY=build/verify-eco-900 SIGNOFF_BANK=build/signoff-bank-900 \
@@ -147,4 +148,18 @@ eco-arrivals: $(ECO_LAYOUT)
 # Mutants of the lines that eco/rtl.patch adds, each run on the bench runs that cover the change
 .PHONY: eco-mutants
 eco-mutants: $(ECO_SOURCES)
-	python3 scripts/eco_mutants.py --jobs 4 2>&1 | tee build/eco-mutants.log
+	python3 scripts/eco_mutants.py --design $(ECO_DESIGN) --rtl $(ECO_SRC)/rtl --out build/eco-bench/mutants --jobs 4 --threads 1 \
+		2>&1 | tee build/eco-bench/mutants.log
+
+# Equivalence of the ECO's netlist with release 1.4's RTL, where it must fail
+.PHONY: equiv-eco-case
+equiv-eco-case: $(ECO_LAYOUT) $(SYNTH_ECO)
+	python3 scripts/eco_register_names.py $(ECO)/reports/eco_changes.rpt $(ECO_SYNTH)/bpu.v > $(ECO)/reports/eco_registers.sed
+	$(MAKE) equiv-top-case-1-4 EQUIV_RENAME=$(ECO)/reports/eco_registers.sed TOP_DB=$(ECO)/8_final.odb \
+		VERIFY=build/verify-eco-case
+.PHONY: equiv-top-case-1-4
+equiv-top-case-1-4: $(TOP_NETLIST)
+	bash tools/verify/expect_failure.sh $(VERIFY)/equiv-top-1-4.log 'FAIL  bpu: not equivalent' -- \
+		bash tools/verify/equiv.sh --out $(VERIFY)/equiv-top-1-4 --top bpu --netlist $< --stages build/bpu/synth/stages \
+		--budget 240 --blackbox bpu_bank --blackbox droop_sensor --block bpu_bank 8 --rename $(EQUIV_RENAME) \
+		-- $(call design_files,design.json)
