@@ -8,14 +8,23 @@ HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: handoff check-handoff handoff-case
 
+# The delivered top: release 1.5's metal-only ECO of the release 1.4 top, with its stage and keys
+HANDOFF_RELEASE ?= 1.5
+HANDOFF_TOP ?= $(ECO)
+HANDOFF_FINAL_TOP ?= $(ECO_LAYOUT)
+HANDOFF_FINAL_TOP_KEY ?= $(ECO_LAYOUT_KEY)
+HANDOFF_GDS_TOP ?= $(GDS_ECO)
+HANDOFF_GDS_TOP_KEY ?= $(GDS_ECO_KEY)
+HANDOFF_CONFIG ?= signoff/bpu_eco_common.toml
+
 # Environment of the stage scripts on the top
-HANDOFF_TOP_ENV := TOP_BUILD=$(TOP) HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_TOP_ENV := TOP_BUILD=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)
 
 # Sign-off runs of both speed grades. The 850 MHz runs give the delivered parasitics, and the
 # 900 MHz runs must have extracted the same. No rule here starts a sign-off.
-HANDOFF_SIGNOFF ?= build/signoff-top
+HANDOFF_SIGNOFF ?= build/signoff-eco
 HANDOFF_BANK_SIGNOFF ?= build/signoff-bank
-HANDOFF_SIGNOFF_900 ?= build/signoff-top-900
+HANDOFF_SIGNOFF_900 ?= build/signoff-eco-900
 HANDOFF_BANK_SIGNOFF_900 ?= build/signoff-bank-900
 HANDOFF_RUNS_850 = 850:bpu:$(HANDOFF_SIGNOFF) 850:bpu_bank:$(HANDOFF_BANK_SIGNOFF)
 HANDOFF_RUNS_900 = 900:bpu:$(HANDOFF_SIGNOFF_900) 900:bpu_bank:$(HANDOFF_BANK_SIGNOFF_900)
@@ -39,14 +48,14 @@ endef
 # Top parasitics, the sign-off's own extraction of the final DEF, since laypnr's leaves out via
 # resistance. The run must be of this layout.
 HANDOFF_SIGNOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef)
-HANDOFF_EXTRACT_KEY := $(call content_key,$(HANDOFF_SIGNOFF)/report.json,$(FINAL_TOP_KEY))
+HANDOFF_EXTRACT_KEY := $(call content_key,$(HANDOFF_SIGNOFF)/report.json,$(HANDOFF_FINAL_TOP_KEY))
 HANDOFF_EXTRACT := $(HANDOFF_STAMPS)/extract-$(HANDOFF_EXTRACT_KEY)
-$(HANDOFF_EXTRACT): $(FINAL_TOP) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF_SPEF)
+$(HANDOFF_EXTRACT): $(HANDOFF_FINAL_TOP) $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF_SPEF)
 	@rm -f $(HANDOFF_STAMPS)/extract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
-	python3 scripts/check_handoff.py --run-only --run 850:top:$(HANDOFF_SIGNOFF) --def $(TOP)/8_final.def \
+	python3 scripts/check_handoff.py --run-only --run 850:top:$(HANDOFF_SIGNOFF) --def $(HANDOFF_TOP)/8_final.def \
 		--bank-views $(BANK)/views
-	$(call copy_parasitics,$(HANDOFF_SIGNOFF_SPEF),$(TOP)/8_final.def,$(HANDOFF_WORK)/bpu.spef)
+	$(call copy_parasitics,$(HANDOFF_SIGNOFF_SPEF),$(HANDOFF_TOP)/8_final.def,$(HANDOFF_WORK)/bpu.spef)
 	touch $@
 
 # Bank parasitics, likewise from the bank's own sign-off run of its final DEF
@@ -92,9 +101,9 @@ $(HANDOFF_PORTS): $(HANDOFF_EXTRACT) $(HANDOFF_BANK_EXTRACT)
 
 # Top abstract with its bump pins and open signal pins
 HANDOFF_ABSTRACT_KEY := $(call content_key,$(TOP_COMMON) $(addprefix $(HANDOFF_FLOW)/,abstract.tcl pin_access.tcl),\
-	$(FINAL_TOP_KEY))
+	$(HANDOFF_FINAL_TOP_KEY))
 HANDOFF_ABSTRACT := $(HANDOFF_STAMPS)/abstract-$(HANDOFF_ABSTRACT_KEY)
-$(HANDOFF_ABSTRACT): $(FINAL_TOP)
+$(HANDOFF_ABSTRACT): $(HANDOFF_FINAL_TOP)
 	@rm -f $(HANDOFF_STAMPS)/abstract-*
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_STAMPS)
 	$(call logged,$(HANDOFF_TOP_ENV) $(LAYOUT) $(HANDOFF_FLOW)/abstract.tcl,$(HANDOFF_WORK)/logs/abstract.log)
@@ -140,7 +149,7 @@ $(HANDOFF_BANK_ABSTRACT): $(VIEWS_BANK)
 # with the sign-off's parasitics in OpenROAD, as the sign-off reads them, because in laypnr the
 # port budget helper picks other reference registers than the sign-off's and an output delay
 # counts from the other edge of the reference clock. Both corners of a file run at once.
-HANDOFF_SDC_LEVELS := top:bpu:$(TOP)/8_final.def bank:bpu_bank:$(BANK)/6_final.def
+HANDOFF_SDC_LEVELS := top:bpu:$(HANDOFF_TOP)/8_final.def bank:bpu_bank:$(BANK)/6_final.def
 HANDOFF_TIMER := $(OPENROAD) -no_init -exit
 HANDOFF_CONSTRAINTS_KEY := $(call content_key,$(TOP_COMMON) $(BANK_COMMON) $(HANDOFF_SDC_FILES) $(SENSOR_VIEWS) \
 	$(HANDOFF_FLOW)/constraints.tcl scripts/handoff_sdc.py,$(HANDOFF_SDC_NAMES) $(HANDOFF_EXTRACT_KEY) \
@@ -188,10 +197,10 @@ $(HANDOFF_CONSTRAINTS): $(HANDOFF_EXTRACT) $(HANDOFF_BANK_EXTRACT) $(VIEWS_BANK)
 
 # Each file of the hand-off as DESTINATION:STAGE:SOURCE
 HANDOFF_FILES := \
-	bpu/bpu.gds:gds-top:$(TOP)/8_final.gds \
+	bpu/bpu.gds:gds-eco:$(HANDOFF_TOP)/8_final.gds \
 	bpu/bpu.lef:handoff-abstract:$(HANDOFF_WORK)/bpu.lef \
 	$(foreach view,ss tt ff,bpu/bpu_$(view).lib:handoff-timing:$(HANDOFF_WORK)/bpu_$(view).lib) \
-	bpu/bpu.v:final-top:$(TOP)/8_final.v \
+	bpu/bpu.v:eco-top:$(HANDOFF_TOP)/8_final.v \
 	bpu/bpu.spef:signoff-parasitics:$(HANDOFF_WORK)/bpu.spef \
 	$(foreach name,$(HANDOFF_SDC_NAMES),bpu/bpu_$(name).sdc:handoff-constraints:$(HANDOFF_WORK)/bpu_$(name).sdc) \
 	bpu_bank/bpu_bank.gds:gds-bank:$(BANK)/6_final.gds \
@@ -207,26 +216,27 @@ HANDOFF_COMMITTED := $(foreach entry,$(HANDOFF_FILES),$(if $(filter committed,$(
 
 # Source files behind each stage, for the commit in the manifest
 HANDOFF_BANK_INPUTS := $(sort $(BANK_RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk $(wildcard $(BANK_FLOW)/*))
-HANDOFF_TOP_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(TOP_RTL) $(TOP_SDC_FILES) $(SENSOR_VIEWS) $(wildcard $(TOP_FLOW)/*))
+HANDOFF_TOP_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(TOP_RTL) $(TOP_SDC_FILES) $(SENSOR_VIEWS) $(wildcard $(TOP_FLOW)/*) \
+	$(ECO_PATCHES) $(wildcard $(ECO_FLOW)/*) scripts/eco_query.py scripts/eco_wires.py)
 HANDOFF_OWN_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) $(HANDOFF_SDC_FILES) $(wildcard $(HANDOFF_FLOW)/*) \
 	scripts/handoff_sdc.py tools/handoff.mk)
 HANDOFF_BANK_OWN_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) $(addprefix $(HANDOFF_FLOW)/,bank_abstract.tcl pin_access.tcl) \
 	tools/handoff.mk)
-HANDOFF_SIGNOFF_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) signoff/bpu.toml signoff/bpu_common.toml tools/handoff.mk)
+HANDOFF_SIGNOFF_INPUTS := $(sort $(HANDOFF_TOP_INPUTS) signoff/bpu_eco.toml $(HANDOFF_CONFIG) tools/handoff.mk)
 HANDOFF_BANK_SIGNOFF_INPUTS := $(sort $(HANDOFF_BANK_INPUTS) signoff/bpu_bank.toml signoff/bpu_bank_common.toml \
 	tools/handoff.mk)
 HANDOFF_BANK_TIMING_INPUTS := $(sort $(HANDOFF_BANK_SIGNOFF_INPUTS) $(HANDOFF_FLOW)/bank_timing_model.tcl)
-HANDOFF_STAGES := final-bank:BANK gds-bank:BANK final-top:TOP gds-top:TOP signoff-parasitics:SIGNOFF \
+HANDOFF_STAGES := final-bank:BANK gds-bank:BANK eco-top:TOP gds-eco:TOP signoff-parasitics:SIGNOFF \
 	signoff-parasitics-bank:BANK_SIGNOFF handoff-abstract:OWN handoff-timing:OWN handoff-constraints:OWN \
 	handoff-bank-abstract:BANK_OWN handoff-bank-timing:BANK_TIMING
 
 # Assembly and manifest. The commit is part of the key, since the manifest records it.
-HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(GDS_TOP_KEY) \
+HANDOFF_KEY := $(call content_key,$(HANDOFF_COMMITTED) scripts/handoff_manifest.py tools/handoff.mk,$(HANDOFF_GDS_TOP_KEY) \
 	$(GDS_BANK_KEY) $(VIEWS_BANK_KEY) $(HANDOFF_ABSTRACT_KEY) $(HANDOFF_TIMING_KEY) $(HANDOFF_BANK_ABSTRACT_KEY) \
 	$(HANDOFF_BANK_EXTRACT_KEY) $(HANDOFF_BANK_TIMING_KEY) $(HANDOFF_CONSTRAINTS_KEY) $(HANDOFF_SIGNOFF_900) \
 	$(HANDOFF_BANK_SIGNOFF_900) $(shell git rev-parse HEAD 2>/dev/null))
 HANDOFF_STAMP := $(HANDOFF_STAMPS)/handoff-$(HANDOFF_KEY)
-$(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_BANK_ABSTRACT) \
+$(HANDOFF_STAMP): $(HANDOFF_GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HANDOFF_TIMING) $(HANDOFF_BANK_ABSTRACT) \
 		$(HANDOFF_BANK_EXTRACT) $(HANDOFF_BANK_TIMING) $(HANDOFF_CONSTRAINTS)
 	@test -z "$(BANK_VIEWS)" || { echo "handoff: the hand-off takes the bank's own views, not BANK_VIEWS"; exit 1; }
 	@rm -f $(HANDOFF_STAMPS)/handoff-*
@@ -253,15 +263,15 @@ $(HANDOFF_STAMP): $(GDS_TOP) $(GDS_BANK) $(VIEWS_BANK) $(HANDOFF_ABSTRACT) $(HAN
 		esac >> $(HANDOFF_WORK)/stages.txt; \
 	done
 	python3 scripts/handoff_manifest.py $(HANDOFF) --stages $(HANDOFF_WORK)/stages.txt --files $(HANDOFF_WORK)/files.txt \
-		--release 1.4 --top $(TOP) --bank $(BANK) --runs $(HANDOFF_RUNS_850) $(HANDOFF_RUNS_900)
+		--release $(HANDOFF_RELEASE) --top $(HANDOFF_TOP) --bank $(BANK) --runs $(HANDOFF_RUNS_850) $(HANDOFF_RUNS_900)
 	touch $@
 
 # Read the views back and time them against the port slacks of each grade's sign-off
 HANDOFF_RUN_ARGS = $(foreach entry,$(subst :bpu_bank:,:bank:,$(subst :bpu:,:top:,$(1))),--run $(entry))
 HANDOFF_RUNS = $(call HANDOFF_RUN_ARGS,$(HANDOFF_RUNS_850) $(HANDOFF_RUNS_900)) --ports $(HANDOFF_WORK)/ports \
 	--bank-views $(BANK)/views
-HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(TOP)/8_final.def --bank-def $(BANK)/6_final.def \
-	--config signoff/bpu_common.toml --tech $(HANDOFF_TECH_LEF) $(HANDOFF_RUNS) --work $(HANDOFF_WORK)/slack
+HANDOFF_CHECK = python3 scripts/check_handoff.py $(HANDOFF) --def $(HANDOFF_TOP)/8_final.def --bank-def $(BANK)/6_final.def \
+	--config $(HANDOFF_CONFIG) --tech $(HANDOFF_TECH_LEF) $(HANDOFF_RUNS) --work $(HANDOFF_WORK)/slack
 handoff: $(HANDOFF_STAMP) $(HANDOFF_PORTS)
 	$(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/logs/check.log
 

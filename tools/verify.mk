@@ -57,7 +57,8 @@ equiv-bank: $(BANK_NETLIST)
 equiv-top: $(TOP_NETLIST)
 	@mkdir -p $(VERIFY)
 	bash tools/verify/equiv.sh --out $(VERIFY)/equiv-top --top bpu --netlist $< --stages $(TOP_STAGES) \
-		--budget 240 --blackbox bpu_bank --blackbox droop_sensor --block bpu_bank 8 -- $(VERIFY_TOP_RTL) \
+		--budget 240 --blackbox bpu_bank --blackbox droop_sensor --block bpu_bank 8 $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME)) \
+		-- $(VERIFY_TOP_RTL) \
 		2>&1 | tee $(VERIFY)/equiv-top.log
 
 # Scan shift through every chain

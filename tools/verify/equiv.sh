@@ -11,6 +11,7 @@ budget=240
 blackboxes=()
 block_options=()
 mutation=""
+rename=""
 while [[ $# -gt 0 ]]; do
     case $1 in
         --out) out=$2; shift 2 ;;
@@ -21,6 +22,7 @@ while [[ $# -gt 0 ]]; do
         --blackbox) blackboxes+=(--blackbox "$2"); shift 2 ;;
         --block) block_options=(--block "$2" --blocks "$3"); shift 3 ;;
         --mutation) mutation=$2; shift 2 ;;
+        --rename) rename=$2; shift 2 ;;
         --) shift; break ;;
         *) echo "equiv: unknown option $1"; exit 2 ;;
     esac
@@ -37,6 +39,7 @@ fail() {
 [[ -n $out && -n $top && -f $netlist && ${#files[@]} -gt 0 ]] || fail "needs --out, --top, a netlist and the RTL files"
 netlist=$(realpath "$netlist")
 [[ -z $mutation ]] || mutation=$(realpath "$mutation")
+[[ -z $rename ]] || rename=$(realpath "$rename")
 [[ -z $stages ]] || stages=$(realpath -m "$stages")
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 libs=()
@@ -73,6 +76,13 @@ grep -E '^(x|z|undriven|latch|async) ' in/findings.txt | sed 's/^/equiv: referen
 # Candidate with the scan ports off the comparison
 python3 "$root/scripts/check_equiv.py" "$netlist" --top "$top" --out in/net.v --drop-output scan_out \
     "${block_options[@]}" || fail "the candidate could not be prepared"
+# Give registers taken from spare flops their RTL names, so that the search pairs them
+if [[ -n $rename ]]; then
+    cp in/net.v unnamed.v
+    sed -i -f "$rename" in/net.v
+    cmp -s unnamed.v in/net.v && fail "$rename renamed nothing"
+    diff unnamed.v in/net.v | grep '^>' | sed 's/^> */equiv: renamed: /'
+fi
 if [[ -n $mutation ]]; then
     cp in/net.v prepared.v
     sed -i -f "$mutation" in/net.v
