@@ -24,8 +24,14 @@ RESET_CYCLES = 12
 RUN_CYCLES = 2200
 
 
-def monitored():
+# Registers of release 1.5's held alarm, checked where the RTL declares them
+HELD_ALARM = ["alarm_held", "alarm_clear_seen", "u_registers.alarm_clear"]
+
+
+def monitored(rtl=()):
     names = list(TOP_OUTPUTS)
+    text = "\n".join(pathlib.Path(path).read_text() for path in rtl)
+    names += [name for name in HELD_ALARM if re.search(rf"\blogic\s+{re.escape(name.split('.')[-1])}\b", text)]
     for bank in range(BANKS):
         names += [f"u_bank{bank}.{output}" for output in BANK_OUTPUTS]
     return names
@@ -34,7 +40,7 @@ def monitored():
 def write_bench(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    names = monitored()
+    names = monitored(args.rtl)
     early = "\n".join(f"        if ($isunknown(dut.{name})) early[{index}]++;" for index, name in enumerate(names))
     checks = "\n".join(
         f"        if ($isunknown(dut.{name})) begin unknown[{index}]++; if (first[{index}] < 0) first[{index}] = cycle; end\n"
