@@ -7,10 +7,12 @@ text, and the specification was changed for every one. R1 to R9 come from the
 first read. C1 to C6 come from a second read of the same kind. R10 and R11
 come from the review of release 1.2, which gates each SRAM's clock with its
 chip enable, R12 to R14 from the review of release 1.3, which schedules
-the clocks against the hold buffers and adds spare cells, and R15 to R17 from
-the review of release 1.4, which adds the 900 MHz speed grade. The testbench
-runs are described in ``tb/README.rst``. A run that release 1.4 has not yet
-made is marked as pending.
+the clocks against the hold buffers and adds spare cells, R15 to R17 from
+the review of release 1.4, which adds the 900 MHz speed grade, and R18 to R21
+from the review of release 1.5, which adds a held alarm bit as a metal-only
+ECO. The testbench runs are described in ``tb/README.rst``, and those of
+release 1.5 in that file as ``eco/tests.patch`` changes it. A run that release
+1.5 has not yet made is marked as pending.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +298,53 @@ made is marked as pending.
        timing, and a slave released without the wait still raises its
        ready only after the first access, which the bench offers at the
        first AXI cycle, so every run passes.
+   * - R18
+     - ``STATUS.alarm`` is the alarm as it stood at the AXI edge of the read.
+       A droop of three core cycles, read every 200 AXI cycles, is seen by
+       about one read in 130, and an alarm of one core cycle that ends at
+       the core edge inside an AXI cycle is never copied at all.
+     - medium
+     - Release 1.5 adds ``STATUS.alarm_held`` (bit 3), a core-clock register
+       set by every alarm after the initialization and cleared by a write
+       of 1, made as a metal-only ECO on release 1.4's routed top.
+     - bench run ``registers`` (alarms of one cycle ending at an AXI edge
+       and inside an AXI cycle, read after they end), runs ``core_reset``
+       and ``axi_reset``. The bench fails on release 1.4's RTL.
+   * - R19
+     - The clear request is an ``axi_clk`` register, high at two core edges
+       c1 and c2 after the accepting AXI edge. An alarm loaded at the
+       accepting edge sets the bit at c1, and the clear at c2 takes it away
+       again, although no second write came.
+     - medium
+     - The clear acts only where the request is high and its copy one core
+       edge later (``alarm_clear_seen``) is low, so at c1 alone, and the set
+       wins at that edge. The ``axi_phase`` register is not loaded.
+     - bench run ``registers`` (an alarm at c1 and one at c2 of a clear, the
+       bit read set after both). Fault ``clear_wins_over_set`` fails the run
+       ``registers``.
+   * - R20
+     - A used spare flop moved onto a functional leaf launches its shift hop
+       up to 135 ps earlier at FF. A spare flop that follows it on its chain
+       still lags, and the hop misses hold by about 107 ps.
+     - medium
+     - Every spare flop after a used one, up to the first functional flop,
+       moves onto the same leaf, and shift hold at FF is timed on every hop
+       into and out of a moved flop.
+     - the ECO's sign-off in mode ``shift`` at FF, and ``make eco-timing``
+       (``runs/eco_held_alarm.rst``). The ECO uses ``spare_9_flop`` and
+       ``spare_10_flop``, which follow each other up to the functional
+       ``axi_phase`` register, and ``spare_6_flop``, which a functional
+       register follows, so no unused spare moved.
+   * - R21
+     - An AOI22 mapped as an AOI21 with its fourth input on the module's tie
+       cell has an AND term that is always 0, so the bit is never set. A
+       NAND2 used as an inverter with one input tied low is a constant 1.
+     - low
+     - Every input of a used gate that enters an AND term is driven or
+       joined to the other input of its term. No used gate keeps an input on
+       the tie cell.
+     - equivalence of the ECO's netlist with the patched RTL's synthesis
+       (the sign-off's check ``equiv``, and ``make verify-eco``).
    * - C4
      - An entry that the new owner allocates into a row not yet merged is
        later written back as the old owner's, and until the merge the new

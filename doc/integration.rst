@@ -34,11 +34,13 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of the block into ``build/handoff/`` and
-reads them back. Release 1.4 delivers the top and the bank as the layout flow
-lays them out from synthesis (``build/bpu`` and ``build/bpu_bank``), in two
-speed grades: 850 MHz, signed off by ``signoff/bpu.toml`` and
-``signoff/bpu_bank.toml``, and 900 MHz, signed off by ``signoff/bpu_900.toml``
-and ``signoff/bpu_bank_900.toml``. Both grades share one layout of each level,
+reads them back. Release 1.5 delivers the top after its metal-only ECO
+(``build/bpu_eco``) and the bank as the layout flow lays it out from synthesis
+(``build/bpu_bank``), in two speed grades: 850 MHz, signed off by
+``signoff/bpu_eco.toml`` and ``signoff/bpu_bank.toml``, and 900 MHz, signed
+off by ``signoff/bpu_eco_900.toml`` and ``signoff/bpu_bank_900.toml``. The
+variables ``HANDOFF_TOP``, ``HANDOFF_FINAL_TOP`` and ``HANDOFF_GDS_TOP`` name
+another top, such as release 1.4's (``build/bpu``). Both grades share one layout of each level,
 so the abstracts, netlists, parasitics, Liberty views and GDS serve both. Only
 the functional constraints differ by grade.
 
@@ -55,13 +57,13 @@ named by these variables:
      - Default
    * - ``HANDOFF_SIGNOFF``
      - top, 850 MHz
-     - ``build/signoff-top``
+     - ``build/signoff-eco``
    * - ``HANDOFF_BANK_SIGNOFF``
      - bank, 850 MHz
      - ``build/signoff-bank``
    * - ``HANDOFF_SIGNOFF_900``
      - top, 900 MHz
-     - ``build/signoff-top-900``
+     - ``build/signoff-eco-900``
    * - ``HANDOFF_BANK_SIGNOFF_900``
      - bank, 900 MHz
      - ``build/signoff-bank-900``
@@ -1130,6 +1132,85 @@ The two tightest paths are ``axi_rst_n`` into its port register and
 core period, because its 940 ps budget counts against a capture or launch on
 ``clk``. In mode ``shift`` every port has 4.0 ns each way, and the worst port
 path has +5,491 ps of setup at SS.
+
+Spare flop clocks
+-----------------
+
+Each spare module holds a tie cell, two NAND2, two NOR2, two inverters, an
+AOI22, an OAI22, a BUFx2 and a scan flop (SDFHx1), as section "Spare cells"
+lists. The top's 90 modules lie in the south margin (21), in the west strip
+(8), in two lines along the spine (39) and in the north margin (22).
+
+The spare flops are taken off ``clk`` before the clock tree is built. They are
+then clocked from buffers of their own (``clkbuf_spare_<k>_flop_<n>``, driving
+``clknet_spare_<k>_flop_<n>``) beside the nearest ungated leaf of the tree,
+repeated every 60 um on the way to a flop far from its leaf. Most of their
+clocks therefore arrive later than those of the functional registers, the
+4,127 registers clocked by ``clk`` other than the spare flops, the banks and
+the sensor. Each arrival is the midpoint of the early and late arrival on the
+extracted wires of top run T5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Functional registers' mean (ps)
+     - Spare flops from that mean (ps)
+     - Latest spare flop
+   * - SS
+     - 464.2
+     - -21.6 to +257.2
+     - ``spare_87_flop``, north-east corner
+   * - FF
+     - 289.5
+     - -14.1 to +134.5
+     - ``spare_87_flop``
+
+``runs/spare_flops_t5.tsv`` gives every spare flop's place, arrival and lag at
+both corners, its clock net and its neighbours on the scan chain.
+``make clock-arrivals`` writes the same table for any routed top
+(``ARRIVALS_DB``), for the flops named in ``FLOPS`` or by default for every
+spare flop, and fails if a named flop is missing or has no clock arrival.
+
+A register taken from a spare flop must be clocked with the registers it
+talks to, so a metal-only change moves its clock pin:
+
+1. Cut ``CLK`` from its ``clknet_spare`` net, and connect it in metal to the
+   nearest functional leaf of its clock, a net driven by a clock tree buffer
+   that clocks functional registers. For ``clk`` that is an ungated leaf
+   (``clknet_leaf_<n>_clk``). For ``axi_clk`` it is one of the five leaves
+   under the divider's clock gate, whose output net is ``_05042_``
+   (``clknet_leaf_0__05042_`` to ``clknet_leaf_4__05042_``).
+2. Where two leaves are about as near, take the one that clocks no port
+   register. The moved pin and its wire load the leaf by a few fF and delay
+   every register on it, and the port budgets count from the port registers'
+   mean.
+3. Keep the flop's ``SI`` and ``SE`` as they are.
+4. Move every spare flop that follows it on its scan chain, up to the first
+   functional flop, onto the same leaf. Otherwise the shift hop out of the
+   moved flop loses that spare's lag from its hold at FF (review finding
+   R20). Follow the run in the table's ``scan_successors`` column, since it
+   can be long. On T5, 24 spare flops follow ``spare_11_flop`` before
+   ``bank_reset_n[3]``, and 16 follow ``spare_31_flop``.
+5. Time shift hold at FF on every hop into and out of each moved flop, and
+   run ``make clock-arrivals`` on the changed top with the moved flops in
+   ``FLOPS``. Each should then lie within the spread of its leaf.
+
+Spare cells taken by release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's held alarm uses the flops of spare modules 6, 9 and 10 and
+gates of modules 6, 7, 9 and 33 (``runs/eco_held_alarm.rst`` lists every
+cell and pin). The clock pins of ``spare_6_flop`` (now on
+``clknet_leaf_0__05042_``, ``axi_clk``), ``spare_9_flop`` and
+``spare_10_flop`` (both on ``clknet_leaf_112_clk``) have moved, and their own
+clock buffers ``clkbuf_spare_6_flop_0``, ``clkbuf_spare_9_flop_0`` and
+``clkbuf_spare_10_flop_0`` drive nothing. A later metal-only change must not
+take these cells again, and ``make eco-top`` leaves any spare flop whose clock
+or output net has wire above M4, since cutting it would change V4 or above.
+Of the 21 spare flops on the south margin, those of modules 0 to 5, 7, 8, 11
+to 13 and 15 to 20 have clock wire above M4 on T5, which leaves modules 6, 9,
+10 and 14 (``runs/spare_flops_t5.tsv`` gives each flop's clock net).
 
 Estimates and unchecked items
 -----------------------------

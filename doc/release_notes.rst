@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds ``STATUS.alarm_held`` (bit 3), which holds the sensor alarm
+until software writes 1 to it, so that a droop between two reads of
+``STATUS`` is no longer missed (review finding R18). The change is made the
+way a block owner makes it after tape-out: a metal-only ECO on release 1.4's
+routed top (top run T5), from the spare cells of release 1.3, with no cell
+added, removed, moved or resized and nothing changed on V4, M5 and above. The
+bank does not change. The ECO's top is signed off at 850 MHz under
+``signoff/bpu_eco.toml`` and at 900 MHz under ``signoff/bpu_eco_900.toml``,
+both with the locked limits of release 1.4; ``runs/eco_held_alarm.rst`` is
+the record of the ECO.
+
+The change
+~~~~~~~~~~
+
+* Behaviour: the bit is set at every core edge after one in which
+  ``status_alarm`` is high, and a write of 1 clears it at exactly one core
+  edge, the first after the AXI edge that accepts the write, with the set
+  winning at that edge (R19). The core reset clears it and the AXI reset
+  alone keeps it. The specification's section "Held alarm" gives the edges.
+* Sources: ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` stay release
+  1.4's. ``eco/rtl.patch`` and ``eco/tests.patch`` make release 1.5's in a
+  copy (``make eco-sources``), whose synthesis is the reference of the ECO's
+  equivalence.
+* Layout: ``make eco-top`` starts from T5 as ``make`` rebuilds it, finds the
+  nets it taps by their function, joins three spare flops and sixteen spare
+  gates, moves the used flops' clock pins onto functional leaves (R20) and
+  routes 40 nets on M2 to M4. Every input of a used AND term is driven
+  (R21).
+* Sign-off: a ``[frozen]`` table on T5's DEF keeps ports, pins, pin order,
+  outline, placement and base layers, lists V4 to V9, M5 to M9 and Pad as
+  unchanged, and holds the cells added, removed, moved and resized to zero.
+  Each configuration has faults for a cell added, a wire on M5 and a clear
+  that wins over a set.
+* Hand-off: ``make handoff`` delivers the ECO's top with both grades'
+  constraints.
+
+Figures
+~~~~~~~
+
+.. list-table:: Top, release 1.4 (T5) and release 1.5 (E2)
+   :header-rows: 1
+
+   * - Figure
+     - T5 at 850 / 900 MHz
+     - E2 at 850 / 900 MHz
+   * - sign-off setup at SS
+     - +105.3 / +40.3 ps
+     - +105.1 / +40.1 ps
+   * - sign-off hold
+     - +5.5 ps
+     - +6.0 ps
+   * - flat timing, inside the top
+     - +134.6 / +69.6 ps
+     - +134.6 / +69.6 ps
+   * - flat timing, ``axi_rst_n`` setup
+     - +91.1 / +26.1 ps
+     - +90.9 / +25.9 ps
+   * - port registers' clocks at SS
+     - 18.3 ps
+     - 18.2 ps
+   * - power at the workload
+     - 165.15 / 174.43 mW
+     - 165.15 / 174.43 mW
+   * - wire length
+     - 408,419 um
+     - 409,135 um
+
+Open in release 1.5: the port registers' clocks (18.2 ps against 15 ps),
+the sensor's drop in the sign-off's maps (a ``tool:`` row), and 22 of the 37
+DRC windows that the ECO changes, which no draw reached
+(``runs/eco_held_alarm.rst``).
+
 Release 1.4
 -----------
 

@@ -79,6 +79,46 @@ netlists are written from the databases into ``build/verify/bank/`` and
      - 7 mV on each rail (4.9 mV mesh, 2.1 mV stack), no negative slack
      - 10 min
 
+The ECO's top
+-------------
+
+Release 1.5's top is release 1.4's with a metal-only ECO (``make eco-top``).
+``make -k verify-eco`` runs the checks of the top on it, with the patched RTL
+of ``build/eco/src`` (``TOP_DESIGN=eco/design.json``), the reference stages
+of its synthesis and the ECO's sign-off run ``build/signoff-eco``; ``make -k
+verify-eco-900`` runs flat timing and the sensor check at 900 MHz on
+``build/signoff-eco-900``. The equivalence takes a sed script written from
+the ECO's change report that gives the three spare flops the names of the
+registers they hold, because the search pairs registers by name. The reset
+check also watches ``alarm_held``, ``alarm_clear_seen`` and
+``u_registers.alarm_clear`` when the RTL declares them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Bad case
+   * - ``eco-top``
+     - the ECO's wiring against the start's, net by net: no change above M4
+     - ``eco-wires-case``, the same check with the limit at M3
+   * - ``verify-eco``
+     - equivalence with the patched RTL, scan, reset, SLVT share, flat
+       timing and the sensor at 850 MHz
+     - ``equiv-eco-case``, the ECO's netlist against release 1.4's RTL
+   * - ``eco-timing``
+     - slack of every path that the ECO touches, before and after, in
+       ``func`` at both grades and in ``shift``, SS and FF
+     - fails when a mode's timing of either layout is missing
+   * - ``eco-arrivals``
+     - clock arrival of each moved spare flop against its clock's mean,
+       before and after, at SS and FF
+     - fails when a named flop is missing or has no arrival
+   * - ``eco-mutants``
+     - every mutant of the lines that ``eco/rtl.patch`` adds is caught by
+       the bench runs ``registers``, ``core_reset`` and ``axi_reset``
+     - the unmutated design is run first and must pass
+
 Equivalence
 -----------
 

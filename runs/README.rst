@@ -22,6 +22,11 @@ figures before and after:
   that the draws reached, and those that none did
 * ``eco.rst``: the functional ECO on the routed top (ECO E1) and its
   sign-off
+* ``eco_held_alarm.rst``: release 1.5, the metal-only ECO of the held alarm
+  on top run T5 (ECO E2): what it taps, the spare cells and clock pins, the
+  nets and layers, the paths before and after, its sign-off and DRC windows;
+  ``drc_windows_eco_1_5.txt`` lists the windows that its draws reached, and
+  ``spare_flops_t5.tsv`` gives every spare flop's clock lag on T5
 * ``sram_clock_gating.rst``: release 1.2, each SRAM's clock gated by its chip
   enable: release 1.1's power by group, the enables' duty and the prediction,
   the bank and top runs, and power measured against the prediction;
@@ -406,6 +411,14 @@ so it is an estimate.
      - 105.3 / 40.3
      - 0
      - 5.5
+     -
+     - 0
+     - 3572
+   * - ECO E2 on top T5 (release 1.5), sign-off at 850 and 900 MHz with ``--record``
+     - sign-off, PASS at both; no cell added, 40 nets on M1 to M4
+     - 105.1 / 40.1
+     - 0
+     - 6.0
      -
      - 0
      - 3572

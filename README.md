@@ -13,45 +13,45 @@ registers and the power team's droop sensor as a black box.
 
 ## Status
 
-**Release 1.4, signed off at both levels at 850 MHz and at 900 MHz.** Release
-1.4 adds a 900 MHz speed grade (`clk` 1.111 ns, `axi_clk` 2.222 ns): one
-layout of each level, bank run B4 and top run T5, gives `SIGNOFF PASS` under
-`signoff/bpu_bank.toml` and `signoff/bpu.toml` (850 MHz) and under
-`signoff/bpu_bank_900.toml` and `signoff/bpu_900.toml` (900 MHz), and flat
-timing of all 48 path classes passes at both grades. Both levels were laid
-out again against the 900 MHz constraints with hold repaired last, on
-extracted wires, so the bank's hold buffers fall from 718 to 236 and the
-top's from 1,329 to 473 (`runs/speed_grade_900.rst`). The RTL, the bank's
-outline, pins, pin order and spare cells, and the top's floorplan are those
-of release 1.3, and every target of release 1.3 holds at 850 MHz.
+**Release 1.5, signed off at 850 MHz and at 900 MHz.** Release 1.5 adds
+`STATUS.alarm_held` (bit 3), which holds the sensor alarm until software
+writes 1 to it, as a metal-only ECO on release 1.4's routed top: three spare
+flops and sixteen spare gates of release 1.3 are joined in metal, the used
+flops' clock pins move onto functional leaves, and 40 nets change on M1 to M4.
+No cell is added, removed, moved or resized, and nothing on V4, M5 and above
+changes (ECO run E2, `runs/eco_held_alarm.rst`). The ECO's top gives `SIGNOFF
+PASS` under `signoff/bpu_eco.toml` (850 MHz) and `signoff/bpu_eco_900.toml`
+(900 MHz), whose frozen tables hold it to top run T5, and flat timing of all
+48 path classes passes at both grades. The bank is release 1.4's (bank run
+B4) and passes `signoff/bpu_bank.toml` and `signoff/bpu_bank_900.toml` as
+before. `rtl/`, `tb/`, `model/` and `tests/cases/` hold release 1.4's
+sources, and `eco/rtl.patch` and `eco/tests.patch` make release 1.5's in a
+copy (`make eco-sources`).
 
-Release 1.4 is commit ded4a5e. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of that commit, with a copy of the locked files where the
-sign-off's lock check reads them, rebuilt both levels as bank run B4 and top
-run T5 and signed off each at both grades with the release bars (`SIGNOFF
-PASS` at all four, the lock compared, every goal, fault and recorded figure
-met), then ran the project's own checks at both grades: 11 steps of 11 in 93
-minutes (`runs/release.rst`). The commits after ded4a5e change only
-documents and run records.
+The figures below for release 1.5 come from the sign-off runs of ECO run E2
+and bank run B4 at both grades (`make signoff-bank signoff-bank-900`, and
+`signoff run signoff/bpu_eco.toml --record` and `signoff/bpu_eco_900.toml
+--record`, recorded in `runs/signoff.csv`), made on the layouts of commit
+6e9fe08's flow, and from `make verify-eco` and `make verify-eco-900` on them.
+Where the ECO leaves a figure of release 1.4 as it was, the table says so.
 
-The figures below come from the sign-off runs of bank run B4 and top run T5
-at both grades (`make signoff-bank signoff-bank-900 signoff-top
-signoff-top-900 SIGNOFF_ARGS=--record`, recorded in `runs/signoff.csv`, on
-layouts of the flow of commit fbb95c2) and from `make verify` and `make
-verify-900` on them.
+Release 1.4 is commit ded4a5e (its clean release run is in
+`runs/release.rst`), release 1.3 is commit d29f4ea, release 1.2 is commit
+b2d3736, release 1.1 is commit 2e4bfb6 (a functional ECO on release 1.0's
+routed top), and release 1.0 is commit 999f528. The names v1.0 to v1.5 are
+those of the release records; a clone of the repository holds no tags, so
+check out a release by its commit (see Building earlier releases). An earlier
+release is signed off against the locked files of its own time.
 
-Release 1.3 is commit d29f4ea, release 1.2 is commit b2d3736, release 1.1 is
-commit 2e4bfb6 (a functional ECO on release 1.0's routed top), and release
-1.0 is commit 999f528. The names v1.0 to v1.4 are those of the release
-records; a clone of the repository holds no tags, so check out a release by
-its commit (see Building earlier releases). An earlier release is signed off
-against the locked files of its own time, which hold no 900 MHz limits.
-
-Two items stay open. The top's port registers' clocks lie up to 18.3 ps
-from their mean at SS, against the target of 15 ps (26.6 ps in release 1.3).
-The sign-off's drop maps carry no node on the sensor's M4 pins, so the
-project's own drop analysis stands in for the sensor's 1% (`signoff/pending`;
-see Known weaknesses).
+Three items stay open. The top's port registers' clocks lie up to 18.2 ps
+from their mean at SS, against the target of 15 ps (18.3 ps in release 1.4;
+the ECO does not widen it). The sign-off's drop maps carry no node on the
+sensor's M4 pins, so the project's own drop analysis stands in for the
+sensor's 1% (`signoff/pending`). Of the 37 DRC windows that the ECO changes,
+the draws on the ECO's GDS reached 15; the other 22 are unchecked (the
+project's own row `eco:drc-windows` in `signoff/pending`; see Known
+weaknesses). The release commit of 1.5 and its clean release run are
+recorded in `runs/release.rst`.
 
 Every figure on a path through an SRAM rests on the kit's typical-only SRAM
 views with a 10% derate, and every sensor figure on the project's own views
@@ -59,31 +59,34 @@ of the sensor, so those figures are estimates.
 
 | Target | Specification | 850 MHz | 900 MHz | Met | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.176 ns and 1.111 ns, 35 ps uncertainty | bank +187.5 ps; top +105.3 ps | bank +122.5 ps; top +40.3 ps (`axi_rst_n`) | yes | B4, T5 |
-| Hold, SS, TT and FF | 8 ps uncertainty | bank +5.8 ps; top +5.5 ps; flat +6.0 ps | the same | yes | B4, T5, `make verify` |
-| Flat timing of every path class, func and shift, SS and FF | no negative slack | 48 of 48; inside the top +134.6 ps, `axi_rst_n` +91.1 ps, `axi_phase` +97.6 ps | 48 of 48; inside the top +69.6 ps, `axi_rst_n` +26.1 ps, `axi_phase` +32.6 ps | yes | `make verify`, `make verify-900` |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.176 ns and 1.111 ns, 35 ps uncertainty | bank +187.5 ps; top +105.1 ps (release 1.4 +105.3) | bank +122.5 ps; top +40.1 ps (`axi_rst_n`; release 1.4 +40.3) | yes | B4, E2 |
+| Hold, SS, TT and FF | 8 ps uncertainty | bank +5.8 ps; top +6.0 ps (release 1.4 +5.5); flat +6.0 ps | the same | yes | B4, E2, `make verify-eco` |
+| Flat timing of every path class, func and shift, SS and FF | no negative slack | 48 of 48; inside the top +134.6 ps, `axi_rst_n` +90.9 ps (release 1.4 +91.1), `axi_phase` +97.6 ps | 48 of 48; inside the top +69.6 ps, `axi_rst_n` +25.9 ps (release 1.4 +26.1), `axi_phase` +32.6 ps | yes | `make verify-eco`, `make verify-eco-900` |
 | Fastest clock at SS (the top: lower of sign-off and flat) | | bank 988.5 ps, top 1,084.9 ps (921.7 MHz) | the same | | `runs/speed_grade_900.rst` |
 | AXI4-Lite and scan shift clocks | core clock divided by two, 100 MHz | 425 MHz; shift timed | 450 MHz; shift timed | yes | T5 |
 | Port budgets | 530 / 590 / 650 / 940 / 410 ps at either grade | sdc and slack pass | sdc and slack pass | yes | T5 |
 | Hold buffers | bank at most 450, top at most 1,000 | bank 236, top 473, each class with its cause | the same layouts | yes | `make hold-classes` on B4 and T5 |
-| Port registers' clocks at SS | at most 15 ps from their mean | bank 7.4 ps, top 18.3 ps | the same | no, top | B4, T5 (clock check) |
+| Port registers' clocks at SS | at most 15 ps from their mean | bank 7.4 ps, top 18.2 ps (release 1.4 18.3 ps) | the same | no, top | B4, E2 (clock check) |
 | SRAM clock lead | SRAM pins ahead of the register mean, clock slew within 60 ps at TT | lead 26 to 32 ps at FF, 49 to 58 ps at SS, slew under 34 ps at SS; no SRAM input needs a hold buffer; clock slew at TT bank 25.1 ps, top 56.3 ps | the same | yes | B4, T5 |
 | Spare cells | modules on a grid within 20 um of every logic cell, scan flops on chains | bank 15, top 90 modules; every logic cell within 20 um; every spare flop on a chain | the same | yes | `make check-floorplan-bank check-floorplan-top` |
-| Power at the workload | the duty's prediction at the grade's clock within 5% | bank 19.477 mW (18.48 to 20.43); block 165.15 mW (155.76 to 172.16) | bank 20.571 mW (19.58 to 21.64); block 174.43 mW (164.97 to 182.34) | yes | B4, T5 (goals) |
+| Power at the workload | the duty's prediction at the grade's clock within 5% | bank 19.477 mW (18.48 to 20.43); block 165.15 mW (155.76 to 172.16) | bank 20.571 mW (19.58 to 21.64); block 174.43 mW (164.97 to 182.34) | yes | B4, E2 (goals) |
 | SRAM clock gating | each SRAM clocked only in cycles with its chip enable high | every rising edge at the 56 SRAM clock pins falls in a cycle with `ce_in` high, RTL and routed bank | | yes | `make sram-clock-check sram-clock-case` |
 | Full scan, clock gating | 2 chains a bank, 16 at the top | 2,526 and 4,314 scan flops with the spares, every chain shifts | | yes | `make verify` |
 | Throughput, latency, landing | 1 prediction a cycle, 7 cycles, within 128 cycles | 1.0, 7, 47 cycles | the same at 1.111 ns | yes | bench, both grades |
 | Core reset of any length | no prediction from the cycle in which it acts until the first request after the initialization | 24 resets of 1 to 3 cycles pass; a bank reset among lookups leaves no result | the same | yes | bench run core_reset, bank reset bench |
+| Held alarm (release 1.5) | `STATUS.alarm_held` set by every alarm, cleared at one core edge by a write of 1, set winning | bench runs `registers`, `core_reset` and `axi_reset` pass, and fail on release 1.4's RTL; 80 of 80 mutants of the change caught | the same at 1.111 ns | yes | bench, `make eco-mutants` |
+| Metal-only ECO | no cell added, removed, moved or resized; V4, M5 and above as in T5 | 0, 0, 0, 0; 40 nets changed on M1 to M4, 716 um of wire added; frozen 18 of 18 | the same | yes | E2 (frozen, goals), `make eco-top` |
+| Moved clock pins | each used spare flop on a functional leaf, near its clock's mean | `spare_6_flop` +2.2 ps, `spare_9_flop` -3.4 ps, `spare_10_flop` -4.6 ps from the mean at SS (before -21.6, -9.3, -13.5 on their own buffers) | | yes | `make eco-arrivals` |
 | Outline | about 2:1, two rows of four; bank 13,800 to 14,150 um2, top at most 173,900 um2 | bank 127.494 x 110.430 um, its 288 pins equal to release 1.1's; top 588.384 x 294.030 um (2.001:1) | | yes | B4, T5, `make check-bank-pins` |
 | Bank utilization, channels | 51% to 53%, at most 12 um | 51.3% placed, 51.7% routed; 11.6 um | | yes | `make check-floorplan-bank check-floorplan-top` |
 | Pin edges, layers | west and south by group; bank M1 to M6 with a third of M6 free, top to M7, M8 and M9 power | as specified; 33.9% of M6 free | | yes | `make check-floorplan-bank check-floorplan-top` |
 | SLVT share | at most 28% | bank 0.0%, top 13.8%, chip 2.6% | | yes | `make check-vt` |
-| Static IR drop | 0.5% in a bank, 2.0% at the top | bank 0.12%, top 0.81% | bank 0.13%, top 0.85% | yes | B4, T5 |
-| Sensor drop at its M4 pins | 1%: 0.7% mesh, 0.3% local stacks | 0.73 mV VDD, 0.62 mV VSS | 0.77 mV VDD, 0.66 mV VSS | yes, open in the sign-off | `make sensor-check`, `make verify-900` |
-| Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +615.5 ps, alarm +654.2 ps at SS | config +550.5 ps, alarm +589.2 ps | yes | `make sensor-check`, `make verify-900` |
-| Hand-off | each grade's views within 5 ps of its sign-off on every port | every port within 5 ps at both grades: top -2.3 to +2.2 ps, bank netlist -1.5 to +1.4 ps, bank Liberty -4.7 to +3.7 ps | the same figures at 900 MHz | yes | `make handoff` |
+| Static IR drop | 0.5% in a bank, 2.0% at the top | bank 0.12%, top 0.81% | bank 0.13%, top 0.85% | yes | B4, E2 |
+| Sensor drop at its M4 pins | 1%: 0.7% mesh, 0.3% local stacks | 0.73 mV VDD, 0.62 mV VSS | 0.77 mV VDD, 0.66 mV VSS | yes, open in the sign-off | `make verify-eco`, `make verify-eco-900` |
+| Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +624.3 ps, alarm +656.5 ps at SS | config +550.4 ps, alarm +599.0 ps | yes | `make verify-eco`, `make verify-eco-900` |
+| Hand-off | each grade's views within 5 ps of its sign-off on every port | the ECO's top delivered; every port within 5 ps at both grades: top -2.0 to +1.9 ps, bank netlist -1.5 to +1.4 ps, bank Liberty -4.7 to +3.7 ps; 211 of 211 | the same figures at 900 MHz | yes | `make handoff` |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels; DRC on sampled windows (`runs/drc_coverage.rst`) | | yes | B4, T5 |
-| Sign-off | SIGNOFF PASS at both levels and both grades | PASS, release bars and lock, from a clean checkout of ded4a5e | the same | yes | `runs/release.rst` |
+| Sign-off | SIGNOFF PASS at both levels and both grades | the bank and the ECO's top PASS on this build; with the release bars from a clean checkout, see `runs/release.rst` | the same | yes | B4, E2, `runs/release.rst` |
 | Size | about 206,000 cells, 56 SRAMs | 111,228 logic cells, 56 SRAMs, spare cells left out (see Size in the specification) | | no | synthesis |
 
 The size is about half the estimate at the RTL's own `FILL_DEPTH` of 6, the
@@ -92,8 +95,32 @@ estimate, and the specification gives the corrected size.
 
 ### Known weaknesses
 
-* The top's port registers' clocks lie up to 18.3 ps from their mean at SS
-  (`axi_reset_port_n`, early, with three more registers by the south pins
+* Of the 37 DRC windows of 10 um that the ECO's wiring touches, the draws on
+  the ECO's GDS (both whole sign-off runs and seeds 1 and 2) reached
+  15. The other 22, most of them in the channel between banks 5
+  and 6 where the core reset's repeated net runs, were not drawn and are
+  unchecked on the ECO's GDS (`runs/eco_held_alarm.rst`, finding 4 of the
+  release 1.5 plan open).
+* The ECO moved the clock pins of `spare_9_flop` and `spare_10_flop` onto the
+  leaf of `sensor_alarm`, the only leaf within reach with slack to spare, so
+  that output register's clock arrives later and the output loses 13.2 ps of
+  its 447.8 ps at SS at 900 MHz (flow timing). `axi_phase`'s leaf, the other
+  one within reach, would have lost 12.1 ps of its 15.0 ps.
+* The held bit's core reset comes from the spine through `spare_33_buf` and
+  150 um of M2 to M4 down the channel between banks 5 and 6, because the
+  only net of the core reset in the south margin has wire above M4.
+* Release 1.5's RTL, bench, model and cases exist only as `eco/rtl.patch` and
+  `eco/tests.patch` on release 1.4's, applied by `make eco-sources`. The
+  bench's test of a write offered during the AXI reset catches the mutant of
+  a lost reset on the clear request only because the write comes in the last
+  AXI cycle before the reset reaches the slave; an alarm during an AXI reset
+  and the exact core edge of the core reset's clear are not tested.
+* The release 1.4 records hold no digests of T5's GDS and DEF. The start of
+  the ECO is T5 as `make` rebuilds it: its pictures equal the committed ones
+  and its sign-off figures equal release 1.4's, and its digests are now in
+  `runs/eco_held_alarm.rst`.
+* The top's port registers' clocks lie up to 18.2 ps from their mean at SS
+  (18.3 ps in release 1.4; `axi_reset_port_n`, early, with three more registers by the south pins
   within 1.5 ps of it), over the target of 15 ps. Moving registers to leaves
   nearer the mean (kept), sizing the buffers that drive them and tightening
   the tree builder's skew bound were tried (`runs/speed_grade_900.rst`). A
@@ -115,7 +142,8 @@ estimate, and the specification gives the corrected size.
   lag the functional registers' mean by up to 257 ps at SS and 135 ps at FF
   at the top; their 90 flops raise the top's register mean by 1.3 ps at SS.
   The delivered constraints count from a functional port register instead of
-  the sign-off's pick, and a metal-only change on the spares was not tried.
+  the sign-off's pick. Release 1.5's ECO moved the three flops it uses onto
+  functional leaves; the other 87 keep their own buffers.
 * The top's flow and sign-off read the bank through the views that the bank
   flow writes from its own extraction, without the derates on their checks;
   the hand-off delivers a bank Liberty written from the bank's sign-off
@@ -133,7 +161,7 @@ estimate, and the specification gives the corrected size.
   race in the simulator (`runs/cell_models.rst`).
 * DRC draws a sample of 10 um windows in each run (36 of the bank's 156, 354
   of the top's 1,770). Further draws with `--only drc --seed N` on release
-  1.4's GDS passed: with the whole runs', they reached 117 of 156 of the
+  1.4's GDS (the ECO's GDS differs only in its 37 windows) passed: with the whole runs', they reached 117 of 156 of the
   bank's windows and 1,175 of 1,770 of the top's. The windows that no draw
   reached were not checked (`runs/drc_coverage.rst`).
 * The sign-off's drop maps hold one M1 node an instance and none on the
@@ -164,7 +192,9 @@ RTL freeze: the RTL was frozen at commit 44f51f5. Release 1.1 changed it for
 the failing bench run `core_reset`, and release 1.2 for the power report of
 release 1.1, which showed half the block's power in the SRAMs' clock pins:
 each SRAM wrapper gained a clock gate and nothing else in the function
-changed. Releases 1.3 and 1.4 left the RTL as it was. A later RTL change needs a reason from a report, a review or a
+changed. Releases 1.3 and 1.4 left the RTL as it was. Release 1.5 changes it
+for design review finding R18 by `eco/rtl.patch`, a metal-only ECO, and
+leaves `rtl/` as release 1.4's. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 ## Using it
@@ -176,11 +206,15 @@ OpenROAD, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the bench of both levels at 900 MHz and the 900 MHz design descriptions, the SRAM clock edge check on the RTL, the flop models and the bank reset bench, the bank's flow through placement with its equivalence, scan and floorplan checks (spare cells among them), early sign-off of both levels, and the checks' bad cases |
-| `make signoff` | both levels from committed files to GDS, the whole sign-off of each at both grades, the project's own checks on the top and the bank and on their bad cases, the SRAM clock edge check on the RTL and the routed bank, and the bank's pins against release 1.1's |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the patched bench and mutants of release 1.5, the bench of both levels at 900 MHz and the 900 MHz design descriptions, the SRAM clock edge check on the RTL, the flop models and the bank reset bench, the bank's flow through placement with its equivalence, scan and floorplan checks (spare cells among them), early sign-off of both levels, and the checks' bad cases |
+| `make signoff` | both levels and the ECO's top from committed files to GDS, the whole sign-off of each at both grades, the project's own checks on the top and the bank and on their bad cases, the SRAM clock edge check on the RTL and the routed bank, and the bank's pins against release 1.1's |
 | `make handoff` | the hand-off views of the top, the bank and the sensor in `build/handoff/`, with a manifest and their read-back check |
 | `make verify` | the project's own checks on the top and the bank: equivalence, scan shift, reset, SLVT share, flat timing, sensor drop and timing |
 | `make verify-900` | flat timing and the sensor check at 900 MHz |
+| `make eco-top gds-eco` | release 1.5's metal-only ECO on the routed top, its wiring check and pictures, and its GDS |
+| `make signoff-eco signoff-eco-900` | the whole sign-off of the ECO's top at each grade |
+| `make verify-eco verify-eco-900` | the project's own checks on the ECO's top at each grade |
+| `make eco-timing eco-arrivals eco-mutants` | the touched paths before and after, the moved clock pins' arrivals, and the mutants of the change |
 | `make hold-classes LEVEL=bank` | each hold buffer of a routed level by the pin it protects and the check that needs it, with the sign-off's parasitics |
 | `make help` | every target, stage by stage |
 
@@ -192,19 +226,20 @@ After a change that moves the sign-off's main figures, run
 
 ## Building earlier releases
 
-Each release is built by the flow of its own commit. To rebuild release 1.3,
-check out commit d29f4ea in a clean clone, point `build/` at an empty scratch
+Each release is built by the flow of its own commit. To rebuild release 1.4,
+check out commit ded4a5e in a clean clone, point `build/` at an empty scratch
 folder and run the sign-off:
 
-    git checkout d29f4ea
+    git checkout ded4a5e
     make signoff
 
-Release 1.2 is commit b2d3736, built the same way. Release 1.1 is commit 2e4bfb6. There `make signoff` builds the bank and
+Release 1.3 is commit d29f4ea and release 1.2 is commit b2d3736, built the
+same way. Release 1.1 is commit 2e4bfb6. There `make signoff` builds the bank and
 release 1.0's top from synthesis, applies the functional ECO to the routed
 top, signs off all three and then runs the project's own checks on the ECO's
 top. Release 1.0 is commit 999f528, where `make signoff` builds and signs off
 the two levels alone. Add `SIGNOFF_ARGS=--release` for the release bars, as
-the release runs did. The release records call these commits v1.0 to v1.4;
+the release runs did. The release records call these commits v1.0 to v1.5;
 the repository holds no tags.
 
 ## Documents
@@ -217,7 +252,7 @@ the repository holds no tags.
 | [doc/partition_budgets.rst](doc/partition_budgets.rst) | the bank's port budgets at both grades and its outline |
 | [doc/floorplan.rst](doc/floorplan.rst) | the top's floorplan, clock tree and power grid |
 | [doc/integration.rst](doc/integration.rst) | placing, powering, clocking and timing the block in the core, and the hand-off views |
-| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.4, 1.3, 1.2, 1.1 and 1.0: contents, figures, known weaknesses and what was not checked |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0: contents, figures, known weaknesses and what was not checked |
 | [doc/verification.rst](doc/verification.rst) | the project's own checks beyond the sign-off |
 | [tb/README.rst](tb/README.rst) | the testbench runs and the reference model |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
