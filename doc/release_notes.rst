@@ -72,7 +72,7 @@ Figures
      - 409,135 um
 
 Open in release 1.5: the port registers' clocks (18.2 ps against 15 ps),
-the sensor's drop in the sign-off's maps (a ``tool:`` row), and 22 of the 37
+the sensor's drop in the sign-off's maps (a ``tool:`` row), and 19 of the 37
 DRC windows that the ECO changes, which no draw reached
 (``runs/eco_held_alarm.rst``).
 

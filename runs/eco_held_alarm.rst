@@ -411,13 +411,13 @@ Not checked
 
 * DRC windows: the ECO's wiring touches 37 of the top's 1,770 windows of
   10 um (``runs/eco_windows_1_5.txt``, written by ``scripts/eco_wires.py``).
-  The two whole sign-off runs and seeds 1 and 2 (``signoff run
-  signoff/bpu_eco.toml --only drc --seed N``, 61 and 60 minutes at 3 cores)
-  drew 737 windows of the ECO's GDS and passed, and reached 15 of the 37
+  The two whole sign-off runs and seeds 1 to 4 (``signoff run
+  signoff/bpu_eco.toml --only drc --seed N``, 41 to 62 minutes at 3 cores)
+  drew 989 windows of the ECO's GDS and passed, and reached 18 of the 37
   (``runs/drc_windows_eco_1_5.txt``). The seeds draw the same windows on the
-  ECO's GDS as on T5's (212 and 171 new), and on T5 the whole runs and seeds
-  1 to 6 left 13 of the 37 undrawn, so further seeds cannot close it. The 22
-  windows not drawn, most of them in the channel between banks 5 and 6 that
+  ECO's GDS as on T5's (212, 171, 142 and 110 new), and on T5 the whole runs
+  and seeds 1 to 6 left 13 of the 37 undrawn, so further seeds cannot close
+  it. The 19 windows not drawn, most of them in the channel between banks 5 and 6 that
   the core reset's repeated net follows (column 29, rows 2 to 12) and in the
   south margin at x = 170 to 290 um, are unchecked on the ECO's GDS.
 * The bench of release 1.4 in ``tb/`` is not run on the ECO, since it reads

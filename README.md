@@ -48,7 +48,7 @@ from their mean at SS, against the target of 15 ps (18.3 ps in release 1.4;
 the ECO does not widen it). The sign-off's drop maps carry no node on the
 sensor's M4 pins, so the project's own drop analysis stands in for the
 sensor's 1% (`signoff/pending`). Of the 37 DRC windows that the ECO changes,
-the draws on the ECO's GDS reached 15; the other 22 are unchecked (the
+the draws on the ECO's GDS reached 18; the other 19 are unchecked (the
 project's own row `eco:drc-windows` in `signoff/pending`; see Known
 weaknesses). The release commit of 1.5 and its clean release run are
 recorded in `runs/release.rst`.
@@ -96,8 +96,8 @@ estimate, and the specification gives the corrected size.
 ### Known weaknesses
 
 * Of the 37 DRC windows of 10 um that the ECO's wiring touches, the draws on
-  the ECO's GDS (both whole sign-off runs and seeds 1 and 2) reached
-  15. The other 22, most of them in the channel between banks 5
+  the ECO's GDS (both whole sign-off runs and seeds 1 to 4) reached
+  18. The other 19, most of them in the channel between banks 5
   and 6 where the core reset's repeated net runs, were not drawn and are
   unchecked on the ECO's GDS (`runs/eco_held_alarm.rst`, finding 4 of the
   release 1.5 plan open).
