@@ -83,11 +83,32 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--changed", help="windows that a change touched, as scripts/eco_wires.py lists them")
+    parser.add_argument("--before", help="an earlier list of this script's, whose runs' folders are gone: "
+                        "the windows that it does not list as undrawn count as drawn")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     covered = set()
     total = None
     lines = []
+    before_undrawn = None
+    if args.before:
+        before_undrawn = set()
+        for line in open(args.before):
+            line = line.rstrip("\n")
+            if line.startswith("#") or line.startswith("changed"):
+                continue
+            match = re.match(r"undrawn column (\d+) row (\d+):", line)
+            summary = re.match(r"covered (\d+) of (\d+) windows", line)
+            if match:
+                before_undrawn.add((int(match.group(1)), int(match.group(2))))
+            elif summary:
+                total = int(summary.group(2))
+            elif re.match(r"\S+: drc ", line):
+                lines.append(line)
+            else:
+                fail(f"{args.before}: unparsed line '{line}'")
+        if total is None or not lines:
+            fail(f"{args.before}: no run and no window count")
     for name in args.folders:
         folder = pathlib.Path(name)
         cache = folder / "drc_windows.json"
@@ -105,6 +126,10 @@ def main():
         if total is not None and count != total:
             fail(f"{folder}: {count} windows, earlier runs had {total}")
         total = count
+        if before_undrawn is not None and not covered:
+            covered = {(column, row) for column in range(columns) for row in range(rows)} - before_undrawn
+            if len(covered) + len(before_undrawn) != total:
+                fail(f"{args.before}: its undrawn windows do not lie on this die's {columns} x {rows} grid")
         new = windows - covered
         covered |= windows
         verdict = f"failed {' '.join(failed)}" if failed else "every item passed"
