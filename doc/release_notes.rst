@@ -71,10 +71,17 @@ Figures
      - 408,419 um
      - 409,135 um
 
+Release 1.5 is commit d1c9a7a (named v1.5 in the release records). Its
+clean ``make signoff`` with the release bars, from a fresh clone of that
+commit with a copy of the locked files where the sign-off's lock check reads
+them, built the bank, T5 and the ECO's top byte for byte as the working tree
+did, gave ``SIGNOFF PASS`` in all six configurations and passed 17 steps of
+17 (``runs/release.rst``).
+
 Open in release 1.5: the port registers' clocks (18.2 ps against 15 ps),
-the sensor's drop in the sign-off's maps (a ``tool:`` row), and 19 of the 37
-DRC windows that the ECO changes, which no draw reached
-(``runs/eco_held_alarm.rst``).
+the sensor's drop in the sign-off's maps (a ``tool:`` row, tried again with
+signoff 1.6d), and 8 of the 37 DRC windows that the ECO changes, which no
+draw reached (``runs/eco_held_alarm.rst``).
 
 Release 1.4
 -----------

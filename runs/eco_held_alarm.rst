@@ -270,9 +270,11 @@ Flat timing and the AXI reset
 -----------------------------
 
 Flat timing of both levels on the sign-off's parasitics passes all 48 path
-classes at both grades, before (T5, ``make flat-timing`` on its sign-off
-extraction) and after (``make verify-eco``, ``make verify-eco-900``). The
-AXI reset's window, set by hand in the hold stage, moves by 0.2 ps at most:
+classes at both grades, before (T5, ``make verify`` and ``make verify-900``)
+and after (``make verify-eco``, ``make verify-eco-900``); the figures below
+are those of release 1.5's clean release run (``runs/release.rst``), which
+ran all four. The AXI reset's window, set by hand in the hold stage, moves by
+0.3 ps at most:
 
 .. list-table:: ``axi_rst_n`` into ``axi_reset_port_n``, flat timing (ps)
    :header-rows: 1
@@ -284,8 +286,17 @@ AXI reset's window, set by hand in the hold stage, moves by 0.2 ps at most:
      - +91.1
      - +90.9
    * - setup at SS, ``func``, 900 MHz
-     - +26.1 (release 1.4's record)
+     - +26.1
      - +25.9
+   * - setup at FF, ``func``, 850 MHz
+     - +140.1
+     - +140.0
+   * - setup at FF, ``func``, 900 MHz
+     - +75.1
+     - +75.0
+   * - hold at SS, ``func``, both grades
+     - +24.6
+     - +24.9
    * - hold at FF, ``func``, both grades
      - +13.9
      - +14.0
@@ -411,15 +422,17 @@ Not checked
 
 * DRC windows: the ECO's wiring touches 37 of the top's 1,770 windows of
   10 um (``runs/eco_windows_1_5.txt``, written by ``scripts/eco_wires.py``).
-  The two whole sign-off runs and seeds 1 to 4 (``signoff run
-  signoff/bpu_eco.toml --only drc --seed N``, 41 to 62 minutes at 3 cores)
-  drew 989 windows of the ECO's GDS and passed, and reached 18 of the 37
-  (``runs/drc_windows_eco_1_5.txt``). The seeds draw the same windows on the
-  ECO's GDS as on T5's (212, 171, 142 and 110 new), and on T5 the whole runs
-  and seeds 1 to 6 left 13 of the 37 undrawn, so further seeds cannot close
-  it. The 19 windows not drawn, most of them in the channel between banks 5 and 6 that
-  the core reset's repeated net follows (column 29, rows 2 to 12) and in the
-  south margin at x = 170 to 290 um, are unchecked on the ECO's GDS.
+  The two whole sign-off runs and seeds 1 to 11 (``signoff run
+  signoff/bpu_eco.toml --only drc --seed N``, 40 to 62 minutes each at 3
+  cores) drew 1,466 windows of the ECO's GDS and passed, and reached 29 of the
+  37 (``runs/drc_windows_eco_1_5.txt``; seeds 5 to 11 were added to the list
+  of the earlier runs with its ``--before`` option, since those runs' folders
+  were gone). Each draw takes a fifth of the windows at random, so every
+  seed reaches fewer new ones; seeds beyond 11 were not run. The 8
+  windows not drawn, four in the channel between banks 5 and 6 that the core
+  reset's repeated net follows (column 29, rows 6, 7, 11 and 12), two beside
+  it (columns 27 and 28, row 12) and two in the south margin at x = 249 to
+  269 um (columns 25 and 26), are unchecked on the ECO's GDS.
 * The bench of release 1.4 in ``tb/`` is not run on the ECO, since it reads
   bit 3 of ``STATUS`` as zero; the ECO's configurations run the patched
   bench.

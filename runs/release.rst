@@ -1,6 +1,135 @@
 Release sign-off
 ================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit d1c9a7a (named v1.5 in the release records). ``make
+signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of that commit with an
+empty ``build/``, and with a copy of the locked files where the sign-off's
+lock check reads them. It synthesized both levels, laid out the bank and the
+top (T5) to GDS, made the ECO (``make eco-sources synth-eco eco-top gds-eco``)
+from them, signed off the bank, the top and the ECO's top at each grade with
+the release bars, one run at a time and each grade's bank before its top,
+and then ran the project's checks of T5 and of the ECO at both grades, their
+bad cases, the touched paths' timing before and after the ECO, the bad case
+of the ECO's wire check, the SRAM clock edge check and its bad cases, and the
+comparison of the bank's pins with release 1.1's. It took 3 hours 20 minutes
+(199.5 minutes, 19.1 GB at most) beside DRC draws of the ECO's GDS, with
+signoff 1.6d, and its last line was ``17 passed, 0 failed``.
+
+Its GDS and DEF files are those of the working tree's build of the same
+commit, byte for byte (sha256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+     - GDS
+   * - bank B4
+     - ``6c69a527989f0eb7``
+     - ``a949e86bb180b14c``
+   * - top T5 (release 1.4)
+     - ``30299fbed5d04fae``
+     - ``2f5efb905ab5124d``
+   * - ECO's top E2 (release 1.5)
+     - ``37fb50b963f45f54``
+     - ``51e955ef75235dca``
+
+Its layout pictures of B4, T5 and E2 are byte for byte the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff-bank``
+     - ``SIGNOFF PASS bpu_bank: 30 passed``; lock 3 of 3; goals 4 of 4
+       (power 19.477 mW), faults 9 of 9, record 17 of 17; mutants as in
+       release 1.4; setup +187.5 ps, hold +5.8 ps, IR 0.12%
+   * - ``make signoff-bank-900``
+     - ``SIGNOFF PASS bpu_bank_900: 30 passed``; power 20.571 mW, setup
+       +122.5 ps, IR 0.13%
+   * - ``make signoff-top``
+     - ``SIGNOFF PASS bpu: 32 passed``; T5 as in release 1.4: setup +105.3
+       ps, hold +5.5 ps, power 165.15 mW, faults 10 of 10 (26 minutes)
+   * - ``make signoff-top-900``
+     - ``SIGNOFF PASS bpu_900: 32 passed``; setup +40.3 ps, power 174.43 mW,
+       faults 8 of 8
+   * - ``make signoff-eco``
+     - ``SIGNOFF PASS bpu_eco: 33 passed; not applicable: antenna``; lock 2
+       of 2; frozen 18 of 18 (cells added, removed, moved and resized 0,
+       nets rerouted 40); goals 11 of 11; faults 3 of 3; record 17 of 17;
+       setup +105.1 ps, hold +6.0 ps, power 165.15 mW, IR 0.81%, port
+       registers' spread 18.2 ps; mutants 2 of 2 with the survivors of
+       release 1.4
+   * - ``make signoff-eco-900``
+     - ``SIGNOFF PASS bpu_eco_900: 33 passed; not applicable: antenna``;
+       frozen 18 of 18, goals 11 of 11, faults 3 of 3; setup +40.1 ps, hold
+       +6.0 ps, power 174.43 mW, IR 0.85%
+   * - ``make -k verify``, ``make -k verify-900`` (T5)
+     - flat timing 48 of 48 at each grade (inside the top +134.6 and +69.6
+       ps, ``axi_rst_n`` +91.1 and +26.1 ps, hold +6.0 ps); sensor 0.73 and
+       0.62 mV, 0.77 and 0.66 mV
+   * - ``make -k verify-eco``, ``make -k verify-eco-900`` (E2)
+     - equivalence with the patched RTL's synthesis (registers paired by the
+       ECO's renaming), 16 chains, four-state reset with ``alarm_held``,
+       ``alarm_clear_seen`` and ``u_registers.alarm_clear`` known, SLVT
+       2.6%, flat timing 48 of 48 at each grade (inside the top +134.6 and
+       +69.6 ps, ``axi_rst_n`` +90.9 and +25.9 ps, ``axi_phase`` +97.6 and
+       +32.6 ps, hold +6.0 ps), sensor 0.73 and 0.62 mV at 850 MHz, 0.77
+       and 0.66 mV at 900 MHz, its interface at SS config +615.4 and alarm
+       +664.0 ps at 850 MHz, +550.4 and +599.0 ps at 900 MHz
+   * - ``make -k verify-cases``, ``make -k verify-900-cases``
+     - every check failed on its bad case, as it must
+   * - ``make eco-timing``
+     - the touched paths before and after in each mode at both grades, as
+       in ``runs/eco_held_alarm.rst``; the flow's own worst figure is
+       ``axi_rst_n`` hold at SS, -7.5 ps before and -7.3 ps after (the
+       flow's timer; flat timing gives +24.6 and +24.9 ps)
+   * - ``make eco-wires-case``
+     - the ECO's wire check fails with its top layer at M3, as it must
+       (29 of the 40 nets reach M4)
+   * - ``make sram-clock-check``, ``make sram-clock-case``
+     - as in release 1.4: every rising edge at the 56 SRAM clock pins in a
+       cycle with its ``ce_in`` high; the check fails with the gates' test
+       enable tied high
+   * - ``make check-bank-pins``
+     - ``PASS  288 signal pins equal, each with its direction, layer and
+       shape; size 127.494 x 110.43 um``
+
+Every figure equals the README's and those of the working tree's runs of E2
+(``runs/signoff.csv``) but one: the README gave the sensor interface of the
+ECO's top at 850 MHz as config +624.3 and alarm +656.5 ps, which no run
+record supports; this run's +615.4 and +664.0 ps replace them. The sensor's
+``tool:`` row was tried again on this run with signoff 1.6d: the drop maps
+of ``signoff-top`` still hold one M1 node for ``u_sensor`` on each rail and
+none on its M4 pins, so the row stands. ``make handoff`` is not part of
+``make signoff``; it ran next in the same clean checkout on this run's build
+and sign-off folders, delivered the ECO's top, and passed 211 checks of 211
+in 16 minutes: every top port within 5 ps of the ECO's sign-off at both
+grades (-2.0 to +1.9 ps), the bank's netlist -1.5 to +1.4 ps and its Liberty
+-4.7 to +3.7 ps.
+
+Lines from the ECO's release run at 850 MHz:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       18 of 18 items passed, 339 s
+   PASS  ir           2 of 2 items passed, 1256 s
+   PASS  drc          3 of 3 items passed, 1402 s
+           note: the deck ran on 354 of the die's 1770 windows; --seed draws others
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 272 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bpu_eco: 33 passed; not applicable: antenna
+
+Continuous integration (``.ci/run`` on a clean clone of commit 1c5f50b, whose
+design, flow and checks are those of d1c9a7a, with an empty ``HOME``) passed
+28 steps of 28 in 19.8 minutes beside the hand-off and two DRC draws.
+
 Release 1.4
 -----------
 

@@ -34,9 +34,17 @@ and bank run B4 at both grades (`make signoff-bank signoff-bank-900`, and
 --record`, recorded in `runs/signoff.csv`), made on the layouts of commit
 6e9fe08's flow, and from `make verify-eco` and `make verify-eco-900` on them.
 Where the ECO leaves a figure of release 1.4 as it was, the table says so.
+The clean release run of the release commit d1c9a7a (`make signoff
+SIGNOFF_ARGS=--release`, `runs/release.rst`) built the same layouts byte for
+byte, gave `SIGNOFF PASS` in all six configurations and reproduced every
+figure below that its steps compute; the sensor interface at 850 MHz is that
+run's, since the figure given before it had no run behind it. It does not
+run the hand-off, the moved pins' arrivals, the hold classes or the mutants
+of the change, whose figures come from the working tree's runs on the same
+layouts.
 
-Release 1.4 is commit ded4a5e (its clean release run is in
-`runs/release.rst`), release 1.3 is commit d29f4ea, release 1.2 is commit
+Release 1.5 is commit d1c9a7a and release 1.4 is commit ded4a5e (their
+clean release runs are in `runs/release.rst`), release 1.3 is commit d29f4ea, release 1.2 is commit
 b2d3736, release 1.1 is commit 2e4bfb6 (a functional ECO on release 1.0's
 routed top), and release 1.0 is commit 999f528. The names v1.0 to v1.5 are
 those of the release records; a clone of the repository holds no tags, so
@@ -48,10 +56,9 @@ from their mean at SS, against the target of 15 ps (18.3 ps in release 1.4;
 the ECO does not widen it). The sign-off's drop maps carry no node on the
 sensor's M4 pins, so the project's own drop analysis stands in for the
 sensor's 1% (`signoff/pending`). Of the 37 DRC windows that the ECO changes,
-the draws on the ECO's GDS reached 18; the other 19 are unchecked (the
+the draws on the ECO's GDS reached 29; the other 8 are unchecked (the
 project's own row `eco:drc-windows` in `signoff/pending`; see Known
-weaknesses). The release commit of 1.5 and its clean release run are
-recorded in `runs/release.rst`.
+weaknesses).
 
 Every figure on a path through an SRAM rests on the kit's typical-only SRAM
 views with a 10% derate, and every sensor figure on the project's own views
@@ -83,10 +90,10 @@ of the sensor, so those figures are estimates.
 | SLVT share | at most 28% | bank 0.0%, top 13.8%, chip 2.6% | | yes | `make check-vt` |
 | Static IR drop | 0.5% in a bank, 2.0% at the top | bank 0.12%, top 0.81% | bank 0.13%, top 0.85% | yes | B4, E2 |
 | Sensor drop at its M4 pins | 1%: 0.7% mesh, 0.3% local stacks | 0.73 mV VDD, 0.62 mV VSS | 0.77 mV VDD, 0.66 mV VSS | yes, open in the sign-off | `make verify-eco`, `make verify-eco-900` |
-| Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +624.3 ps, alarm +656.5 ps at SS | config +550.4 ps, alarm +599.0 ps | yes | `make verify-eco`, `make verify-eco-900` |
+| Sensor interface | 150 ps setup, alarm 280 ps after the clock | config +615.4 ps, alarm +664.0 ps at SS | config +550.4 ps, alarm +599.0 ps | yes | release run of d1c9a7a (`make verify-eco`), `make verify-eco-900` |
 | Hand-off | each grade's views within 5 ps of its sign-off on every port | the ECO's top delivered; every port within 5 ps at both grades: top -2.0 to +1.9 ps, bank netlist -1.5 to +1.4 ps, bank Liberty -4.7 to +3.7 ps; 211 of 211 | the same figures at 900 MHz | yes | `make handoff` |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels; DRC on sampled windows (`runs/drc_coverage.rst`) | | yes | B4, T5 |
-| Sign-off | SIGNOFF PASS at both levels and both grades | the bank and the ECO's top PASS on this build; with the release bars from a clean checkout, see `runs/release.rst` | the same | yes | B4, E2, `runs/release.rst` |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels and on the ECO's top; DRC on sampled windows (`runs/drc_coverage.rst`; the ECO's changed windows in `runs/eco_held_alarm.rst`) | | yes | B4, T5, E2 |
+| Sign-off | SIGNOFF PASS at both levels and both grades | bank, T5 and the ECO's top PASS with the release bars and the lock compared, from a clean checkout of d1c9a7a; 17 of 17 steps | the same | yes | `runs/release.rst` |
 | Size | about 206,000 cells, 56 SRAMs | 111,228 logic cells, 56 SRAMs, spare cells left out (see Size in the specification) | | no | synthesis |
 
 The size is about half the estimate at the RTL's own `FILL_DEPTH` of 6, the
@@ -96,11 +103,12 @@ estimate, and the specification gives the corrected size.
 ### Known weaknesses
 
 * Of the 37 DRC windows of 10 um that the ECO's wiring touches, the draws on
-  the ECO's GDS (both whole sign-off runs and seeds 1 to 4) reached
-  18. The other 19, most of them in the channel between banks 5
-  and 6 where the core reset's repeated net runs, were not drawn and are
+  the ECO's GDS (both whole sign-off runs and seeds 1 to 11) reached
+  29. The other 8, in the channel between banks 5 and 6 where the core
+  reset's repeated net runs and in the south margin, were not drawn and are
   unchecked on the ECO's GDS (`runs/eco_held_alarm.rst`, finding 4 of the
-  release 1.5 plan open).
+  release 1.5 plan open). Each draw takes a fifth of the windows at random,
+  and seeds beyond 11 were not run.
 * The ECO moved the clock pins of `spare_9_flop` and `spare_10_flop` onto the
   leaf of `sensor_alarm`, the only leaf within reach with slack to spare, so
   that output register's clock arrives later and the output loses 13.2 ps of
@@ -168,8 +176,8 @@ estimate, and the specification gives the corrected size.
   sensor's M4 pins, so the sensor's 1% is judged on the project's own static
   drop analysis (`make sensor-check`), which reads OpenROAD's IR heat maps in
   0.48 um bins rather than solver nodes. This stands as a `tool:` row in
-  `signoff/pending`; both of release 1.4's top sign-off runs still gave no
-  M4 node.
+  `signoff/pending`; both of release 1.4's top sign-off runs, and release
+  1.5's release run with signoff 1.6d, still gave no M4 node.
 * The faults `sparse_bump_feed` (R7) and `single_sensor_stack` (R8) lay out
   or analyse the top's power grid again, which does not depend on the grade,
   so they run under the 850 MHz configuration only, with the release bars.
@@ -226,14 +234,14 @@ After a change that moves the sign-off's main figures, run
 
 ## Building earlier releases
 
-Each release is built by the flow of its own commit. To rebuild release 1.4,
-check out commit ded4a5e in a clean clone, point `build/` at an empty scratch
+Each release is built by the flow of its own commit. To rebuild release 1.5,
+check out commit d1c9a7a in a clean clone, point `build/` at an empty scratch
 folder and run the sign-off:
 
-    git checkout ded4a5e
+    git checkout d1c9a7a
     make signoff
 
-Release 1.3 is commit d29f4ea and release 1.2 is commit b2d3736, built the
+Release 1.4 is commit ded4a5e, release 1.3 is commit d29f4ea and release 1.2 is commit b2d3736, built the
 same way. Release 1.1 is commit 2e4bfb6. There `make signoff` builds the bank and
 release 1.0's top from synthesis, applies the functional ECO to the routed
 top, signs off all three and then runs the project's own checks on the ECO's
