@@ -312,7 +312,7 @@ bank-bench:
 # Continuous integration
 #
 # Every landing runs the testbench, coverage and mutants at both levels, the bench of the ECO's top
-# with its patches applied and its mutants, the bench of both levels at
+# with its patches applied, its coverage and its mutants, the bench of both levels at
 # the 900 MHz grade and the check of that grade's design descriptions, the SRAM clock edge check on
 # the RTL, the flop models and the bank reset bench with their bad cases, the bank's flow through
 # placement with its equivalence, scan and floorplan checks, the early sign-off of both levels and
@@ -323,7 +323,7 @@ CI_STEPS := \
 	"$(SIGNOFF) run signoff/bpu_bank_900.toml --only lock,design,bench -j 8 --out build/ci/bank-900" \
 	"$(SIGNOFF) run signoff/bpu_900.toml --only lock,design,bench -j 8 --out build/ci/top-900" \
 	"$(MAKE) eco-sources" \
-	"$(SIGNOFF) run signoff/bpu_eco.toml --only lock,design,bench,mutants -j 8 --out build/ci/eco" \
+	"$(SIGNOFF) run signoff/bpu_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/eco" \
 	"python3 scripts/grade_designs.py --check" \
 	"$(MAKE) grade-designs-case" \
 	"$(MAKE) sram-clock-rtl" \

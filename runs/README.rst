@@ -45,6 +45,8 @@ figures before and after:
   flops
 * ``release.rst``: the release runs and the clean checkouts of releases 1.0,
   1.1, 1.2, 1.3 and 1.4
+* ``checks_1_5.rst``: the bank's utilization bounds and the coverage of
+  release 1.5's RTL in continuous integration, restored after release 1.5
 * ``signoff.csv``: the figures that the sign-off's record check holds the
   design to, written by ``signoff run --record``
 

@@ -8,13 +8,13 @@ import re
 import sys
 import tomllib
 
-# The specification's targets. The bank's core is sized at 52% with room for the
-# hold buffers that only the fast-corner repair adds (1.8 points at 642 macro
-# inputs), so a placed bank reads up to 3 points lower; the clock tree and the
-# repairs may add up to 2 points.
+# The specification's targets. The bank's utilization is the specification's 52%,
+# within 51% to 53% for a placed and a routed bank alike. Its core is sized at 52%
+# with room for the hold buffers that only the fast-corner repair adds, so a placed
+# bank reads below a routed one.
 BANK_UTILIZATION = 0.52
-BANK_UTILIZATION_BELOW = 0.03
-BANK_UTILIZATION_ABOVE = 0.02
+BANK_UTILIZATION_BELOW = 0.01
+BANK_UTILIZATION_ABOVE = 0.01
 CHANNEL_MAX_UM = 12.0
 SENSOR_HALO_UM = 4.0
 SENSOR_BLOCKED_LAYERS = ["M1", "M2", "M3", "M4"]

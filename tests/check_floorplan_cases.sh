@@ -63,22 +63,35 @@ expect_failure "bad top floorplan" \
     --level top --def $case_dir/bad_top.def
 expect_failure "missing layout" "input" --level top --def $case_dir/no_such.def
 
-# Make the spare cases from the placed bank, and check that layout as their baseline
+# Make the bank's cases from the placed bank, and check that layout as their baseline
 spare_source=${SPARE_SOURCE_DEF:-build/bpu_bank/3_detail_place.def}
 bank_settings=${BANK_SETTINGS:-flow/bpu_bank/config.tcl}
 spare_dir=build/floorplan-cases
-echo "case: spare cells from $spare_source"
 mkdir -p $spare_dir
+run_check --level bank --def "$spare_source" --settings "$bank_settings" >$spare_dir/baseline.log 2>&1
+echo "baseline: $(grep '^check_floorplan: ' $spare_dir/baseline.log | tail -n 1)," \
+    "failing:" $(failing_items <$spare_dir/baseline.log)
+echo "case: spare cells from $spare_source"
 if python3 $case_dir/spare_cases.py --source "$spare_source" --out $spare_dir; then
-    run_check --level bank --def "$spare_source" --settings "$bank_settings" >$spare_dir/baseline.log 2>&1
-    echo "baseline: $(grep '^check_floorplan: .* passed' $spare_dir/baseline.log)," \
-        "failing:" $(failing_items <$spare_dir/baseline.log)
     baseline=$spare_dir/baseline.log optional=spare_reach expect_failure "spare module removed" "spare_cells" \
         --level bank --def $spare_dir/spare_module_removed.def --settings "$bank_settings"
     baseline=$spare_dir/baseline.log expect_failure "spare input open" "spare_tie-offs" \
         --level bank --def $spare_dir/spare_input_open.def --settings "$bank_settings"
 else
     echo "error: no spare cases, since they could not be made from $spare_source"
+    failed=$((failed + 1))
+fi
+
+# Make the utilization cases from the same placed bank: 50.5% and 53.5% lie outside the bounds
+# of 51% to 53% by half a point each, and 48% lies far below them
+echo "case: utilization from $spare_source"
+if python3 $case_dir/utilization_cases.py --source "$spare_source" --out $spare_dir; then
+    for case in utilization_below utilization_above utilization_far_below; do
+        baseline=$spare_dir/baseline.log expect_failure "bank $case" "utilization" \
+            --level bank --def $spare_dir/$case.def --settings "$bank_settings"
+    done
+else
+    echo "error: no utilization cases, since they could not be made from $spare_source"
     failed=$((failed + 1))
 fi
 

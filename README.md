@@ -85,7 +85,7 @@ of the sensor, so those figures are estimates.
 | Metal-only ECO | no cell added, removed, moved or resized; V4, M5 and above as in T5 | 0, 0, 0, 0; 40 nets changed on M1 to M4, 716 um of wire added; frozen 18 of 18 | the same | yes | E2 (frozen, goals), `make eco-top` |
 | Moved clock pins | each used spare flop on a functional leaf, near its clock's mean | `spare_6_flop` +2.2 ps, `spare_9_flop` -3.4 ps, `spare_10_flop` -4.6 ps from the mean at SS (before -21.6, -9.3, -13.5 on their own buffers) | | yes | `make eco-arrivals` |
 | Outline | about 2:1, two rows of four; bank 13,800 to 14,150 um2, top at most 173,900 um2 | bank 127.494 x 110.430 um, its 288 pins equal to release 1.1's; top 588.384 x 294.030 um (2.001:1) | | yes | B4, T5, `make check-bank-pins` |
-| Bank utilization, channels | 51% to 53%, at most 12 um | 51.3% placed, 51.7% routed; 11.6 um | | yes | `make check-floorplan-bank check-floorplan-top` |
+| Bank utilization, channels | 51% to 53%, at most 12 um | 51.3% placed; 51.7% routed (the flow's final report, not judged by the check); 11.6 um | | yes | `make check-floorplan-bank` on the placed bank, failing on banks at 48%, 50.5% and 53.5% in `make check-floorplan-cases`; `make check-floorplan-top` for the channels |
 | Pin edges, layers | west and south by group; bank M1 to M6 with a third of M6 free, top to M7, M8 and M9 power | as specified; 33.9% of M6 free | | yes | `make check-floorplan-bank check-floorplan-top` |
 | SLVT share | at most 28% | bank 0.0%, top 13.8%, chip 2.6% | | yes | `make check-vt` |
 | Static IR drop | 0.5% in a bank, 2.0% at the top | bank 0.12%, top 0.81% | bank 0.13%, top 0.85% | yes | B4, E2 |
@@ -117,6 +117,13 @@ estimate, and the specification gives the corrected size.
 * The held bit's core reset comes from the spine through `spare_33_buf` and
   150 um of M2 to M4 down the channel between banks 5 and 6, because the
   only net of the core reset in the south margin has wire above M4.
+* Continuous integration runs coverage on release 1.5's RTL with the
+  sign-off's bound of 90% of lines and branches, and the bench reaches 99.5%
+  and 99.4% (879 of 883 lines, 338 of 340 branches). The held alarm adds 12
+  of those lines and 4 of the branches, so a bench that no longer reached
+  them would read about 98.2% and still pass that step, which only lists
+  them as not covered. `make eco-mutants` would catch it, and it
+  runs in neither continuous integration nor `make signoff`.
 * Release 1.5's RTL, bench, model and cases exist only as `eco/rtl.patch` and
   `eco/tests.patch` on release 1.4's, applied by `make eco-sources`. The
   bench's test of a write offered during the AXI reset catches the mutant of
@@ -214,7 +221,7 @@ OpenROAD, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants at both levels, the patched bench and mutants of release 1.5, the bench of both levels at 900 MHz and the 900 MHz design descriptions, the SRAM clock edge check on the RTL, the flop models and the bank reset bench, the bank's flow through placement with its equivalence, scan and floorplan checks (spare cells among them), early sign-off of both levels, and the checks' bad cases |
+| `make ci` | the test command: testbench, coverage and mutants at both levels, the patched bench of release 1.5 with its coverage and mutants, the bench of both levels at 900 MHz and the 900 MHz design descriptions, the SRAM clock edge check on the RTL, the flop models and the bank reset bench, the bank's flow through placement with its equivalence, scan and floorplan checks (spare cells among them), early sign-off of both levels, and the checks' bad cases |
 | `make signoff` | both levels and the ECO's top from committed files to GDS, the whole sign-off of each at both grades, the project's own checks on the top and the bank and on their bad cases, the SRAM clock edge check on the RTL and the routed bank, and the bank's pins against release 1.1's |
 | `make handoff` | the hand-off views of the top, the bank and the sensor in `build/handoff/`, with a manifest and their read-back check |
 | `make verify` | the project's own checks on the top and the bank: equivalence, scan shift, reset, SLVT share, flat timing, sensor drop and timing |
