@@ -75,8 +75,7 @@ Prediction
 ``pred_valid`` is high for one cycle for each accepted request, in cycle 7 of
 that request, and predictions come back in request order. There is no ready
 signal. You must take every prediction in the cycle in which it is shown.
-``pred_taken`` and ``pred_meta`` carry meaning only while ``pred_valid`` is
-high, and a testbench must not compare them in other cycles.
+``pred_taken`` and ``pred_meta`` are zero while ``pred_valid`` is low.
 
 The layout of ``pred_meta`` and of the 11 bits of slot metadata in it are the
 two tables of the specification's section "Lookup". The bank field equals
@@ -370,9 +369,12 @@ register or field or to a bit outside a field is ignored and answers OKAY.
 Bits outside the fields read as zero.
 
 A write takes effect at the AXI edge at which it is accepted. A read returns
-the register as it stood at the AXI edge at which the read is accepted. The
-clear of ``STATUS.alarm_held`` in release 1.5 acts one core edge later, as
-given under `Held alarm`_.
+the register as it stood at the AXI edge at which the read is accepted, except
+``STATUS`` bits 0 to 2, ``LANDING_CYCLES`` and ``HANDOVER_COUNT``. These are
+copied from the core at every AXI edge, and a read returns them as they were
+copied at the AXI edge before the one that accepts it. The clear of
+``STATUS.alarm_held`` in release 1.5 acts one core edge later, as given under
+`Held alarm`_.
 
 Fields
 ~~~~~~
@@ -386,11 +388,11 @@ Fields
      - While it is low, no handover starts. A handover already in progress
        runs to its end.
    * - ``STATUS.ready``
-     - High from the cycle in which ``fetch_ready`` first rises after a core
-       reset, when every bank has initialized
+     - High from the cycle before the one in which ``fetch_ready`` first
+       rises after a core reset, when every bank has initialized
    * - ``STATUS.fill_busy``
-     - High while a handover is in progress, from its broadcast until the
-       last bank has reported the end of its fill
+     - High from cycle 3 of the request that caused the handover to the cycle
+       in which the last bank reports the end of its fill
    * - ``STATUS.alarm``
      - The same registered alarm as ``sensor_alarm``, once the tables are
        initialized
@@ -401,9 +403,10 @@ Fields
      - Drives the sensor's 4-bit configuration. The sensor samples it on
        ``clk``.
    * - ``LANDING_CYCLES``
-     - Core cycles from the broadcast of the last completed handover to the
-       cycle in which its last bank reported the end of its fill. It keeps
-       its reset value until the first handover completes.
+     - Core cycles from the cycle in which the prefetch is at the bank ports
+       to the cycle in which the last bank reported the end of its fill, for
+       the last completed handover. It keeps its reset value until the first
+       handover completes.
    * - ``HANDOVER_COUNT``
      - Advances by one at each handover broadcast and wraps at 2^32
 
@@ -470,14 +473,16 @@ hold it, it is accepted in the cycle given here.
    * - both resets (power-on)
      - ``fetch_ready`` and ``upd_ready`` rise together in the first cycle
        after every bank has initialized
-     - the ready outputs rise two AXI cycles, counted at half rate, after the
-       AXI reset ends at the slave
+     - at the AXI edge that ends core cycle 9, counting the first cycle in
+       which ``axi_rst_n`` is high at the port as cycle 0, when ``rst_n`` was
+       already high at the port. At the end of cycle 10 when ``rst_n`` rises
+       in the same cycle or later.
    * - ``rst_n`` alone
      - as at power-on
      - not affected, accesses are accepted in every AXI cycle
    * - ``axi_rst_n`` alone
      - not affected
-     - as at power-on
+     - at the AXI edge that ends core cycle 9, counted as at power-on
 
 The initialization takes the time given in the specification's section
 "Table initialization", counted from the cycle in which the reset ends at the

@@ -315,7 +315,8 @@ tables as they stand:
   matches, nothing changes.
 * **Bimodal.** With the bimodal provider, the slot's counter moves one step
   toward the outcome, saturating at 0 and 3.
-* **Allocation.** If a way already holds the tag, nothing changes. Otherwise
+* **Allocation.** If a way that is not empty already holds the tag, nothing
+  changes. Otherwise
   the lowest way whose useful bits are 0 receives the tag, counter 4 if taken
   else 3, and useful bits 0. If every way has useful bits above 0, each way's
   useful bits are decremented instead.
@@ -324,7 +325,8 @@ The handover check is made once, when the update reaches the head of its
 bank's queue, and the update is then applied before any later prefetch reads a
 hot row. A write that would change nothing is skipped. When no lookup takes the
 bank's macros, an update is applied within 8 cycles of reaching the head of
-its bank's queue. A lookup that reads a row while an
+its bank's queue. An update accepted in cycle 0 is at the head of its bank's
+empty queue in cycle 4. A lookup that reads a row while an
 update of that row is in flight sees the row before or after the update; the
 order is free.
 
@@ -363,10 +365,12 @@ For each accepted request, in cycle 1, the tracker looks up the region.
   successor is forgotten when its slot is given to a new region, and a miss
   that takes the previous region's own slot learns nothing.
 
-Groups are kept in least-recently-used order, group 0 least recent after a
-core reset. A request that owns a group marks it as used, and so does a
-handover. When both mark a group in one cycle, the handed-over group becomes
-the most recent.
+Groups are kept in least-recently-used order, groups 0 to 17, from least to
+most recent, after a core reset. A request that owns a group marks it as
+used, and so does a handover. A request marks its group in its cycle 2, in
+the same cycle as its own handover, so a handover made in its cycle 1 for the
+request before it does not see the mark. When both mark a group in one cycle,
+the handed-over group becomes the most recent.
 
 Handover
 ~~~~~~~~
@@ -385,7 +389,11 @@ slot and generation, and the old owner's slot and generation with a valid bit.
 The old owner is valid when the slot recorded for the group still has the
 recorded generation. A handover is in progress from the broadcast until every
 bank has reported the end of its fill, and no other handover starts meanwhile.
-A candidate that finds a handover in progress is not kept.
+A candidate that finds a handover in progress is not kept. The prefetch is at
+the bank ports in cycle 3 of the request that caused the handover, before any
+lookup of the new owner reaches a bank. A miss in the handover's cycle that
+takes the candidate's slot does not stop the handover, and the region that
+then holds the slot owns no group.
 
 Fill
 ~~~~
@@ -450,7 +458,9 @@ Starvation bound
 
 Each access of an update or a fill to a hot macro counts the cycles it waits.
 On its 16th waiting cycle, and every 16 cycles after while it still waits, the
-bank raises a starvation request. The top then lowers ``fetch_ready`` for one
+bank raises a starvation request. ``stall_req`` is high in the cycle after the
+16th waiting cycle, and an update at an empty queue starts waiting in the
+third cycle after ``up_valid`` is high. The top then lowers ``fetch_ready`` for one
 cycle, so a cycle without a lookup reaches every bank, and requests from
 several banks in one cycle cost one cycle in all. The bank gives that free
 cycle to the starved access, ahead of any update or fill that is not starved,
@@ -528,7 +538,10 @@ cycles after the port changes. ``axi_rst_n`` is sampled on ``clk`` because
    * - ``axi_rst_n`` alone
      - the AXI slave and its registers, the sensor configuration included,
        reset; the AXI ready outputs stay low until two AXI cycles after the
-       reset ends; the predictor is unaffected
+       reset ends; the predictor is unaffected. The slave and its registers
+       reset at the AXI edge that ends core cycle 5, counting the first cycle
+       in which ``axi_rst_n`` is low at the port as cycle 0, and the tracker
+       sees ``fill_enable`` at 1 from cycle 7.
 
 No port accepts a transfer while the logic behind it is in reset or
 initializing.
@@ -703,9 +716,10 @@ rather than with the register that launches ``axi_phase``, because that
 register has only 171 ps inside the block at 900 MHz and takes no more load.
 
 Bit 3 is read straight from ``alarm_held``, without a copy at an AXI edge, on
-a path of one core period from the core edge before E. Bits 0 to 2 keep
-release 1.4's copy at every AXI edge, so a read accepted at E returns them as
-they were copied at the AXI edge before E. A read accepted at E0 returns the
+a path of one core period from the core edge before E. Bits 0 to 2,
+``LANDING_CYCLES`` and ``HANDOVER_COUNT`` keep release 1.4's copy at every AXI
+edge, so a read accepted at E returns them as they were copied at the AXI edge
+before E. A read accepted at E0 returns the
 bit before the clear.
 
 The RTL in ``rtl/`` is release 1.4's, and ``eco/rtl.patch`` turns it into
@@ -853,7 +867,8 @@ Bank ports
 
 Every bank port is registered inside the bank, and every bank output comes
 from a register. Result and metadata outputs are zero while their valid bit is
-low.
+low. A reset at ``rst_n`` acts one cycle later: a result due in the cycle
+after ``rst_n`` falls still leaves, and none due later.
 
 .. list-table::
    :header-rows: 1
