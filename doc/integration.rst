@@ -12,23 +12,20 @@ and the scan ports are on the south edge. The function and the port protocol
 are given in the specification and in the interface guide
 (``doc/interface.rst``).
 
-The figures come from the layouts of top run 16 and bank run R7, whose sign-off
-runs are recorded in ``runs/top_runs.rst`` and ``runs/bank_runs.rst`` (bank run
-S7 is the sign-off of R7), unless a section names a later run. Release 1.3
-laid both levels out again (bank run B3, top run T3), and the sections on scan,
-spare cells and power at the workload give its figures. Release 1.4 laid them
-out once more against the 900 MHz constraints (bank run B4, top run T5), and
-the hand-off sections give its figures. The README's table of targets gives
-release 1.4's figures at both speed grades for every target.
+The figures come from the delivered layouts, the top of ECO run E2 (release
+1.5's metal-only change of top run T5) and bank run B4, and from their
+sign-off runs at 850 MHz, unless a figure names its grade. The runs are
+recorded in ``runs/eco_held_alarm.rst`` and ``runs/speed_grade_900.rst``, and
+the README's table of targets gives their figures at both speed grades.
 Sign-off figures are read from the sign-off's reports (``report.json`` and the
-timing reports beside it). Every figure that is an estimate is listed at the
-end.
+timing reports beside it). Where those reports give no figure, this guide
+says so. Every figure that is an estimate is listed at the end.
 
 .. figure:: images/bpu.png
    :width: 100%
 
-   Top run T3 after routing: eight banks around the spine, the sensor at its
-   center.
+   Top run T5 after routing, which ECO run E2 changes on M1 to M4 only: eight
+   banks around the spine, the sensor at its center.
 
 Hand-off views
 --------------
@@ -136,11 +133,11 @@ checks hold no variation at all. Timed alone against the sign-off of bank run
 B4 with the delivered constraints, they read up to 5.8 ps more setup slack on
 the bank's inputs at SS (``scan_in[0]``) and 9.5 ps less on ``scan_out[1]``,
 and from 2.2 ps less (``scan_in[0]``) to 2.7 ps more (``scan_out[1]``) hold
-slack at FF. In release 1.3 they read up to 18.1 ps more setup slack. The
-delivered views agree with the bank's sign-off within 5 ps (see below). Note
-that the top's sign-off took the layout flow's views, so its paths into the
-banks may read up to 2.3 ps more setup slack (``scan_in[0]``) than you will
-find with the delivered views.
+slack at FF. The delivered views agree with the bank's sign-off within 5 ps
+(see below). Note that the top's sign-off took the layout flow's views, so
+its paths into the banks may read more setup slack than you will find with
+the delivered views. The reports of the delivered layouts give no figure for
+that difference.
 
 Constraints
 ~~~~~~~~~~~
@@ -153,9 +150,7 @@ that it counts from. The 900 MHz file is the 850 MHz one at a core period of
 The committed constraints count every budget from the register that the
 sign-off's helper finds nearest the mean clock arrival of the level's
 registers, whichever register that is. That can be a spare flop, which is
-clocked from a buffer of its own. In release 1.3 the top's reference at SS was
-``spare_28_flop``, and on release 1.4's layouts every reference that the
-helper picks is a functional register. A metal-only change that takes a spare
+clocked from a buffer of its own. A metal-only change that takes a spare
 flop may move its clock, and with it the reference of every port budget of the
 block. The delivered constraints therefore count from a functional port
 register: among the registers of the clock that a functional port reaches
@@ -167,7 +162,7 @@ counts from that register's arrival, late at SS for a ``-max`` delay and early
 at FF for a ``-min`` delay, so an input's figure is its budget plus the
 arrival and an output's its budget less it, rounded by 0.1 ps to the tighter
 side. The header of each file names both registers and gives their arrivals,
-which are these on release 1.4's layouts (bank run B4, top run T5):
+which are these on the delivered layouts (bank run B4, ECO run E2):
 
 .. list-table::
    :header-rows: 1
@@ -183,29 +178,29 @@ which are these on release 1.4's layouts (bank run B4, top run T5):
      - SS
      - ``u_response.pred_meta[60]``, the register of ``pred_meta[60]`` (437.7,
        505.3)
-     - ``u_region_tracker.g_slot[12].region[29]`` (435.0, 507.6)
-     - late -2.2
+     - ``u_region_tracker.g_slot[24].region[13]`` (435.3, 507.3)
+     - late -1.9
    * - top
      - ``clk``
      - FF
      - ``u_response.pred_meta[66]``, the register of ``pred_meta[66]`` (274.8,
        315.7)
-     - ``u_history.g_component[2].tag_value[10]`` (275.1, 315.4)
-     - early -0.3
+     - ``u_region_tracker.fill_pending[2]`` (275.8, 314.7)
+     - early -1.0
    * - top
      - ``axi_clk``
      - SS
-     - ``u_axi_slave.axi_rdata[11]``, the register of ``axi_rdata[11]``
-       (414.4, 479.8)
-     - ``u_registers.handover_count[12]`` (414.4, 479.8)
+     - ``u_axi_slave.axi_rdata[4]``, the register of ``axi_rdata[4]``
+       (414.7, 480.2)
+     - ``u_registers.handover_count[13]`` (414.7, 480.2)
      - late +0.0
    * - top
      - ``axi_clk``
      - FF
-     - ``u_registers.sensor_config[3]``, bit 3 of ``SENSOR_CONFIG`` (264.1,
-       302.8)
-     - ``u_registers.handover_count[12]`` (264.2, 302.8)
-     - early -0.0
+     - ``u_axi_slave.axi_rdata[4]``, the register of ``axi_rdata[4]``
+       (264.3, 303.0)
+     - ``u_registers.landing_cycles[14]`` (264.3, 303.0)
+     - early +0.0
    * - bank
      - ``clk``
      - SS
@@ -226,10 +221,9 @@ the final DEF with the delivered parasitics. They are the same at both
 grades. The difference from the sign-off's reference moves every delivered
 port slack by the same amount, so it must stay within the 5 ps agreement
 below. With ``u_response.pred_meta[60]`` the top's inputs on ``clk`` read
-2.2 ps more setup slack than the sign-off, and its outputs 2.2 ps less. In
-release 1.3 the top counted from ``reset_port_n``, whose late arrival was
-3.7 ps after that of ``spare_28_flop``, so the inputs read 3.7 ps less and the
-outputs 3.7 ps more. A later layout can pick other registers, and the header
+1.9 ps more setup slack than the sign-off, and its outputs 1.9 ps less. On
+the delivered layouts every reference that the sign-off's helper picks is a
+functional register. A later layout can pick other registers, and the header
 of each file names them.
 
 The AXI4-Lite inputs count from the source pin of ``axi_clk``, the output of
@@ -239,12 +233,11 @@ arrival at the pin back as the generated clock's source latency. The timer
 then gives back the pessimism of the clock path from ``clk`` to the gate,
 which the input's launch and its capture share, as the sign-off does. That
 credit is the late less the early arrival at the gate's output, 54.5 ps at SS
-and 33.0 ps at FF in top run T5. ``axi_rst_n``, which a ``clk`` register
-captures, shares less of that path and gets 46.9 ps at SS. A virtual clock has
-no clock path and gives no credit. In release 1.3 these inputs were
-constrained against one, so they read 54.5 ps less setup slack at SS and
-32.3 ps less hold slack at FF than the sign-off, and ``axi_rst_n`` lost
-46.7 ps. The AXI outputs are constrained against ``virtual_axi_clk``, a
+and 33.0 ps at FF (the header of the hand-off constraints gives both
+arrivals). ``axi_rst_n``, which a ``clk`` register captures, shares less of
+that path and gets less credit, a figure that the reports of the delivered
+layouts do not give. A virtual clock has
+no clock path and gives no credit. The AXI outputs are constrained against ``virtual_axi_clk``, a
 virtual clock with the edges of ``axi_clk`` (2.352 ns at 850 MHz and 2.222 ns
 at 900 MHz, rising on core edges 1, 3 and 5), because a delay on the generated
 clock itself would count from the gate's output. The sign-off gives those
@@ -296,9 +289,9 @@ Every port that the sign-off times is compared, apart from ``scan_en``, which
 it holds constant in both modes. That is 422 ports of the top (176 inputs,
 246 outputs) and 286 of the bank (183 inputs, 103 outputs) in every check.
 The top's other 31 inputs (``axi_wdata[31:4]`` and ``axi_wstrb[3:1]``) drive
-no register and are timed by neither. On release 1.4's layouts (bank run B4,
-top run T5), against their sign-off runs at 850 and 900 MHz, the delivered
-views read the same at both grades:
+no register and are timed by neither. On the delivered layouts (bank run B4,
+ECO run E2), against their sign-off runs at 850 and 900 MHz, the delivered
+views read the same figures at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -312,22 +305,22 @@ views read the same at both grades:
      - netlist
      - ``func``
      - setup at SS
-     - -2.264 (``axi_phase``) to +2.164 (``fetch_addr[17]``)
+     - -1.971 (``fetch_ready``) to +1.871 (``fetch_addr[0]``)
    * - top
      - netlist
      - ``func``
      - hold at FF
-     - -0.383 (``scan_in[9]``) to +0.283 (``pred_meta[133]``)
+     - -1.113 (``scan_in[9]``) to +1.013 (``pred_meta[114]``)
    * - top
      - netlist
      - ``shift``
      - setup at SS
-     - -2.265 (``axi_arready``) to +2.164 (``axi_araddr[10]``)
+     - -1.971 (``axi_bresp[1]``) to +1.872 (``axi_araddr[2]``)
    * - top
      - netlist
      - ``shift``
      - hold at FF
-     - -0.383 (``scan_in[9]``) to +0.283 (``pred_meta[133]``)
+     - -1.113 (``axi_araddr[10]``) to +1.013 (``pred_meta[114]``)
    * - bank
      - netlist
      - ``func``, ``shift``
@@ -349,19 +342,19 @@ views read the same at both grades:
      - hold at FF
      - -1.236 (``lk_tag[0]``) to +0.868 (``scan_out[0]``)
 
-The top's setup figures are the 2.2 ps of its reference at SS, which the
-inputs gain and the outputs lose. The bank's netlist figures are likewise the
+The top's setup figures are the 1.9 ps of its reference at SS, which the
+inputs gain and the outputs lose, and its hold figures the 1.0 ps of its
+reference at FF, which the inputs lose and the outputs gain. The bank's netlist figures are likewise the
 1.2 ps of its reference at SS and the 1.4 ps at FF.
 
 Note these limits of the delivered views and of the check:
 
 * The top's Liberty views are not compared with the sign-off. Its
   constraints name pins inside the block, which its Liberty cell lacks.
-* With the delivered bank views in place of those that the top was signed off
-  with, the top's ``scan_out`` ports, which the banks drive, read 1.3 to
-  4.6 ps more setup slack at SS. With the 2.2 ps that the reference takes
-  off every output, that is from 1.0 ps less to 2.3 ps more than the top's
-  sign-off. No other port of the top passes through a bank.
+* The top's ``scan_out`` ports, which the banks drive, are timed through the
+  bank views that the top was signed off with. No report of the delivered
+  layouts gives their slack with the delivered bank views in place. No other
+  port of the top passes through a bank.
 * The bank's Liberty cell is timed with the clock driven as the bank's
   constraints drive it, so its clock edge reaches the cell as it reaches the
   bank alone, not through the top's tree.
@@ -404,17 +397,17 @@ below all assume R0.
      - Source
    * - Outline (die)
      - 588.384 x 294.030 um, 2.001:1
-     - top run 16 sign-off
+     - ECO run E2 sign-off
    * - Core (rows)
      - 587.304 x 292.950 um, two rows (0.54 um) inside the outline on every
        side
-     - top run 16 sign-off
+     - ECO run E2 sign-off
    * - Standard-cell area, utilization
-     - 3,512 um2, 67.9% with the banks and the sensor
-     - top run 16 sign-off
+     - 3,572 um2, 68.0% with the banks and the sensor
+     - ECO run E2 sign-off
    * - Bank outline
      - 127.494 x 110.430 um
-     - bank run S7 sign-off
+     - bank run B4 sign-off
 
 The outer rows stop 0.54 um inside the outline, so the block's rails and their
 vias stay inside it. The project assumes no halo around the block.
@@ -437,15 +430,15 @@ vias stay inside it. The project assumes no halo around the block.
 
 The north row is placed R0 and the south row MX, so every bank's pins face the
 spine. The channels between the columns are 11.61 um wide and hold no cells
-(top run 16). The sensor has a placement halo of 4 um and a routing blockage
+(ECO run E2, ``make check-floorplan-top``). The sensor has a placement halo of 4 um and a routing blockage
 on M1 to M4 over its outline.
 
 Pins
 ~~~~
 
 The pins lie on the outline. Those on the west edge are on M4 and those on the
-south edge on M5. The positions below are those of the final DEF of top run
-16. The three pins at the center of the south edge are fixed by the floorplan,
+south edge on M5. The positions below are those of the final DEF of ECO run
+E2. The three pins at the center of the south edge are fixed by the floorplan,
 and every other pin is placed next to its register, so it can move in a new
 layout. Take the exact positions from the hand-off LEF.
 
@@ -457,13 +450,13 @@ layout. Take the exact positions from the hand-off LEF.
      - Position (um)
    * - ``rst_n``
      - west, M4
-     - y = 115.020
+     - y = 9.324
    * - ``fetch_*``, ``upd_*``
      - west, M4
-     - y = 138.4 to 156.6
+     - y = 136.8 to 172.5
    * - ``pred_*``
      - west, M4
-     - y = 153.6 to 171.7
+     - y = 146.4 to 173.5
    * - ``clk``
      - south, M5
      - x = 297.468, under the center channel
@@ -472,13 +465,13 @@ layout. Take the exact positions from the hand-off LEF.
      - x = 297.084 and 297.852, eight M5 tracks west and east of ``clk``
    * - ``axi_*`` that the slave reads or drives
      - south, M5
-     - x = 159.6 to 176.4
+     - x = 170.2 to 186.9
    * - ``axi_wdata[31:4]``, ``axi_wstrb[3:1]``
      - south, M5
-     - x = 0.8 to 3.6 and 587.4 to 587.5
+     - x = 0.8 to 3.5 and 587.4 to 587.5
    * - ``scan_en``, ``scan_in``
      - south, M5
-     - x = 102.444, and 1.5 to 167.8
+     - x = 107.436, and 14.9 to 176.3
    * - ``scan_out``
      - south, M5
      - x = 105.0 to 522.9
@@ -500,13 +493,13 @@ Each bank leaves a third of its M6 tracks free for the core's fetch-to-decode
 bus. M6 runs east to west. In each bank, M6 is divided into periods of
 8.64 um from the bank's pin edge, and the 2.88 um (45 tracks of 64 nm) of each
 period nearest the pin edge carry no wire. Thirteen bands fit in the bank, so
-33.9% of its height is free (bank run R7). The bank's LEF is written without
+33.9% of its height is free (bank run B4, ``make check-floorplan-bank``). The bank's LEF is written without
 these blockages, so the bands are open in its abstract.
 
 Over the banks the top blocks M1 to M6, except a strip along each pin edge
 where it reaches the pins. On M6 that strip is 0.192 um (three tracks) deep
 and lies in band 0, so 42 tracks are left in band 0 and 33.7% of the bank's
-height stays free (top run 16, ``make check-floorplan-top``). In block
+height stays free (ECO run E2, ``make check-floorplan-top``). In block
 coordinates, with k from 0 to 12:
 
 .. list-table::
@@ -527,17 +520,19 @@ plus 127.494 um for column c (0 to 3). The four banks of a row share their
 band positions, so a bus track runs straight through a row. The bands are kept
 free only over the banks. In the west strip, the channels, the spine and the
 east margin the top runs its own M6 straps and some signal wires (the final
-DEF of top run 16 holds both in the channels), and whether a bus track can
+DEF of ECO run E2 holds both in the channels), and whether a bus track can
 continue through them was not checked.
 
 M7 over the banks
 ~~~~~~~~~~~~~~~~~
 
 The top's M7 straps (0.544 um wide, 2.7 um pitch for each rail) cover the whole
-core, the banks included, and take two fifths of the M7 tracks (top run 16).
-They stop 1.08 um short of each bank's pin edge, where the router reaches the
-pins from M7. The top crosses the banks on M7 alone, and only its AXI and scan
-nets do so. The top uses 13,036 um of M7 in all (top run 16 sign-off). A via
+core, the banks included, and take two fifths of the M7 tracks. They stop
+1.08 um short of each bank's pin edge, where the router reaches the pins from
+M7. The top crosses the banks on M7 alone. In the final DEF of ECO run E2, 81
+nets have M7 wire over a bank beyond its pin strip, buffered signal nets and
+clock nets among them, and the top uses 21,353 um of M7 in all (ECO run E2
+sign-off). A via
 from the core's bus down to a band must therefore pass between the top's M7
 straps and wires.
 
@@ -600,7 +595,7 @@ a VSS pad east of the sensor's center (297.12, 147.00).
 Each pad feeds the three M9 straps of its rail under it at five points 4 um
 apart, so a pad has 15 feed points. The VDD pads of the east column overhang
 the outline and reach only two straps. The counts in the table are those of
-the top run 16 sign-off. The points stand in the ``[power]`` table of
+the ECO run E2 sign-off. The points stand in the ``[power]`` table of
 ``signoff/bpu.toml``, which ``make sources-top`` writes from the power grid
 stage, and the drop analysis holds them at the ideal supply. The
 sensor's own pads are the VDD pad at (284.62, 147.00) and the VSS pad at
@@ -628,23 +623,23 @@ top and at the M6 pins for a bank.
      - Limit
      - Source
    * - top
-     - 1.35%, 9.45 mV at ``u_bank3`` (506.115, 221.706)
-     - 1.28%, 8.98 mV at ``u_bank4`` (88.803, 70.884)
+     - 0.81%, 5.65 mV at ``u_bank3`` (506.115, 221.706)
+     - 0.77%, 5.37 mV at ``u_bank4`` (88.803, 70.884)
      - 2.0%
-     - top run 16 sign-off
+     - ECO run E2 sign-off
    * - bank
-     - 0.23%, 1.62 mV
-     - 0.25%, 1.72 mV
+     - 0.11%, 0.80 mV
+     - 0.12%, 0.85 mV
      - 0.5%
-     - bank run S7 sign-off
+     - bank run B4 sign-off
    * - sensor, at its M4 pins
-     - 0.105%, 0.74 mV (mesh 0.24, stack 0.62)
-     - 0.090%, 0.63 mV (mesh 0.24, stack 0.50)
+     - 0.104%, 0.73 mV (mesh 0.23, stack 0.62)
+     - 0.089%, 0.62 mV (mesh 0.23, stack 0.50)
      - 1% (7 mV): 0.7% mesh, 0.3% stack
-     - ``make sensor-check``, own analysis
+     - ``make verify-eco``, own analysis
 
-The drop from a bump to a bank's rails is about 1.6% on VDD and 1.5% on VSS,
-an estimate made by adding the two levels' figures.
+The drop from a bump to a bank's rails is about 0.9% on each rail, an
+estimate made by adding the two levels' figures.
 
 Clock
 -----
@@ -658,50 +653,51 @@ bank's pin earlier by that delay, so the banks' registers and the top's are
 clocked together.
 
 The figures assume ``clk`` driven at the pin by a BUFx4 with no source
-latency, as in the constraints, and are in ps from the ``clk`` pin.
+latency, as in the constraints, and are in ps from the ``clk`` pin. Each
+arrival is the midpoint of the early and the late arrival, as the sign-off
+takes it.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Bank clock pins
-     - Inside a bank
-     - Top registers
-     - Spread of the top registers
-     - Port registers from their mean
+     - Top's functional registers
+     - Spread of the top's functional registers
+     - Port registers from the mean
+     - Inside a bank, from its clock pin
    * - SS
-     - 293.1 to 304.3
-     - 164 to 192
-     - 470.6 to 495.9, mean 480.3
-     - 25.3
-     - 15.6
+     - 452.8 to 485.0, mean 470.1
+     - 32.2
+     - 18.2
+     - 207.8 to 223.7, mean 214.3
    * - TT
-     - not reported
-     - 120 to 143
-     - 361.1 to 380.0, mean 370.2
-     - 18.9
-     - 9.8
+     - 344.0 to 370.7, mean 358.4
+     - 26.7
+     - 11.4
+     - 148.7 to 162.6, mean 156.3
    * - FF
-     - 197.7 to 202.9
-     - 95 to 115
-     - 297.1 to 314.6, mean 307.7
-     - 17.6
-     - 10.4
+     - 276.4 to 307.1, mean 294.6
+     - 30.7
+     - 11.8
+     - 115.2 to 129.6, mean 123.2
 
-The bank clock pins come from the final clock report of top run 16
-(``build/bpu/reports/final_clock.rpt``), the insertion inside a bank from the
-clock tree paths of bank run R7's Liberty views at the smallest input slew,
-and the rest from the timing reports of the top run 16 sign-off
-(``timing/func/*/sta.tsv``). At TT one of the reported paths of that
-sign-off reaches a bank pin, at 245 ps for ``u_bank7`` with the 5% late
-derate. The sign-off holds the port registers within 58.8 ps (5% of the
-period) of their mean, and the worst clock slew at a register is 30.8 ps at TT
-against 60 ps.
+The top's figures come from the timing reports of the ECO run E2 sign-off
+(``timing/func/*/sta.tsv``), over the 4,127 registers on ``clk`` other than
+the spare flops. The port registers' figure is the sign-off's clock check,
+which measures the port registers farthest from the mean over every register
+on ``clk``, the spare flops included (471.3 ps at SS, 359.3 ps at TT and
+295.3 ps at FF), against a limit of 58.8 ps (5% of the period). The bank's
+figures come from the timing reports of the bank run B4 sign-off, over its
+2,511 registers other than the spare flops, with the bank timed alone. The
+worst clock slew at a register is 56.3 ps at TT against 60 ps. The reports
+of both runs give no arrival at the bank clock pins.
 
 Your tree must treat ``clk`` as a sink with these insertion delays. The port
-budgets count from the mean arrival at the block's port registers, so a
-difference between that arrival and the arrival at your own registers comes
-out of your share of the budget.
+budgets count from the arrival at the delivered reference register of each
+clock, a functional port register near the mean, and the header of the
+hand-off constraints gives its early and late arrival at SS and FF (see
+Constraints above). A difference between that arrival and the arrival at
+your own registers comes out of your share of the budget.
 
 AXI clock and axi_phase
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,15 +705,18 @@ AXI clock and axi_phase
 ``axi_clk`` is generated inside the block on the output of the divider's
 clock gate and is not a port. The gate passes every second core pulse, so
 ``axi_clk`` rises on core edges 1, 3, 5 and so on, with a period of
-2.352 ns and a high phase of one core phase. Its 97 clock sinks are reached at
-487.4 ps at SS, 370.5 ps at TT and 303.6 ps at FF on the mean, with a
-spread of 1.5 ps at most (top run 16 sign-off).
+2.352 ns and a high phase of one core phase. Its 98 clock sinks, the 97
+functional registers and ``spare_6_flop`` (release 1.5's clear request), are
+reached at 447.4 ps at SS, 343.2 ps at TT and 283.7 ps at FF on the mean,
+with a spread of 3.2 ps at most (ECO run E2 sign-off, midpoints of the early
+and late arrival).
 
 ``axi_phase`` is high in each core cycle that ends on an AXI edge. Clock your
 AXI master from your own copy of ``clk`` through a clock gate whose enable is
 ``axi_phase``, so that its edges fall on the block's AXI edges. Balance that
-gated clock to the arrival of ``axi_clk`` inside the block, because the
-AXI4-Lite budgets count from it. ``axi_phase`` is launched on ``clk`` by a
+gated clock to the arrival of ``axi_clk`` at the delivered reference register
+of ``axi_clk``, whose early and late arrival the header of the hand-off
+constraints gives, because the AXI4-Lite budgets count from it. ``axi_phase`` is launched on ``clk`` by a
 register beside its pin and leaves you 940 ps to the enable of your gate.
 
 While both resets are asserted the divider passes every core edge, so
@@ -769,7 +768,7 @@ and the AXI logic leaves reset from a register on ``axi_clk``.
      - the slave and its registers reset, ``SENSOR_CONFIG`` included, and the
        predictor is not affected
 
-Hold ``rst_n`` low over at least two core edges and ``axi_rst_n`` over at
+Hold ``rst_n`` low over at least one core edge and ``axi_rst_n`` over at
 least one AXI edge. A core reset acts at the top three cycles after ``rst_n``
 falls and discards the requests and updates in flight. ``pred_valid`` stays
 low from then until the first request accepted after the initialization
@@ -802,8 +801,8 @@ reach inside the SRAMs or the sensor.
      - 1,527 (264 + 1,263)
      - inverting
 
-The lengths come from ``make scan-top`` and ``make scan-bank`` on release
-1.3's layouts (bank run B3, top run T3), which trace every chain in the
+The lengths come from ``make scan-top`` on ECO run E2 (``make verify-eco``)
+and ``make scan-bank`` on bank run B4, which trace every chain in the
 netlists and shift a pattern through them in the simulator. Every ASAP7 scan
 flop drives only ``QN``, so a chain of odd length inverts. After the clock
 tree each chain is stitched in the order of the clock leaves that clock its
@@ -821,15 +820,16 @@ shift cycles, 15.3 us at the 100 MHz shift clock.
    * - port budgets in ``shift``
      - 4.0 ns in and out, 20 ps minimum in, 0 minimum out, on every port
    * - shift setup, SS
-     - +5,486 ps (top run T3 sign-off)
+     - +5,445 ps (ECO run E2 sign-off)
    * - hold, ``shift``
-     - +15.4 ps at SS, +10.0 ps at FF (top run T3 sign-off)
+     - +6.2 ps at SS, +6.0 ps at FF (ECO run E2 sign-off)
 
 ``scan_en`` is the shift enable of every flop and the test enable of every
 clock gate. The sign-off holds it at 0 in ``func`` and at 1 in ``shift``. Its
 change is a two-cycle path at the core period with the 530 ps input budget,
 because its buffer tree reaches every scan flop and clock gate, and the banks
-need it 308 to 343 ps ahead of their clock at SS (bank run R7's Liberty view).
+need it 380 to 462 ps ahead of their clock at SS (the delivered Liberty view
+of bank run B4, at the smallest clock slew).
 The layout flow times it so, and the delivered ``func`` constraints of both
 levels leave ``scan_en`` free with a two-cycle setup path and the usual hold
 check (``set_multicycle_path 2 -setup`` and ``1 -hold``). The block's Liberty
@@ -975,8 +975,8 @@ figures (``make sensor-views``).
      - the project's
 
 The sign-off adds the specification's 1 mW to the sensor. With these views the
-sensor's interface passes with +588.6 ps of setup on ``config`` and +435.7 ps
-on the alarm path at SS (``make sensor-check``, clean run).
+sensor's interface passes with +615.4 ps of setup on ``config`` and +664.0 ps
+on the alarm path at SS (``make verify-eco`` on ECO run E2).
 
 Before tape-out the power team must confirm or replace:
 
@@ -1012,14 +1012,14 @@ pins.
      - 19.5
      - 17.6
      - 1.9
-     - 0.61
-     - bank run B3 sign-off
+     - 0.59
+     - bank run B4 sign-off
    * - block (``bpu``)
-     - 165.4
-     - 157.2
-     - 8.2
-     - 2.77
-     - top run T3 sign-off
+     - 165.1
+     - 156.8
+     - 8.3
+     - 3.00
+     - ECO run E2 sign-off
 
 The block's macros are its eight banks and the sensor's 1 mW, and a bank's
 macros are its seven SRAMs, each with the specification's assumed power
@@ -1028,7 +1028,7 @@ cycles in which it is enabled, so its clock pin draws in proportion to its
 enable's duty, 18.5% over the 56 SRAMs at the workload. A workload that
 accesses the tables more draws more, up to about 105 mW more for the block
 if every SRAM were enabled in every cycle. At the nominal 0.7 V the block
-draws about 236 mA, and its density is about 0.96 W/mm2 over the outline.
+draws about 236 mA, and its density is about 0.95 W/mm2 over the outline.
 Both are derived from the total above and carry its uncertainty. The clock
 network column counts the clock buffers and gates of each level's own cells.
 
@@ -1042,8 +1042,10 @@ the core needs from the pin to its capture, setup included. The block takes the
 rest, less 35 ps of setup uncertainty. The minimum is the earliest arrival of
 an input at the pin, and for an output the hold time that the core needs after
 its capture edge. The sign-off assumes each input driven by a BUFx4 and each
-output loaded with 5 fF. The slacks are the worst of each group in the top run
-16 sign-off, setup at SS and hold at FF in mode ``func``.
+output loaded with 5 fF. The slacks are the worst of each group in the ECO
+run E2 sign-off, setup at SS and hold at FF in mode ``func``, from the
+listing of the worst path from every input and to every output that ``make
+handoff`` takes from that run.
 
 .. list-table::
    :header-rows: 1
@@ -1058,44 +1060,44 @@ output loaded with 5 fF. The slacks are the worst of each group in the top run
      - in
      - ``clk``
      - 530, 20
-     - 345.2
-     - 14.8
+     - 338.1
+     - 10.7
    * - ``fetch_ready``, ``pred_valid``, ``pred_taken``, ``pred_meta``
      - out
      - ``clk``
      - 590, 0
-     - 323.4
-     - 39.1
+     - 315.0
+     - 38.5
    * - ``upd_valid``, ``upd_data``
      - in
      - ``clk``
      - 650, 20
-     - 83.2
-     - 17.9
+     - 134.5
+     - 16.9
    * - ``upd_ready``
      - out
      - ``clk``
      - 650, 0
-     - 354.4
-     - 51.4
+     - 330.5
+     - 61.2
    * - ``rst_n``
      - in
      - ``clk``
      - 530, 20
-     - 414.6
-     - 16.1
+     - 382.1
+     - 20.2
    * - ``axi_rst_n``
      - in
      - ``axi_clk``, sampled on ``clk``
      - 940, 20
-     - 55.2
-     - 49.6
+     - 105.1
+     - 24.1
    * - AXI4-Lite inputs
      - in
      - ``axi_clk``
      - 940, 20
-     - 953.2
-     - 53.3
+     - 939.0
+     - 49.0
    * - AXI4-Lite outputs
      - out
      - ``axi_clk``
@@ -1106,32 +1108,32 @@ output loaded with 5 fF. The slacks are the worst of each group in the top run
      - out
      - ``clk``
      - 940, 0
-     - 52.6
-     - 58.0
+     - 133.6
+     - 29.6
    * - ``sensor_alarm``
      - out
      - ``clk``
      - 410, 0
-     - 520.8
-     - 83.2
+     - 553.6
+     - 70.6
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk``
      - 530, 20
-     - 360.8
-     - 12.6
+     - 258.6
+     - 7.0
    * - ``scan_out``
      - out
      - ``clk``
      - 590, 0
-     - 256.8
-     - 91.3
+     - 265.1
+     - 78.1
 
 The two tightest paths are ``axi_rst_n`` into its port register and
 ``axi_phase`` out of the divider's register. Each keeps only 236 ps of the
 core period, because its 940 ps budget counts against a capture or launch on
 ``clk``. In mode ``shift`` every port has 4.0 ns each way, and the worst port
-path has +5,491 ps of setup at SS.
+path has +5,445 ps of setup at SS.
 
 Spare flop clocks
 -----------------
@@ -1148,7 +1150,7 @@ repeated every 60 um on the way to a flop far from its leaf. Most of their
 clocks therefore arrive later than those of the functional registers, the
 4,127 registers clocked by ``clk`` other than the spare flops, the banks and
 the sensor. Each arrival is the midpoint of the early and late arrival on the
-extracted wires of top run T5.
+layout flow's extracted wires of ECO run E2.
 
 .. list-table::
    :header-rows: 1
@@ -1159,14 +1161,14 @@ extracted wires of top run T5.
      - Latest spare flop
    * - SS
      - 464.2
-     - -21.6 to +257.2
+     - -21.0 to +257.2
      - ``spare_87_flop``, north-east corner
    * - FF
      - 289.5
      - -14.1 to +134.5
      - ``spare_87_flop``
 
-``runs/spare_flops_t5.tsv`` gives every spare flop's place, arrival and lag at
+``runs/spare_flops_e2.tsv`` gives every spare flop's place, arrival and lag at
 both corners, its clock net and its neighbours on the scan chain.
 ``make clock-arrivals`` writes the same table for any routed top
 (``ARRIVALS_DB``), for the flops named in ``FLOPS`` or by default for every
@@ -1190,7 +1192,7 @@ talks to, so a metal-only change moves its clock pin:
    functional flop, onto the same leaf. Otherwise the shift hop out of the
    moved flop loses that spare's lag from its hold at FF (review finding
    R20). Follow the run in the table's ``scan_successors`` column, since it
-   can be long. On T5, 24 spare flops follow ``spare_11_flop`` before
+   can be long. On E2, 24 spare flops follow ``spare_11_flop`` before
    ``bank_reset_n[3]``, and 16 follow ``spare_31_flop``.
 5. Time shift hold at FF on every hop into and out of each moved flop, and
    run ``make clock-arrivals`` on the changed top with the moved flops in
@@ -1209,8 +1211,8 @@ clock buffers ``clkbuf_spare_6_flop_0``, ``clkbuf_spare_9_flop_0`` and
 take these cells again, and ``make eco-top`` leaves any spare flop whose clock
 or output net has wire above M4, since cutting it would change V4 or above.
 Of the 21 spare flops on the south margin, those of modules 0 to 5, 7, 8, 11
-to 13 and 15 to 20 have clock wire above M4 on T5, which leaves modules 6, 9,
-10 and 14 (``runs/spare_flops_t5.tsv`` gives each flop's clock net).
+to 13 and 15 to 20 have clock wire above M4, which leaves module 14
+(``runs/spare_flops_e2.tsv`` gives each flop's clock net).
 
 Estimates and unchecked items
 -----------------------------
@@ -1234,9 +1236,9 @@ These figures are estimates:
        on a simulation without cell delays, so glitch power is left out
    * - static drop at both levels
      - rests on the power above and on the bump model, not the core's bumps
-   * - drop from a bump to a bank's rails, about 1.6% and 1.5%
+   * - drop from a bump to a bank's rails, about 0.9%
      - the sum of two separate runs, each with ideal supplies at its boundary
-   * - drop at the sensor, 0.74 mV
+   * - drop at the sensor, 0.73 mV
      - read on the sensor's M4 pins from the project's own analysis, in IR heat
        map bins of 0.48 um, since the sign-off's maps hold no node there, and
        it rests on the sensor's assumed power
@@ -1250,12 +1252,11 @@ These items were not checked:
   lists the windows that further draws reached and those that none did.
 * The continuity of the free M6 bands through the channels, the west strip and
   the east margin.
-* The arrival at the bank clock pins at TT, which no report of top run 16
-  gives apart from one derated path.
-* The flat timing of both levels judges every port path and reads +19.6 ps
-  on the output ``axi_phase`` and +38.9 ps on the input ``axi_rst_n`` at SS,
-  where the sign-off reads +52.6 ps and +55.2 ps. Both count from the mean
-  clock arrival at the top's own registers.
+* The arrival at the bank clock pins, which no report of ECO run E2 gives.
+* The flat timing of both levels judges every port path and reads +97.6 ps
+  on the output ``axi_phase`` and +90.9 ps on the input ``axi_rst_n`` at SS
+  (``make verify-eco``), where the sign-off reads +133.6 ps and +105.1 ps.
+  Both count from the mean clock arrival at the top's own registers.
 * Dynamic drop and droop, since the sign-off judges static drop only.
 * The pin access of the abstracts, which is judged against the spacing
   tables of the technology LEF and not by a router's own access analysis.

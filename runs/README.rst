@@ -25,8 +25,10 @@ figures before and after:
 * ``eco_held_alarm.rst``: release 1.5, the metal-only ECO of the held alarm
   on top run T5 (ECO E2): what it taps, the spare cells and clock pins, the
   nets and layers, the paths before and after, its sign-off and DRC windows;
-  ``drc_windows_eco_1_5.txt`` lists the windows that its draws reached, and
-  ``spare_flops_t5.tsv`` gives every spare flop's clock lag on T5
+  ``drc_windows_eco_1_5.txt`` lists the windows that its draws reached,
+  ``spare_flops_t5.tsv`` and ``spare_flops_e2.tsv`` give every spare flop's
+  clock lag on T5 and E2, and the readings of E2 and B4 behind the
+  integration guide's figures
 * ``sram_clock_gating.rst``: release 1.2, each SRAM's clock gated by its chip
   enable: release 1.1's power by group, the enables' duty and the prediction,
   the bank and top runs, and power measured against the prediction;

@@ -417,6 +417,72 @@ The 900 MHz run (``signoff run signoff/bpu_eco_900.toml --record``):
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS bpu_eco_900: 32 passed; not applicable: antenna, record
 
+Readings for the integration guide
+----------------------------------
+
+The integration guide had kept figures of top run 16, bank run R7 and
+release 1.3's runs where the delivered layouts are E2 and B4. Its figures
+were read again from the reports of the delivered layouts, rebuilt from
+commit 257944e (B4, T5 and E2 DEF and GDS equal to the digests above) and
+signed off with ``make signoff-bank signoff-eco signoff-bank-900
+signoff-eco-900`` (all four ``SIGNOFF PASS``), then ``make verify-eco``,
+``make handoff`` (211 of 211), ``make scan-bank``, ``make
+check-floorplan-bank``, ``make check-floorplan-top
+TOP_CHECKED_DEF=build/bpu_eco/8_final.def`` and ``make clock-arrivals`` on
+E2, which wrote ``runs/spare_flops_e2.tsv``. Lines from the reports:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk : 0.018233 ns (at most 0.0588), axi_reset_port_n$_DFF_P_/CLK at 0.4531, mean 0.4713
+   slew/func/TT : 56.307 ps (at most 60), u_response.pred_meta[69]$_SDFF_PP0_/CLK
+   drop/VDD : 0.80671 % (at most 2), 5.65 mV at u_bank3 (506.115, 221.706)
+   drop/VSS : 0.76771 % (at most 2), 5.37 mV at u_bank4 (88.803, 70.884)
+   bank drop/VDD : 0.11486 % (at most 0.5), 0.804 mV; drop/VSS : 0.12157 %, 0.851 mV
+   clk at SS: u_response.pred_meta[60]$_SDFF_PP0_/CLK 437.682 ps early and 505.346 ps late, mean of the registers 471.3 ps;
+     sign-off u_region_tracker.g_slot[24].region[13]$_DFF_P_/CLK 435.295 ps early and 507.271 ps late
+   axi_clk at SS: ... source 360.227 ps early and 414.772 ps late
+   top/func 850 MHz SS: setup slack with the delivered constraints within 5 ps of the sign-off's
+     (422 ports compared, from -1.971 ps at fetch_ready to +1.871 ps at fetch_addr[0])
+
+.. list-table:: Integration guide figures that changed
+   :header-rows: 1
+
+   * - Figure
+     - Before (run)
+     - Delivered layouts
+   * - top registers on ``clk`` at SS, mean, spread
+     - 480.3, 25.3 ps (top run 16)
+     - 470.1, 32.2 ps (E2, functional registers)
+   * - ``axi_clk`` sinks at SS, mean, spread
+     - 97, 487.4, 1.5 ps (top run 16)
+     - 98, 447.4, 3.2 ps (E2)
+   * - static drop at the top, VDD and VSS
+     - 1.35%, 1.28% (top run 16)
+     - 0.81%, 0.77% (E2)
+   * - static drop in a bank, VDD and VSS
+     - 0.23%, 0.25% (S7)
+     - 0.11%, 0.12% (B4)
+   * - sensor interface at SS, ``config`` and alarm
+     - +588.6, +435.7 ps (a clean run that the guide did not name)
+     - +615.4, +664.0 ps (E2)
+   * - flat timing of ``axi_phase`` and ``axi_rst_n`` at SS
+     - +19.6, +38.9 ps (top run 16)
+     - +97.6, +90.9 ps (E2)
+   * - ``rst_n`` pin
+     - y = 115.020 (top run 16)
+     - y = 9.324 (E2)
+   * - M7 wire of the top
+     - 13,036 um (top run 16)
+     - 21,353 um (E2)
+
+Three figures are not given by these reports, and the guide now says so
+instead of quoting an older run: the arrival at the bank clock pins, the
+reconvergence credit of ``axi_rst_n``, and the top's ``scan_out`` slack with
+the delivered bank views in place. The guide's claim that only the AXI and
+scan nets cross the banks on M7 did not hold: 81 nets of E2's final DEF have
+M7 wire over a bank beyond its pin strip, buffered signal nets and clock nets
+among them.
+
 Not checked
 -----------
 
