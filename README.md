@@ -41,7 +41,10 @@ figure below that its steps compute; the sensor interface at 850 MHz is that
 run's, since the figure given before it had no run behind it. It does not
 run the hand-off, the moved pins' arrivals, the hold classes or the mutants
 of the change, whose figures come from the working tree's runs on the same
-layouts.
+layouts. The layouts rebuilt from commit 257944e came out byte for byte the
+same, and their sign-off runs at both grades, `make verify-eco` and `make
+handoff` gave the same figures; the integration guide takes its figures from
+those runs (`runs/eco_held_alarm.rst`).
 
 Release 1.5 is commit d1c9a7a and release 1.4 is commit ded4a5e (their
 clean release runs are in `runs/release.rst`), release 1.3 is commit d29f4ea, release 1.2 is commit
