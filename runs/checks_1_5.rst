@@ -88,4 +88,6 @@ as not covered, and ``make eco-mutants`` catches such a bench, but that
 target runs in neither continuous integration nor ``make signoff``.
 
 The step took 6 min 53 s with ``make eco-sources`` before it, and coverage
-added 20 s of it.
+added 20 s of it. ``.ci/run`` on a clean clone of commit 4a8eef4 with an
+empty HOME passed 28 of 28 steps in 20.4 minutes, against 19.0 minutes on
+commit 5e406f8 before both changes.
